@@ -1,0 +1,118 @@
+Plan review
+===========
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it by
+hand: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. A second reading of the plan added the cases S1 and S2. Every finding below changed the plan
+or was answered, and each names the bench run (``+case=NAME``) or the placement or timing run in the run records that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A lone descriptor leaves the lane verdict register valid behind a closed clock gate, and the ungated east station
+       repeats the verdict every cycle.
+     - serious
+     - The gate enable covers every stage up to the edge that clears the last valid bit leaving the partition, so every
+       valid output is 0 when a gate closes.
+     - ``isolated``, ``random``
+   * - R2
+     - Buckets charged with offered load wind F down to F_MIN when flows do not back off.
+     - serious
+     - Each dropped packet's class and length return on ``fs_ret_*`` and are added back to the bucket, which floors at
+       -B.
+     - ``overload``
+   * - R3
+     - A 48-bit counter read tears when a packet carries into bit 32 between the two word reads.
+     - moderate
+     - Reading the low word copies bits [47:32] into a hold register, which the high-word read returns.
+     - ``registers``
+   * - R4
+     - Class field width against NUM_CLASSES: classes above 7 are never policed with a 3-bit field.
+     - moderate
+     - The field is 3 bits up to 8 classes and 4 bits from 9 to 12. Out-of-range values are parser errors with a
+       defined outcome.
+     - ``random``, ``registers``
+   * - R5
+     - U16 taken from an LFSR that steps once per packet repeats 15 bits of the previous draw, so drops come in runs.
+     - moderate
+     - The 32-bit LFSR advances 16 steps per packet.
+     - ``wrap`` (drop fraction and run lengths)
+   * - R6
+     - A core reset during an APB read completes as OKAY with cleared data.
+     - serious
+     - The clk half of the handshake is reset by ``presetn`` synchronized into clk and answers with an error during a
+       core reset.
+     - ``apb_reset``, ``resets``
+   * - R7
+     - The first descriptor after a core reset is lost when the top's stations leave reset before the lanes.
+     - serious
+     - Every stage leaves reset no earlier than the stage it sends to, and the first accepted edge is specified.
+     - ``resets``
+   * - R8
+     - A synchronous row clear with an unreset counter clears only row 0, or is X in a four-state simulation.
+     - serious
+     - The row counter is reset and all 512 records are cleared in the 128 cycles after reset, with the block held in
+       an extended internal reset.
+     - ``resets``, ``random``
+   * - R9
+     - A zero seed stops every drop.
+     - moderate
+     - Bit 0 of a written seed is forced to 1, and each lane has its own nonzero reset seed.
+     - ``registers``
+   * - R10
+     - A record idle for 2^16 epochs looks fresh because the stamp wraps.
+     - moderate
+     - No scrubber. The decay is specified modulo 2^16 with a bounded error.
+     - ``wrap``
+   * - R11
+     - The one-cycle record loop misses at SS with the subtract and five-level shifter inside it.
+     - serious
+     - Shift amounts are computed and registered in R, and a forwarded record shifts by 0 or 1.
+     - ``bypass``, placed timing of ``afd_lane``
+   * - R12
+     - The five-operand F update with forwarding does not fit one cycle.
+     - serious
+     - No forwarding, increments clamped to 18 bits, visibility at edge 10 with no margin.
+     - ``isolated`` (visibility at every lane), placed timing of ``afd_fairshare``
+   * - R13
+     - Counting pipeline fill, the throughput reads 4.797 decisions per ns against 4.8.
+     - moderate
+     - ``decisions_per_cycle`` counts from the first to the last verdict with every port busy every cycle.
+     - ``workload``
+   * - R14
+     - The first outline estimate leaves the top at 35% utilization.
+     - minor
+     - The die is sized from the partitions, channels and the top's cells at 52%.
+     - Floorplan check
+   * - R15
+     - The lane clock pin is listed on two edges.
+     - minor
+     - The lane ``clk`` pin is at mid-width on the edge toward the fair-share partition.
+     - Floorplan check
+   * - R16
+     - The locked cell ceilings are twice the planned estimates.
+     - moderate
+     - Not changed. The total is held by the placed count and NUM_CLASSES.
+     - README size row
+   * - S1
+     - Lightly loaded ports keep F[c] at F_MAX: three ports within their rate add positive integral terms faster than
+       an overloaded port subtracts, so the overloaded port is never policed.
+     - serious
+     - A positive integral term is ignored for class c while any port's bucket of class c was below L_REF, taken from a
+       registered per-class flag so that no stage is added.
+     - ``overload``
+   * - S2
+     - The top's station columns and channels are rows beside blocks, too short to receive tap cells from the stock
+       tap insertion, which leaves the stations in untied wells.
+     - serious
+     - The top's floorplan script places tap cells in every row segment of the columns, channels and south strip, and
+       fails if a segment has none.
+     - Floorplan check, sign-off placement check

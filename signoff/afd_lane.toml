@@ -1,0 +1,26 @@
+# Jabiru-AFD lane partition
+include = "signoff/afd_lane.limits.toml"
+design = "designs/afd_lane.json"
+
+[files]
+synth = "build/afd_lane/1_synth.v"
+odb = "build/afd_lane/6_final.odb"
+gds = "build/afd_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/afd_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afd_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out"]
+stage = "layout"
+reason = "the scan chain is stitched after global placement; scan_out is tied low in the RTL"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]

@@ -1,0 +1,44 @@
+# Jabiru-AFD top level
+include = "signoff/jabiru_afd.limits.toml"
+design = "designs/jabiru_afd.json"
+patience = 4
+
+[files]
+synth = "build/jabiru_afd/1_synth.v"
+odb = "build/jabiru_afd/6_final.odb"
+gds = "build/jabiru_afd/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jabiru_afd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jabiru_afd.shift.sdc"]
+
+[[macro]]
+name = "afd_lane"
+lef = "build/afd_lane/views/afd_lane.lef"
+gds = "build/afd_lane/6_final.gds"
+lib = { slow = "build/afd_lane/views/afd_lane_SS.lib", typical = "build/afd_lane/views/afd_lane_TT.lib", fast = "build/afd_lane/views/afd_lane_FF.lib" }
+
+[[macro]]
+name = "afd_fairshare"
+lef = "build/afd_fairshare/views/afd_fairshare.lef"
+gds = "build/afd_fairshare/6_final.gds"
+lib = { slow = "build/afd_fairshare/views/afd_fairshare_SS.lib", typical = "build/afd_fairshare/views/afd_fairshare_TT.lib", fast = "build/afd_fairshare/views/afd_fairshare_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, each synchronized by two flops of its own clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; scan_out is tied low in the RTL"
