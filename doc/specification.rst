@@ -1,0 +1,490 @@
+Jabiru-AFD specification
+========================
+
+Jabiru-AFD is the approximate-fair-drop policer for one group of four 800GbE ports. In every cycle each port can
+present one packet descriptor, and the block returns one verdict per descriptor, ten cycles later: admit or drop. A
+flow whose estimated rate is above the fair share of its traffic class is dropped with probability 1 - fair/rate. The
+fair share of each class is adjusted on every packet by a proportional-integral controller that watches one token
+bucket per port and class. The chip carries sixteen copies of the block.
+
+The block is built in ASAP7 for a core clock of 1.2 GHz (833 ps). Four ports at one decision per cycle give
+4 x 1.2005 G = 4.802 G decisions per second, which meets the 4.8 G target with 0.04% margin. Because that margin is
+so small, the throughput figure is counted from the first verdict to the last one of a sustained run, so pipeline fill
+is not charged against it.
+
+What you see at the ports and registers, in enough detail to verify the block, is given in the interface
+specification. This document explains how the block works and how it is built.
+
+Levels and sizes
+----------------
+
+The design has two levels. The top instantiates four copies of one lane partition and one fair-share partition. The
+sizes below are planned figures, to be replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Starting utilization
+   * - top
+     - ``jabiru_afd``
+     - 1
+     - 10,000 of its own
+     - 52% of the area outside the partitions
+   * - lane partition
+     - ``afd_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000 each, plus four SRAM macros
+     - 52% (cells and macros over core)
+   * - fair-share partition
+     - ``afd_fairshare``
+     - ``u_fairshare``
+     - 19,000
+     - 58%
+
+The total is about 117,000 placed cells and 16 macros. Every size comes from the package ``afd_pkg``, and the
+partitions are instantiated without parameter overrides. ``NUM_CLASSES`` is the sizing parameter. It is 8 as planned,
+and any value from 4 to 12 is accepted, chosen after the first synthesis to bring the placed total nearest 117,000.
+The reference model reads it from the package, so the test cases follow it.
+
+The flow-record memory is the kit's two-port ``fakeregfile_128x64`` (one read port and one write port, separate
+``rclk`` and ``wclk``, 8.36 x 33.6 um, all signal pins on the west edge on M4). It is instantiated only inside the
+wrapper ``afd_sram_128x64``. Its Liberty view is typical-only, so timing that rests on it is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+   * - ``clk``
+     - 833 ps in ``func``, 10 ns in ``shift``
+     - everything except the APB slave
+   * - ``pclk``
+     - 10 ns in both modes
+     - the APB slave and its half of the register handshake
+
+The two clocks are asynchronous. ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the pins.
+Each is synchronized by two flops of its own clock in the wrapper ``afd_sync``. Every flop has a synchronous reset,
+because no ASAP7 scan flop has a reset pin. The synchronized core reset reaches each partition through a register in
+the top and a second register inside the partition, so it is an ordinary timed signal there.
+
+Counting the first rising ``clk`` edge after ``rst_n`` rises as edge 1, the core comes out of reset as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 2
+     - the synchronizer output releases
+   * - 3
+     - the top's own reset register and the partition reset registers in the top release, the epoch prescaler starts
+   * - 4
+     - each partition's own reset register releases
+   * - 5 to 132
+     - each lane writes zeros to rows 0 to 127 of its four banks
+   * - 136
+     - the first edge that accepts a descriptor (``ACCEPT_EDGE``)
+
+Between the release and edge 136 the block is in an extended internal reset. Every stage leaves reset no earlier than
+the stage it sends to, so a descriptor that the top accepts is never cleared further on. The minimum length of
+``rst_n`` is 16 ``clk`` cycles and the minimum length of ``presetn`` is 4 ``pclk`` cycles. Both are long enough for
+the synchronizer and the reset registers (four ``clk`` edges) and for the two-flop synchronizer of ``presetn`` in
+both clock domains.
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both clocks at 10 ns). Full scan uses
+seven chains: one per lane, one for the fair-share partition, one for the top's ``clk`` flops and one for its
+``pclk`` flops. No chain mixes clocks, so no lockup latch is needed.
+
+Clock gating is used throughout. The top gates each lane and the fair-share partition with one ICG each, placed at
+the clock root, and each macro's ``rclk`` and ``wclk`` has its own ICG inside the lane. Every ICG has its test enable
+on ``scan_en``. A root gate's enable is a register next to the gate, loaded on every edge with the partition's inputs
+that arrive at the next edge, its ``busy`` output and the reset force. It therefore covers every stage in flight,
+including the cycle that the enable register adds, up to the edge that clears the last valid bit leaving the
+partition, so every valid output of a partition is 0 whenever its gate is closed. Each gate is forced on from the
+core reset until the partition's own reset register has released. Gating never changes state. The lane state changes
+only when a packet, a register access or a reset passes, so the flow-record stamps use the epoch counter in the top
+and the LFSR steps once per packet. The fair-share partition stays clocked until every token bucket that refill would
+still change is full.
+
+Pipeline
+--------
+
+Edges are counted from the cycle in which a descriptor is at the port (cycle 0). The descriptor is sampled at edge
+1, and its verdict is on ``verdict_data`` during cycle 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Lane ``p``
+     - Fair-share partition
+     - Top
+   * - 1
+     -
+     -
+     - west station registers the descriptor, root gate enable for lane ``p`` registered from ``desc_valid[p]``,
+       epoch counter value that the packet will use
+   * - 2
+     - L0 input register, samples ``epoch``, drives the fair-share request
+     -
+     -
+   * - 3
+     - CRC-32 of the key registered
+     -
+     - request station
+   * - 4
+     - macro samples the read address
+     - F0 request register
+     -
+   * - 5
+     - R: read data, bank mux and decay shift amounts registered
+     - F1: bucket update, response loads F[class] as held before this edge
+     -
+   * - 6
+     - U: record update registered and driven to the write port
+     - increment registered
+     - response station
+   * - 7
+     - macro samples the write, response register, product stage 1
+     - F[class] written
+     -
+   * - 8
+     - product stage 2
+     -
+     -
+   * - 9
+     - decision, counters, lane verdict register, ``fs_ret`` driven
+     -
+     -
+   * - 10
+     -
+     -
+     - east station drives ``verdict_data``, return station
+   * - 11
+     -
+     - F0 return register
+     -
+   * - 12
+     -
+     - return added to the bucket
+     -
+
+Descriptor to verdict is 10 cycles against a limit of 14, a margin of 4. A packet's fair-share update is written at
+its edge 7. A packet presented 3 cycles later has its F1 edge at edge 8 of the first packet, so it reads the new
+value, and its response reaches its lane response register at edge 10 of the first packet. A packet presented 2
+cycles later reads F at edge 7, before the write, and sees the old value. The update is therefore visible at every
+lane within 10 cycles, against a limit of 10. That bound has no margin, so no stage may be added between a lane's
+request register and its response register. Forwarding the value being written would gain a cycle, but it does not
+fit in one cycle at the slow corner.
+
+Lane partition
+--------------
+
+Descriptor and hash
+~~~~~~~~~~~~~~~~~~~
+
+The descriptor holds the flow key in bits [103:0], the length in bytes in [117:104] and the class in
+[117+W:118], where W is 3 when ``NUM_CLASSES`` is 8 or less and 4 above. Bits above the class are ignored. A class
+value at or above ``NUM_CLASSES``, which exists only when ``NUM_CLASSES`` is below 2^W, is a parser error. Such a
+descriptor is admitted with verdict {1, 0, 0, 0, class}, counted in the lane's ERRORS register, and sends no
+fair-share request. It does not touch the flow record, the LFSR or the class counters.
+
+The key is hashed with CRC-32 (IEEE 802.3, initial value all ones, reflected, final inversion) over its 13 bytes,
+key[7:0] first. Bits [8:7] of the CRC select the bank and bits [6:0] the row, so nine bits select one of 512 records,
+and flows that alias share a record.
+
+Flow record
+~~~~~~~~~~~
+
+The 64-bit record is {stamp[63:48], shadow[47:24], rate[23:0]}. ``rate`` is a decaying byte count that halves at every
+epoch boundary, ``shadow`` is the same with a window four times longer, and ``stamp`` is the epoch of the last update.
+A packet of length ``len`` with epoch E updates the record as follows.
+
+.. code-block:: text
+
+   d       = (E - stamp) mod 2^16
+   ds      = ((E >> 2) - (stamp >> 2)) mod 2^14
+   rate'   = min(2^24 - 1, (d  >= 24 ? 0 : rate   >> d)  + len)
+   shadow' = min(2^24 - 1, (ds >= 24 ? 0 : shadow >> ds) + len)
+   stamp'  = E
+
+E is the value of the epoch counter after the packet's edge 1, which the lane samples at edge 2. The decision uses
+``rate'`` and ``shadow'``.
+
+Every packet sees the record as left by every earlier packet of its lane. A record is read at edge 4 and written at
+edge 7 of its packet, so the next three packets could see a stale copy. The lane closes that gap with a bypass. The
+loop mux takes U when the previous packet had the same record. R loads the U value when the packet two cycles
+earlier had the same record, and the value of a hold register written from U when the packet three cycles earlier
+had it. The last case also covers a read and a write of one row on the same edge, which the macro leaves undefined.
+The shift amounts are computed from the read data and registered in R. A record taken through the bypass is at most
+three cycles old, so its shift is 0 or 1, taken from a registered epoch-tick flag. This requires an epoch period of at
+least 4 cycles, which is why EPOCH_SHIFT values 0 and 1 act as 2. The loop is then the bypass mux, the shifter, a
+24-bit add and saturation, about 470 ps at the slow corner.
+
+Modulo-2^16 approximation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The elapsed time is taken modulo 2^16 epochs, and no scrubber rewrites idle records, because its writes would race
+the bypass. A record that has been idle for k x 2^16 + d epochs with d below 24 therefore decays by d, not to zero.
+The leftover part of the old rate halves every epoch and is gone at most 24 epochs after the record's next packet.
+The same holds for ``shadow`` with 2^16 epochs and 96 epochs (24 windows of four epochs). With the reset value of
+EPOCH_SHIFT (10), 2^16 epochs are 55.9 ms, so the error needs a flow that returns after an idle time within 20 us of
+a multiple of 55.9 ms, and it lasts at most 20 us.
+
+Row clear
+~~~~~~~~~
+
+After the partition's own reset register releases, a 7-bit row counter that the reset clears steps through rows 0
+to 127 and writes zeros to all four banks, at edges 5 to 132. No descriptor is accepted before edge 136, so every
+record reads as zero after a reset.
+
+Decision
+~~~~~~~~
+
+The response carries the fair share F (16 bits) for the packet's class. The lane's SHARE_SHIFT S scales it to
+fair = F x 2^S. The verdict bits are computed at edge 9.
+
+.. code-block:: text
+
+   over       = rate' > fair
+   persistent = shadow' > 4 x fair
+   drop       = POLICE_EN and over and (U16 x rate' >= fair x 2^16)
+
+U16 is drawn from a 32-bit Fibonacci LFSR with the polynomial x^32 + x^22 + x^2 + x + 1. One step shifts the state
+left and inserts s[31] ^ s[21] ^ s[1] ^ s[0] at bit 0. A fixed XOR network advances the state by 16 steps for each
+packet with a valid class, in packet order, and U16 is bits [15:0] of the new state, so each draw is fresh. A drop
+therefore happens with probability 1 - fair/rate', rounded to 1/65536. The reset seed of lane p is
+0xACE1_0001 + p x 2^28, and bit 0 of a written seed is forced to 1 so the state never becomes zero. The 24 x 16
+product is split over edges 7 and 8.
+
+The lane verdict byte is {valid, drop, over, persistent, class[3:0]}. Four 48-bit counters per class count admitted
+packets, admitted bytes, dropped packets and dropped bytes. For every dropped packet the lane drives the class and
+length on ``fs_ret_*`` from the verdict register for one cycle.
+
+Fair-share partition
+--------------------
+
+The partition holds a token bucket ``bucket[p][c]`` and a previous error ``e_prev[p][c]`` for every port and class
+(signed, 21 bits, reset 16384), and a fair share ``F[c]`` for every class (16 bits, reset 0xFFFF). It has four
+request ports, four return ports and four response ports, one of each for every lane.
+
+Bucket update
+~~~~~~~~~~~~~
+
+On every edge each bucket gains its class rate R[c], loses the length of a request from its port and class at F1 and
+regains the length of a return from its port and class at this edge.
+
+.. code-block:: text
+
+   bucket' = clamp(bucket + R[c] - request_len + return_len, -B[c], B[c])
+
+The sum is formed in enough bits not to overflow. Buckets floor at -B[c]. Since every dropped packet's length comes
+back, a bucket measures the admitted load of its port, a few cycles late.
+
+Controller
+~~~~~~~~~~
+
+A request at F1 uses e = bucket' of its own bucket as its error and computes an increment with a
+proportional-integral law in velocity form. Shifts are arithmetic and round toward minus infinity.
+
+.. code-block:: text
+
+   P   = (e - e_prev[p][c]) >>> KP
+   I   = (e - L_REF) >>> KI
+   I   = 0  if I > 0 and under[c]
+   inc = clamp(P + I, -2^17, 2^17 - 1)
+   e_prev[p][c] = e
+
+``under[c]`` is set while any port's bucket of class c was below L_REF before the edge. It keeps a lightly loaded
+port, whose bucket is full, from raising F while another port overloads the class. Without it, the full buckets of
+the quiet ports would hold F up and the overloading port would keep its excess.
+
+Two edges after F1 the partition writes
+
+.. code-block:: text
+
+   F[c] = clampF(F[c] + sum of inc of every request of class c at that F1 edge)
+   clampF(x) = x > F_MAX[c] ? F_MAX[c] : (x < F_MIN[c] ? F_MIN[c] : x)
+
+F[c] is written only on edges that follow a request of class c at F1 two edges earlier. The increments are clamped
+to 18 bits so that the five-operand add with its clamp fits one cycle. When several lanes send one class in the same
+cycle, their increments add, so their order does not matter. The response to a request carries its class and F[class]
+as held before its F1 edge, at a fixed latency. Nothing stalls, so the lane matches responses by position and checks
+the class.
+
+Top
+---
+
+The top holds the west descriptor stations, the request, response and return stations in the channels, the east
+verdict stations, the clock root with its gates, the reset synchronizers, the epoch counter and the register block.
+The verdict merge registers the four lane verdict bytes onto ``verdict_data``. A lane in reset drives no valid
+verdict.
+
+Epoch counter
+~~~~~~~~~~~~~
+
+A free-running prescaler counts edges from edge 3 of the reset timeline, starting at 0. The 16-bit epoch counter
+increments on every edge at which the low EPOCH_SHIFT bits of the prescaler are all ones, so the epoch period is
+2^EPOCH_SHIFT cycles. Without register writes, the epoch after edge n of the reset timeline is floor((n - 3) / 2^s).
+Writing EPOCH_SHIFT does not restart the prescaler. Writing EPOCH sets the counter.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register block is split at the clock boundary. The ``pclk`` half is the APB slave with one request register
+(address, write data, write flag). The ``clk`` half holds all configuration and status registers and drives each
+partition's register port. The halves use a four-phase level handshake. The request is held while ``req`` is high
+and the read data is held while ``ack`` is high, so only the two level signals cross between the clocks, each
+through a two-flop synchronizer. The ``clk`` half of the handshake is reset by ``presetn`` synchronized into ``clk``,
+never by the core reset. During a core reset and its extension it answers every request with ``ack`` and an error
+flag, so ``ack`` and the read data always fall after ``req``, and the slave ends the access with ``apb_pslverr``.
+
+A partition register port takes a request as a one-cycle valid. A write takes effect at that edge, and the read data
+is registered one edge later and held until the next request.
+
+Floorplan
+---------
+
+The die is a rectangle twice as tall as it is wide. Descriptors enter on the west edge, verdicts leave on the east
+edge, and APB, clocks, resets and scan are on the south edge. Each partition is a band across the die, so its
+descriptor pins face the west stations and its verdict pins the east stations. From north to south the bands are
+``u_lane0``, ``u_lane1``, ``u_fairshare``, ``u_lane2`` and ``u_lane3``, which puts the fair-share partition at most
+one band away from every lane. ``u_lane0`` and ``u_lane1`` are placed in R0, ``u_lane2`` and ``u_lane3`` in MX, so
+every lane's fair-share edge faces the middle.
+
+The sizes are derived from about 0.10 um² per placed cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Area
+   * - lane cells
+     - 22,000 x 0.10 um²
+     - 2,200 um²
+   * - lane macros
+     - 4 x 8.36 x 33.6 um
+     - 1,124 um²
+   * - lane partition
+     - 3,324 um² at 52%
+     - 6,400 um²
+   * - fair-share partition
+     - 1,900 um² at 58%
+     - 3,300 um²
+   * - top cells
+     - 1,000 um² at 52%
+     - 1,900 um²
+   * - partitions
+     - 4 x 6,400 + 3,300
+     - 28,900 um²
+
+The top's own cells sit in a west column and an east column of 2.5 um each and in a south strip. The request,
+response and return stations sit in the two channels next to ``u_fairshare``. The two outer channels only separate
+the lanes. With four channels of 4 um, the band width is W - 5 um and the height is 2W, so
+28,900 / (W - 5) + 16 + strip = 2W. The columns take 2 x 2.5 x 256 = 1,280 um² of the top's 1,900 um², and the
+strip takes the remaining 620 um², which is 5 um over the band width. The result is a die of about
+128 x 256 um, with bands 123 um wide, lanes 52.0 um tall and the fair-share partition 26.8 um tall. The plan's first
+estimate of 124 x 248 um left no room for the channels. The outline is fixed after the first synthesis, from the
+measured cell areas.
+
+Inside a lane the hash logic is on the west side and the decision and counters on the east side. The four macros
+form a 33.4 x 33.6 um cluster in the middle, flush with the edge away from the fair-share partition, because rows
+under 14 um wide beside a macro get no taps. That leaves 18.4 um of rows between the cluster and the fair-share edge.
+The macro pin edges face the read-modify-write logic. Request, response, return and clock pins are on the edge toward
+the fair-share partition, with ``clk`` at mid-width where the M7 trunk ends.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge. The root gates drive M7 trunks up the middle of the die to each
+partition's clock pin. Each partition builds its own tree from its pin, and the top balances its trunks and its own
+sinks to the same total insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - partition pin to sinks, lane (macro clock pins included)
+     - at most 250 ps
+   * - partition pin to sinks, fair-share partition
+     - within 25 ps of the lane's
+   * - pad to sinks, every flop and macro clock pin, flat
+     - target 500 ps, limit 595 ps
+   * - skew, flat over ``clk``
+     - at most 100 ps, split as 40 ps inside a partition, 30 ps between partitions and 30 ps for the top
+
+Hold is closed at the fast corner with 5% OCV on every boundary. Every boundary signal is registered on both sides,
+and hold buffers stay under 10% of the standard-cell area at every level.
+
+Power grid and routing
+----------------------
+
+Partitions route signals on M2 to M6 and supplies up to M6, with M1 and M2 rails, M5 and M6 straps, and M5 straps
+across each macro's M4 supply pins. The M6 straps are the partition's supply pins. The top routes signals on M2 to M7,
+crossing partitions on M7 only, and carries supplies on M7, M8 and M9, fed from bump sites on M9.
+
+The static IR drop limit is 2% per rail. The drops of the two levels add, so the limit is split as 1.5% for the top
+and 0.5% for each partition. At 0.63 V that is 9.5 mV in the top grid and 3.2 mV inside a partition. Each macro is
+taken as 3 mW, so the 16 macros draw 48 mW, 76 mA at 0.63 V. LVT is the main threshold flavour, SLVT is kept to at
+most 35% of cells, and RVT serves non-critical paths and hold buffers.
+
+Verification
+------------
+
+The Python reference model (``model/afd_model.py``) is cycle-accurate at the ports of ``jabiru_afd``. It follows the
+edge numbers above, reads ``NUM_CLASSES`` from the package, and checks the rules of the case files. A register access
+takes effect at an unknown edge of its window, so the model runs every case six times with the accesses at
+different points of their windows and fails if the verdicts or read data differ. ``model/gen_cases.py`` builds the
+cases from fixed seeds and writes ``tests/cases/NAME.in`` and ``NAME.exp``. The testbench drives the ``.in`` file,
+checks every cycle of ``verdict_data`` against the ``.exp`` file and every APB response against its line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - ``random``
+     - random traffic on all ports with heavy key reuse and aliasing keys, every class value, random lengths,
+       policing with a low fair share, counters read back
+   * - ``bypass``
+     - one record at distances 1 to 8 before, on and after epoch boundaries (EPOCH_SHIFT 2) on every port, aliasing
+       keys, with pinned fair shares
+   * - ``isolated``
+     - single packets with idle gaps of 1 to 20 cycles (exactly one verdict each), one class from all four lanes in
+       one cycle, and the 10-cycle visibility bound: every lane sees the old F 2 cycles after the update's packet and
+       the new F 3 cycles after it, with different over bits
+   * - ``overload``
+     - one class overloaded on port 0 while ports 1 to 3 send it lightly, and a second class overloaded on one port;
+       F falls and the admitted bytes settle near R
+   * - ``registers``
+     - identity, reset values, write and read-back, unmapped addresses, a counter read across a carry into bit 32,
+       a zero seed, epoch write and read
+   * - ``wrap``
+     - records revisited across the 2^16-epoch stamp wrap, and the drop fraction and drop runs of one flow above its
+       share
+   * - ``resets``
+     - core reset in mid-traffic at 16 cycles, descriptors at the first accepted cycle and around it on every port,
+       back-to-back resets, APB reset alone, both resets together, accesses during and after each reset
+   * - ``apb_reset``
+     - a core reset starting in each of 60 consecutive cycles of an APB write or read, then a normal access
+   * - ``workload``
+     - a descriptor on every port in every cycle for 3,000 cycles, then the refill wait and a 1,000-cycle idle window
+       for power; the bench prints ``FIGURE decisions_per_cycle``
+
+The overload case uses a 2^7-cycle epoch, B = 8192, KP = 2, KI = 7 and F_MAX = 8192 so that it settles within
+its 3,500 cycles of traffic. The generator prints F and the admitted bytes per cycle for each eighth of the run. In
+the second half, port 0 admits 21.5 bytes per cycle of the lightly shared class, and the single overloaded port of
+the other class admits 19.0, both against R = 20. That class's F, sampled at the end of each window, stays between
+780 and 1,480, well above F_MIN. With the reset settings (B = 16384, KP = 4, KI = 10, EPOCH_SHIFT 10) the same traffic takes about
+30,000 cycles to settle the single-port class and more than 60,000 cycles for the shared one, which is too long for
+a simulated case. The generator runs that version in the model alone and prints it for comparison.
