@@ -70,6 +70,7 @@
       "+case=wrap",
       "+case=resets",
       "+case=apb_reset",
+      "+case=limits",
       "+case=workload"
     ],
     "timescale": "1ns/1ps"

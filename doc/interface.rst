@@ -297,6 +297,10 @@ follow the new value from that edge, and the prescaler is not restarted. At EPOC
 after an EPOCH_SHIFT change is known only within the number of ticks in the access, while the positions of the
 ticks are exact.
 
+An EPOCH write moves the epoch by more than one between two packets. A record forwarded through the one-cycle update
+loop (the same record one cycle earlier) then decays by one epoch step at most, whatever the jump. Write EPOCH only
+while no descriptor is in flight, as for any other configuration.
+
 Resets
 ------
 
@@ -400,6 +404,8 @@ Numbers are decimal except hexadecimal address and data fields, which have no pr
      - wait until cycle c
    * - ``D c p data``
      - descriptor (32 hexadecimal digits) on port p in cycle c
+   * - ``S c p n data``
+     - the same descriptor on port p in every cycle from c to c+n-1, run in parallel with the reader
    * - ``W addr data``
      - write that must complete without error
    * - ``C addr data``
@@ -419,7 +425,9 @@ Every cycle not listed must show 0. Each case starts with ``X 0 16``, and ``pres
 
 The generator keeps these rules, and the model fails on any case that breaks them. It allows 80 ``clk`` cycles for
 each APB access, and one more slot for an access that an APB reset cuts. Every configuration write lies where no
-descriptor is in flight. Every EPOCH access, and every EPOCH_SHIFT write, lies in a window without an epoch tick
-under the value in force before it. Every ``C`` and ``W`` lies outside all resets, every ``E`` lies wholly inside
-a core reset. The model runs each case with every access at six points of its window and fails if any verdict or read
-data differs.
+descriptor is in flight, with one exception. A counter word of lane p may be written while the only descriptors in
+flight are those of ``S`` lines on port p. The model then works out the counter for the write at every edge of its
+window, with the packet update at that edge lost, and fails unless every edge gives the same value. Every EPOCH
+access, and every EPOCH_SHIFT write, lies in a window without an epoch tick under the value in force before it. Every
+``C`` and ``W`` lies outside all resets, every ``E`` lies wholly inside a core reset. The model runs each case with
+every access at six points of its window and fails if any verdict or read data differs.

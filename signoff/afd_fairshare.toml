@@ -15,6 +15,23 @@ sdc = ["constraints/afd_fairshare.func.sdc"]
 name = "shift"
 sdc = ["constraints/afd_fairshare.shift.sdc"]
 
+# Port budgets toward the top's station registers, first round
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out"]

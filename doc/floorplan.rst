@@ -1,0 +1,146 @@
+Jabiru-AFD top floorplan
+========================
+
+The top level of Jabiru-AFD is a die twice as tall as it is wide, filled by five partition bands. Each band spans
+the die from west to east between two narrow station columns. From north to south the bands are ``u_lane0`` and
+``u_lane1`` in R0, ``u_fairshare`` in R0, and ``u_lane2`` and ``u_lane3`` in MX, so that every lane's fair-share edge
+faces the middle. Descriptors enter on the west edge and verdicts leave on the east edge, each level with its lane.
+APB, clocks, resets and scan are on the south edge, with ``clk`` at mid-width under the clock trunks. The top's own
+cells sit in the two columns, in the four channels between the bands and in a strip along the south edge.
+
+The flow is ``flow/top_floorplan.tcl``, ``flow/top_pdn.tcl`` and ``flow/top_place.tcl``, with the settings in
+``flow/jabiru_afd.tcl``. You build it with ``make jabiru_afd-place`` once both partitions are placed. The partitions
+come in as views written by ``flow/abstract.tcl`` from their placed databases: an abstract LEF and one Liberty timing
+model for each of the SS, TT and FF corners, each written in a session with that corner alone.
+
+Outline
+-------
+
+The outline is derived from the partitions' placed sizes, which the floorplan script reads from their abstracts.
+All partitions are 135 um wide. The lane is 52.38 um tall and the fair-share partition 69.66 um, which is taller than
+the specification's estimate because its first synthesis gave about twice the planned cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - west column, least
+     - 129 station flops of 0.36 um² and their port buffers per lane band at 52%, plus the 0.54 um keep-out and one
+       M7 supply pair, on the 0.432 um grid common to M5 tracks and sites
+     - 4.32 um
+   * - east column, least
+     - one scan flop beside the 0.54 um keep-out and one M7 supply pair
+     - 2.70 um
+   * - channel, least
+     - two lanes' request, response and return stations (118 flops) at 52% over 135 um, plus two keep-outs
+     - 3.24 um
+   * - south strip, least
+     - register block, synchronizers and clock root, plus one keep-out
+     - 5.40 um
+   * - width from the bands
+     - 4.32 + 135 + 2.70
+     - 142.02 um
+   * - height from the stack
+     - 4 x 52.38 + 69.66 + 4 x 3.24 + 5.40 + 2 x 0.27 (core margins)
+     - 298.08 um
+   * - die
+     - width = max(142.02, 298.08 / 2), rounded up to a row height; height = 2 x width
+     - 149.04 x 298.08 um
+
+The stack of bands sets the height, so the die is wider than the bands need. The 7.02 um of extra width is split
+between the columns, 3.51 um each, so that the bands stay centred under the clock pin. That gives a west column of
+7.83 um and an east column of 6.21 um. The height left for channels and strip is 298.08 - 0.54 - 279.18 = 18.36 um.
+Each channel takes its least width, and the strip takes the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Orientation
+     - Origin (um)
+     - Channel below (um)
+   * - ``u_lane0``
+     - R0
+     - (7.83, 245.16)
+     - 3.24
+   * - ``u_lane1``
+     - R0
+     - (7.83, 189.54)
+     - 3.24
+   * - ``u_fairshare``
+     - R0
+     - (7.83, 116.64)
+     - 3.24
+   * - ``u_lane2``
+     - MX
+     - (7.83, 61.02)
+     - 3.24
+   * - ``u_lane3``
+     - MX
+     - (7.83, 5.40)
+     - south strip, 5.40
+
+Each band is first placed at its derived origin and then moved west and south by less than one track, so that its
+pins on the first horizontal and first vertical pin layer lie on the top's tracks in either orientation. The
+channels therefore come out a few nanometres wider than listed; the script fails if any exceeds 12 um. The numbers
+above are those of the first placed partitions and follow them when the partitions change.
+
+The top's own cells take about 600 um², so they fill about 9% of the area outside the partitions. The
+specification's starting utilization of 52% for the top cannot be reached with bands of this size in an outline of
+this shape. The floorplan check therefore holds the top to 52% as a ceiling.
+
+Rows, keep-outs and taps
+------------------------
+
+Rows cover the core, which stops one row short of the south and north die edges so that no rail lies on the die
+edge. Rows are cut 0.54 um around each band. Rows in the columns and channels are too short for the tap cell
+command's own placement beside a block, so the script places ``TAPCELL_ASAP7_75t_R`` in every row segment, at the
+segment's west end and then every 25 um. No cell is then more than 25 um from a tap along its row, against the
+30 um rule, and the script fails if a segment has no tap.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Placement
+   * - ``desc_valid[p]``, ``desc_data[128p+127:128p]``
+     - west
+     - level with the matching pin of ``u_lanep``, on its layer
+   * - ``verdict_data[8p+7:8p]``
+     - east
+     - level with the matching ``verdict`` pin of ``u_lanep``, on its layer
+   * - ``clk``
+     - south
+     - mid-width
+   * - ``apb_*``, ``presetn``, ``pclk``
+     - south
+     - spread over 8% to 46% of the width, on M5
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - spread over 54% to 80% of the width, on M5
+
+Power grid and routing layers
+-----------------------------
+
+M1 and M2 rails follow the rows and rise to M7 straps through stacked vias. The M7 straps run north to south in
+pairs of 0.544 um at a pitch of 10.8 um, with the first pair in the west column and one more pair in the east column,
+so that every row segment of the columns reaches a strap. They cross every band and connect to the partitions' M6
+supply straps, with the V6 cuts spread to a pitch of 0.078 um to meet the cut spacing rule. M8 and M9 straps of
+1.6 um at a pitch of 21.6 um carry the supplies to the M9 bump sites, and the M9 straps are the top's supply pins.
+Signals route on M2 to M7. Over a band the abstract blocks M1 to M6, so signals cross partitions on M7 only.
+
+Checks
+------
+
+``tests/check_floorplan.py`` holds a placed database and the flow settings to these targets: utilization at the
+floorplan and after placement, keep-outs, pin sides, band orientation and channel widths, routing and supply layers
+against the limits, and scan chains. It walks every chain from ``scan_in`` to ``scan_out``. Chains 0 to 3 must pass
+exactly through ``u_lane0`` to ``u_lane3`` and chain 4 through ``u_fairshare``. Chains 5 and 6 must hold the top's
+``clk`` and ``pclk`` flops alone, with every scan flop on one chain. You run it with ``make check-floorplan-top``, and
+``make check-floorplan-fault`` shows it failing on a keep-out wider than the floorplan's.

@@ -1,0 +1,68 @@
+# Fair-share partition settings
+
+# Synthesis
+set top afd_fairshare
+set synth_vts {LVT RVT SLVT}
+set macro_masters {}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 4
+set scan_enable scan_en
+
+# Floorplan
+set die_width 135.0
+set core_margin 0.54
+# 268 rows put 58% of cells and taps over the core.
+set core_rows 268
+set die_height [expr {$core_rows * 0.27 + 2 * $core_margin}]
+set macro_halo 2.0
+set middle [expr {$die_width / 2}]
+
+# List the request pins of one lane, then its response and return pins
+proc lane_pins {lane} {
+  set request [list [format {fs_req_valid\[%d\]} $lane]]
+  set response [list [format {fs_rsp_valid\[%d\]} $lane] [format {fs_ret_valid\[%d\]} $lane]]
+  for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} {
+    lappend request [format {fs_req_class\[%d\]} $bit]
+    lappend response [format {fs_rsp_class\[%d\]} $bit] [format {fs_ret_class\[%d\]} $bit]
+  }
+  for {set bit [expr {14 * $lane}]} {$bit < 14 * $lane + 14} {incr bit} {
+    lappend request [format {fs_req_len\[%d\]} $bit]
+    lappend response [format {fs_ret_len\[%d\]} $bit]
+  }
+  for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
+    lappend response [format {fs_rsp_share\[%d\]} $bit]
+  }
+  return [list $request $response]
+}
+
+# Lanes 0 and 1 lie north, lanes 2 and 3 south; the nearer lane takes the stretch next to the middle.
+lassign [lane_pins 0] lane0_request lane0_response
+lassign [lane_pins 1] lane1_request lane1_response
+lassign [lane_pins 2] lane2_request lane2_response
+lassign [lane_pins 3] lane3_request lane3_response
+set pin_groups [list \
+  [list north [expr {$middle - 30}] [expr {$middle - 16}] $lane0_request] \
+  [list north [expr {$middle - 15}] [expr {$middle - 1}] $lane1_request] \
+  [list north [expr {$middle + 1}] [expr {$middle + 16}] $lane1_response] \
+  [list north [expr {$middle + 17}] [expr {$middle + 32}] $lane0_response] \
+  [list south $middle $middle {clk}] \
+  [list south [expr {$middle - 15}] [expr {$middle - 1}] $lane2_request] \
+  [list south [expr {$middle - 30}] [expr {$middle - 16}] $lane3_request] \
+  [list south [expr {$middle + 1}] [expr {$middle + 16}] $lane2_response] \
+  [list south [expr {$middle + 17}] [expr {$middle + 32}] $lane3_response] \
+  [list south [expr {$middle - 50}] [expr {$middle - 31}] {rst scan_*}] \
+  [list south [expr {$middle + 33}] [expr {$middle + 62}] {cfg_* busy}] \
+]
+
+# Power grid
+set strap_pitch 5.4
+
+# Placement
+set place_density 0.66
+# Repair only the worst tenth of the failing endpoints, to bound the run while the RTL still misses by far.
+set repair_tns_percent 10
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFASRHQNx1*}
+set scan_in scan_in
+set scan_out scan_out
+set scan_strip_width 4.0
+set scan_avoid_last {*sync_meta*}

@@ -1,0 +1,43 @@
+# Lane partition settings
+
+# Synthesis
+set top afd_lane
+set synth_vts {LVT RVT SLVT}
+set macro_masters {fakeregfile_128x64}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 4
+set scan_enable scan_en
+
+# Floorplan
+set die_width 135.0
+set core_margin 0.54
+# 190 rows put 51% of cells, taps and macros over the core, and a count of 8k + 6 rows keeps the core's top
+# edge on the M4 track grid for the macro pins.
+set core_rows 190
+set die_height [expr {$core_rows * 0.27 + 2 * $core_margin}]
+# Each 12 um channel keeps 8 um of rows between the halos of two facing pin edges.
+set macro_channel 12.0
+set macro_halo 2.0
+set middle [expr {$die_width / 2}]
+set pin_groups [list \
+  [list west 1.0 [expr {$die_height - 1.0}] {desc_valid desc_data*}] \
+  [list east 1.0 [expr {$die_height - 1.0}] {verdict*}] \
+  [list south $middle $middle {clk}] \
+  [list south [expr {$middle - 14}] [expr {$middle - 1}] {fs_req_*}] \
+  [list south [expr {$middle + 1}] [expr {$middle + 16}] {fs_rsp_* fs_ret_*}] \
+  [list south [expr {$middle - 40}] [expr {$middle - 15}] {epoch* rst lane_id* scan_*}] \
+  [list south [expr {$middle + 17}] [expr {$middle + 50}] {cfg_* busy}] \
+]
+
+# Power grid
+set strap_pitch 5.4
+set macro_strap_pitch 2.16
+
+# Placement
+set place_density 0.62
+set repair_tns_percent 100
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFASRHQNx1*}
+set scan_in scan_in
+set scan_out scan_out
+set scan_strip_width 4.0
+set scan_avoid_last {*sync_meta*}

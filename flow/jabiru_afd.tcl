@@ -1,0 +1,77 @@
+# Jabiru-AFD top settings
+
+# Synthesis
+# The partitions are black boxes here and come in as their placed views. The SRAM is named only so
+# that the lane's source reads without error.
+set top jabiru_afd
+set partitions {afd_lane afd_fairshare}
+set clock_period 833
+set synth_vts {LVT RVT SLVT}
+set macro_masters {fakeregfile_128x64}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 4
+set scan_enable scan_en
+
+# Floorplan
+# Bands from north to south, with the orientation of each partition.
+set band_order {
+  u_lane0 R0
+  u_lane1 R0
+  u_fairshare R0
+  u_lane2 MX
+  u_lane3 MX
+}
+set west_column_um 4.32
+set east_column_um 2.70
+set channel_min_um 3.24
+set channel_max_um 12.0
+set track_margin_um 0.064
+set strip_min_um 5.40
+set die_step_um 0.27
+set core_margin_um 0.27
+set aspect_ratio 2.0
+set block_halo_um {0.54 0.54}
+set top_utilization_target 0.52
+
+# Pin sides and layers
+# Descriptor and verdict pins take the layer of the lane pins they face.
+set south_pin_layer M5
+set south_pin_groups {
+  west {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_prdata* apb_pready apb_pslverr presetn pclk}
+  middle {clk}
+  east {rst_n scan_en scan_in* scan_out*}
+}
+set south_west_span {0.08 0.46}
+set south_east_span {0.54 0.80}
+
+# Taps in every row segment
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_pitch_um 25.0
+
+# Power grid
+set rail_width_um 0.018
+set m7_width_um 0.544
+set m7_spacing_um 0.544
+set m7_pitch_um 10.8
+set m8_width_um 1.6
+set m8_spacing_um 1.6
+set m8_pitch_um 21.6
+set m9_width_um 1.6
+set m9_spacing_um 1.6
+set m9_pitch_um 21.6
+
+# Placement
+set place_density 0.55
+set signal_layers M2-M7
+set clock_layers M4-M7
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFASRHQNx1*}
+
+# Scan chains
+# Chains 0 to 4 pass through the partitions in this order; the top flops form one chain for each clock.
+set partition_chains {u_lane0 u_lane1 u_lane2 u_lane3 u_fairshare}
+set top_chains {
+  scan_in[5] scan_out[5] clk
+  scan_in[6] scan_out[6] pclk
+}
+set scan_strip_width 20.0
+set scan_avoid_last {*sync_meta*}

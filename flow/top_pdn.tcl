@@ -1,0 +1,66 @@
+# Jabiru-AFD top power grid
+
+source flow/kit.tcl
+read_db $out/2_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Find the station columns
+set band_west [expr {double([[$block getDieArea] xMax])}]
+set band_east 0.0
+foreach {instance orientation} $band_order {
+  set box [[$block findInst $instance] getBBox]
+  set band_west [expr {min($band_west, double([$box xMin]) / $dbu)}]
+  set band_east [expr {max($band_east, double([$box xMax]) / $dbu)}]
+}
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+lassign $block_halo_um halo_x halo_y
+set pair_width [expr {2 * $m7_width_um + $m7_spacing_um}]
+set west_offset [expr {($band_west - $halo_x - $pair_width) / 2}]
+set east_offset [expr {($band_east + $halo_x + $die_width - $pair_width) / 2}]
+if {$west_offset < 0 || $east_offset + $pair_width > $die_width} {
+  error "pdn: a station column is too narrow for a pair of M7 straps"
+}
+set m7_count [expr {int(floor(($band_east - $west_offset - $pair_width) / $m7_pitch_um)) + 1}]
+puts [format "pdn: M7 pairs from %.3f um every %.3f um (%d), and one at %.3f um in the east column" \
+  $west_offset $m7_pitch_um $m7_count $east_offset]
+
+# Build the core grid
+# Rails follow the rows of the columns, channels and south strip, and rise to M7 straps. The first M7
+# pair lies in the west column and one more in the east column, so that every row segment reaches one.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width_um -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width_um -followpins
+add_pdn_stripe -grid top -layer M7 -width $m7_width_um -spacing $m7_spacing_um -pitch $m7_pitch_um \
+  -offset $west_offset -number_of_straps $m7_count
+add_pdn_stripe -grid top -layer M7 -width $m7_width_um -spacing $m7_spacing_um -pitch $m7_pitch_um \
+  -offset $east_offset -number_of_straps 1
+add_pdn_stripe -grid top -layer M8 -width $m8_width_um -spacing $m8_spacing_um -pitch $m8_pitch_um \
+  -offset [expr {$m8_pitch_um / 2}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width_um -spacing $m9_spacing_um -pitch $m9_pitch_um \
+  -offset [expr {$m9_pitch_um / 2}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the partitions' M6 straps from the M7 straps
+# The default V6 arrays stand closer than the deck allows, so the cuts are spread.
+define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE \
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Check both supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $out/3_pdn.odb

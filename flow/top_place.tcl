@@ -1,0 +1,89 @@
+# Jabiru-AFD top placement
+
+source flow/kit.tcl
+source flow/scan.tcl
+read_db $out/3_pdn.odb
+
+# Time the partitions by their views
+foreach partition $partitions {
+  set views [file dirname $out]/$partition/views
+  read_liberty -corner ss $views/${partition}_SS.lib
+  read_liberty -corner ff $views/${partition}_FF.lib
+}
+read_constraints constraints/$top.func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $repair_dont_use
+
+# Place globally
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# Find the top flops of one clock
+# A flop belongs to the clock port that its clock pin reaches back to through clock gates.
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set gate [$driver getInst]
+      foreach pin {CLK A} {
+        set input [$gate findITerm $pin]
+        if {$input ne "NULL"} {
+          return [clock_port_of $input]
+        }
+      }
+    }
+  }
+  return ""
+}
+proc flops_of_clock {clock} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_port_of [$inst findITerm CLK]] eq $clock} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Stitch the top chains by clock and location
+foreach {scan_in scan_out clock} $top_chains {
+  scan_stitch $scan_in $scan_out $scan_strip_width $scan_avoid_last [flops_of_clock $clock]
+}
+
+# Buffer the ports
+# buffer_ports leaves out inputs under case analysis, so scan_en gets its buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set pin_box [[lindex [[[ord::get_db_block] findBTerm $scan_enable] getBPins] 0] getBBox]
+set scan_enable_location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu + 1.0}]]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $scan_enable -location $scan_enable_location \
+  -buffer_name scan_enable_input -net_name scan_enable_buffered
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+optimize_mirroring
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_stage_timing place
+report_cell_classes $out/reports/place_cells.txt
+report_design_area
+write_db $out/4_place.odb
+write_def $out/4_place.def
