@@ -455,7 +455,8 @@ checks every cycle of ``verdict_data`` against the ``.exp`` file and every APB r
      - What it covers
    * - ``random``
      - random traffic on all ports with heavy key reuse and aliasing keys, every class value, random lengths,
-       policing with a low fair share, counters read back
+       policing with a low fair share, every counter preloaded just below a carry into bit 32, then every counter,
+       SEED, ERRORS and F[c] read back
    * - ``bypass``
      - one record at distances 1 to 8 before, on and after epoch boundaries (EPOCH_SHIFT 2) on every port, aliasing
        keys, with pinned fair shares
@@ -468,7 +469,7 @@ checks every cycle of ``verdict_data`` against the ``.exp`` file and every APB r
        F falls and the admitted bytes settle near R
    * - ``registers``
      - identity, reset values, write and read-back, unmapped addresses, a counter read across a carry into bit 32,
-       a zero seed, epoch write and read
+       a zero seed, epoch write and read, and counter words written while a stream of dropped packets updates them
    * - ``wrap``
      - records revisited across the 2^16-epoch stamp wrap, and the drop fraction and drop runs of one flow above its
        share
@@ -477,9 +478,16 @@ checks every cycle of ``verdict_data`` against the ``.exp`` file and every APB r
        back-to-back resets, APB reset alone, both resets together, accesses during and after each reset
    * - ``apb_reset``
      - a core reset starting in each of 60 consecutive cycles of an APB write or read, then a normal access
+   * - ``limits``
+     - increments at both 18-bit limits summed into one F update, F moved across F_MIN and F_MAX by known sums, and
+       every bucket drained and refilled alone while the fair-share partition is otherwise idle, with F[c] checked
+       after each step
    * - ``workload``
      - a descriptor on every port in every cycle for 3,000 cycles, then the refill wait and a 1,000-cycle idle window
        for power; the bench prints ``FIGURE decisions_per_cycle``
+
+Every traffic case ends by reading F[c] of every class. The bench also keeps its own count of every lane counter,
+ERRORS and the LFSR state from the verdicts it sees, and reads all of them back at the end of every run.
 
 The overload case uses a 2^7-cycle epoch, B = 8192, KP = 2, KI = 7 and F_MAX = 8192 so that it settles within
 its 3,500 cycles of traffic. The generator prints F and the admitted bytes per cycle for each eighth of the run. In

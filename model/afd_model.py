@@ -72,6 +72,17 @@ def errors_addr(port):
     return lane_base(port) + 0x1F8
 
 
+def counter_word(addr, num_classes):
+    """Return (port, class, counter, high) for a lane counter word, else None."""
+    addr &= 0xFFC
+    if not 0x400 <= addr < 0x400 + 0x200 * PORTS:
+        return None
+    local = addr & 0x1FC
+    if local >= 0x1F0 or local >> 5 >= num_classes:
+        return None
+    return (addr - 0x400) >> 9, local >> 5, (local >> 3) & 3, bool(local & 4)
+
+
 class RuleError(Exception):
     pass
 
@@ -151,6 +162,8 @@ class Lane:
         self.counters = [[0, 0, 0, 0] for _ in range(self.num_classes)]
         self.errors = 0
         self.hold = 0
+        self.blocked = set()
+        self.updates = []
 
     def decide(self, packet):
         if not packet.valid_class:
@@ -179,11 +192,13 @@ class Lane:
         packet.over, packet.persistent, packet.drop = over, persistent, drop
         packet.verdict = 0x80 | (drop << 6) | (over << 5) | (persistent << 4) | packet.klass
 
-        # Count
+        # Count, unless a register write to the counter wins at this edge
         counters = self.counters[packet.klass]
         base = DROPPED_PACKETS if drop else ADMITTED_PACKETS
-        counters[base] = (counters[base] + 1) & COUNTER_MASK
-        counters[base + 1] = (counters[base + 1] + packet.length) & COUNTER_MASK
+        for counter, amount in ((base, 1), (base + 1, packet.length)):
+            self.updates.append((packet.klass, counter, amount))
+            if (packet.klass, counter) not in self.blocked:
+                counters[counter] = (counters[counter] + amount) & COUNTER_MASK
 
     def read(self, local, peek=False):
         if local == 0x1F0:
@@ -363,7 +378,7 @@ class Top:
 
 
 class Access:
-    __slots__ = ("index", "kind", "addr", "data", "low", "high", "maybe", "edge", "result")
+    __slots__ = ("index", "kind", "addr", "data", "low", "high", "maybe", "stream", "edge", "result")
 
     def __init__(self, index, kind, addr, data, low, high):
         self.index = index
@@ -373,6 +388,7 @@ class Access:
         self.low = low
         self.high = high
         self.maybe = False
+        self.stream = False
         self.edge = None
         self.result = None
 
@@ -384,6 +400,7 @@ class Result:
         self.packets = []
         self.end_cycle = 0
         self.share_log = []
+        self.stream_writes = []
 
 
 class Model:
@@ -467,6 +484,8 @@ def plan(ops, model):
     slot_base = 0
     slots = 0
     descriptors = defaultdict(list)
+    listed = defaultdict(list)
+    streamed = defaultdict(set)
     accesses = []
     last_descriptor_cycle = -100
     for index, op in enumerate(ops):
@@ -482,8 +501,9 @@ def plan(ops, model):
                 port = op[2]
                 require(0 <= port < PORTS, f"op {index}: bad port")
                 require(all(p != port for p, _ in descriptors[cycle]), f"op {index}: two descriptors on port {port} in cycle {cycle}")
-                require(cycle == cursor or not descriptors[cycle], f"op {index}: D lines of cycle {cycle} are not consecutive")
+                require(cycle == cursor or not listed[cycle], f"op {index}: D lines of cycle {cycle} are not consecutive")
                 descriptors[cycle].append((port, op[3]))
+                listed[cycle].append(port)
                 last_descriptor_cycle = max(last_descriptor_cycle, cycle)
             if cycle != slot_base or slots:
                 slot_base, slots = cycle, 0
@@ -499,6 +519,15 @@ def plan(ops, model):
             else:
                 require(length >= 4, f"op {index}: APB reset shorter than 4 pclk cycles")
                 model.apb_resets.append((start, length))
+        elif kind == "S":
+            start, port, count, value = op[1:]
+            require(start >= slot_base + APB_SLOT * slots, f"op {index} S {start}: reached only after cycle {start}")
+            require(0 <= port < PORTS and count >= 1, f"op {index}: bad port or length of a stream")
+            for cycle in range(start, start + count):
+                require(all(p != port for p, _ in descriptors[cycle]), f"op {index}: two descriptors on port {port} in cycle {cycle}")
+                descriptors[cycle].append((port, value))
+                streamed[cycle].add(port)
+            last_descriptor_cycle = max(last_descriptor_cycle, start + count - 1)
         elif kind in ("W", "C", "E", "WQ", "CQ"):
             slots += 1
             low = slot_base + 1 + APB_SLOT * (slots - 1)
@@ -531,8 +560,13 @@ def plan(ops, model):
         else:
             access.maybe = apb_reset
         if access.kind == "W":
-            busy = [c for c in descriptors if c + 1 <= access.high and c + RETURN_EDGE >= access.low]
-            require(not busy, f"{where}: configuration write while descriptors of cycles {sorted(busy)[:4]} are in flight")
+            busy = [(c, p) for c in descriptors if c + 1 <= access.high and c + RETURN_EDGE >= access.low
+                    for p, _ in descriptors[c]]
+            # Allow a counter word of a lane to be written while only a stream on that lane is in flight
+            target = counter_word(access.addr, model.num_classes)
+            access.stream = bool(busy) and target is not None and all(p == target[0] and p in streamed[c] for c, p in busy)
+            require(not busy or access.stream,
+                    f"{where}: configuration write while descriptors of cycles {sorted(c for c, _ in busy)[:4]} are in flight")
     return descriptors, accesses, end
 
 
@@ -548,6 +582,8 @@ def run(ops, num_classes, variant=0):
         by_edge[access.edge].append(access)
         starts[access.low].append(access)
     reset_edges = {start + 1: (start, length) for start, length in model.resets}
+    streams = [access for access in accesses if access.stream]
+    watched = {}
 
     result = Result()
     verdicts = result.verdicts
@@ -597,7 +633,22 @@ def run(ops, num_classes, variant=0):
         # Fair-share partition
         fairshare.step(edge, requests.pop(edge, ()), returns.pop(edge, ()))
 
+        # Let a counter write at this edge win over the packet update
+        for access in by_edge.get(edge, ()):
+            target = counter_word(access.addr, num_classes)
+            performed = model.zone(edge) == "normal" and not (access.maybe and variant % 2)
+            if access.kind in ("W", "WQ") and target is not None and performed:
+                model.lanes[target[0]].blocked.add(target[1:3])
+
+        # Note the counter value before a write that meets a stream
+        for access in streams:
+            if access.low == edge:
+                port, klass, counter, high = counter_word(access.addr, num_classes)
+                watched[access.index] = (model.lanes[port].counters[klass][counter], {})
+
         # Lane decisions
+        for lane in model.lanes:
+            lane.updates.clear()
         for packet in decisions.pop(edge, ()):
             model.lanes[packet.port].decide(packet)
             verdict_cycle = packet.cycle + LATENCY
@@ -605,6 +656,15 @@ def run(ops, num_classes, variant=0):
                 verdicts[verdict_cycle] = verdicts.get(verdict_cycle, 0) | (packet.verdict << (8 * packet.port))
             if packet.drop:
                 returns[packet.cycle + RETURN_EDGE].append((packet.port, packet.klass, packet.length))
+        for lane in model.lanes:
+            lane.blocked.clear()
+        for access in streams:
+            if access.low <= edge <= access.high:
+                port, klass, counter, high = counter_word(access.addr, num_classes)
+                amounts = watched[access.index][1]
+                for update in model.lanes[port].updates:
+                    if update[:2] == (klass, counter):
+                        amounts[edge] = amounts.get(edge, 0) + update[2]
 
         # Register accesses
         for access in by_edge.get(edge, ()):
@@ -620,12 +680,37 @@ def run(ops, num_classes, variant=0):
             elif access.kind in ("W", "WQ") and performed and zone == "normal":
                 model.register_write(access.addr, access.data)
 
+        # Require the same counter value whichever edge of its window a write met the stream at
+        for access in streams:
+            if access.high == edge:
+                check_stream_write(model, access, *watched.pop(access.index), result)
+
     for cycle in list(verdicts):
         if cycle > end:
             raise RuleError(f"verdict in cycle {cycle} after the end of the case ({end})")
     result.end_cycle = end
     result.share_log = fairshare.share_log
     return result
+
+
+def check_stream_write(model, access, before, amounts, result):
+    port, klass, counter, high = counter_word(access.addr, model.num_classes)
+    outcomes = set()
+    for written in range(access.low, access.high + 1):
+        value = before
+        for edge in range(access.low, access.high + 1):
+            if edge != written:
+                value = (value + amounts.get(edge, 0)) & COUNTER_MASK
+            elif high:
+                value = ((access.data & 0xFFFF) << 32) | (value & WORD_MASK)
+            else:
+                value = (value & ~WORD_MASK & COUNTER_MASK) | access.data
+        outcomes.add(value)
+    actual = model.lanes[port].counters[klass][counter]
+    require(outcomes == {actual},
+            f"op {access.index} W {access.addr:03x}: counter after the write depends on its edge in cycles "
+            f"{access.low}..{access.high}: {sorted(outcomes)[:4]}")
+    result.stream_writes.append((access.index, access.high - access.low + 1, len(amounts)))
 
 
 def expected(ops, num_classes, variants=len(EFFECT_OFFSETS)):
@@ -669,6 +754,8 @@ def format_op(op):
         return f"A {op[1]}"
     if kind == "D":
         return f"D {op[1]} {op[2]} {op[3]:032x}"
+    if kind == "S":
+        return f"S {op[1]} {op[2]} {op[3]} {op[4]:032x}"
     if kind in ("W", "WQ", "C", "CQ"):
         return f"{kind} {op[1]:03x} {op[2]:08x}"
     if kind == "E":
@@ -692,6 +779,8 @@ def parse_ops(lines):
                 ops.append(("A", int(fields[1])))
             elif kind == "D":
                 ops.append(("D", int(fields[1]), int(fields[2]), int(fields[3], 16)))
+            elif kind == "S":
+                ops.append(("S", int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4], 16)))
             elif kind in ("W", "WQ", "C", "CQ"):
                 ops.append((kind, int(fields[1], 16), int(fields[2], 16)))
             elif kind == "E":

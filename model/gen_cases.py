@@ -88,6 +88,13 @@ class Builder:
         self.ops.append(("D", cycle, port, value))
         self.last_descriptor = max(self.last_descriptor, cycle)
 
+    def stream(self, cycle, port, count, key, length, klass):
+        """Drive one descriptor on a port in count cycles from cycle, while the reader goes on."""
+        check(cycle >= self.free(), f"{self.name}: stream at {cycle} before {self.free()}")
+        value = m.descriptor(key, length, klass, self.num_classes, self.rng.getrandbits(8))
+        self.ops.append(("S", cycle, port, count, value))
+        self.last_descriptor = max(self.last_descriptor, cycle + count - 1)
+
     def traffic(self, schedule):
         """Emit a schedule {cycle: {port: (key, length, class)}} in order."""
         for cycle in sorted(schedule):
@@ -160,6 +167,47 @@ def length_mix(rng):
     return rng.randrange(2048, 16384)
 
 
+def read_shares(b):
+    """Read F[c] of every class."""
+    for klass in range(b.num_classes):
+        b.read(m.share_addr(klass))
+
+
+def read_counters(b):
+    """Read every counter of every lane and class, low word first."""
+    for p in range(m.PORTS):
+        for klass in range(b.num_classes):
+            for counter in range(4):
+                b.read(m.counter_addr(p, klass, counter))
+                b.read(m.counter_addr(p, klass, counter, high=True))
+
+
+def distinct_values(b, count, bits):
+    """Return count different random values of the given width."""
+    values = []
+    while len(values) < count:
+        value = b.rng.getrandbits(bits)
+        if value not in values:
+            values.append(value)
+    return values
+
+
+def write_counters(b, lows, highs):
+    """Write every counter word, low words in register order and high words in reverse order.
+
+    Every counter kind is then followed by a write to another kind of its class in both halves, so a write that
+    also lands in the wrong kind leaves a wrong value behind.
+    """
+    nc = b.num_classes
+    for p in range(m.PORTS):
+        for klass in range(nc):
+            index = (p * nc + klass) * 4
+            for counter in range(4):
+                b.write(m.counter_addr(p, klass, counter), lows[index + counter])
+            for counter in reversed(range(4)):
+                b.write(m.counter_addr(p, klass, counter, high=True), highs[index + counter])
+
+
 # Cases
 def case_random(b):
     nc = b.num_classes
@@ -175,6 +223,15 @@ def case_random(b):
     b.write(m.ctrl_addr(1), 0x11)
     b.write(m.ctrl_addr(3), 0x21)
     settle_shares(b, range(1, nc, 2))
+
+    # Preload the counters close to a carry into bit 32, a few also close to the 48-bit wrap
+    b.comment("counters preloaded below a carry into bit 32")
+    count = m.PORTS * nc * 4
+    lows = [0xFFFF_FFFF - b.rng.randrange(40 if n % 2 == 0 else 60000) for n in range(count)]
+    highs = distinct_values(b, count, 16)
+    for n in b.rng.sample(range(count), 6):
+        highs[n] = 0xFFFF
+    write_counters(b, lows, highs)
 
     # Build flow pools with aliasing keys
     shared = [b.aliases(3) for _ in range(4)]
@@ -202,16 +259,12 @@ def case_random(b):
     b.traffic(schedule)
 
     b.quiet()
-    b.comment("counters, seeds and shares")
+    b.comment("every counter, seed and share")
+    read_counters(b)
     for p in range(m.PORTS):
-        klass = (2 * p + 1) % nc
-        b.read(m.counter_addr(p, klass, m.ADMITTED_PACKETS))
-        b.read(m.counter_addr(p, klass, m.ADMITTED_BYTES))
-        b.read(m.counter_addr(p, klass, m.DROPPED_PACKETS))
-        b.read(m.counter_addr(p, klass, m.DROPPED_BYTES))
         b.read(m.seed_addr(p))
-    for c in range(0, nc, 3):
-        b.read(m.share_addr(c))
+        b.read(m.errors_addr(p))
+    read_shares(b)
     b.finish()
 
 
@@ -273,6 +326,8 @@ def case_bypass(b):
                 cycle += b.rng.randrange(0, 3)
     b.comment("bursts at distances 1 to 8 across epoch boundaries on every port")
     b.traffic(schedule)
+    b.quiet()
+    read_shares(b)
     b.finish()
 
 
@@ -321,8 +376,7 @@ def case_isolated(b, report):
     b.traffic({cycle: {p: (b.key(), 3000 + 1000 * p, together) for p in range(m.PORTS)},
                cycle + 3: {p: (b.key(), 200, together) for p in range(m.PORTS)}})
     b.quiet()
-    b.read(m.share_addr(together))
-    b.read(m.share_addr(watched))
+    read_shares(b)
     b.finish()
     report["visibility"] = (t0, watched)
 
@@ -383,8 +437,7 @@ def case_overload(b, report, slow=False):
             schedule.setdefault(cycle, {})[2] = (flows1[(n // 8) % 4], 512, steady)
     b.traffic(schedule)
     b.quiet()
-    b.read(m.share_addr(heavy))
-    b.read(m.share_addr(steady))
+    read_shares(b)
     b.finish()
     report["overload"] = (start, cycles, heavy, steady)
 
@@ -490,6 +543,57 @@ def case_registers(b, report):
     b.quiet()
     b.read(m.seed_addr(2))
     b.read(m.counter_addr(2, drop_class, m.DROPPED_PACKETS))
+    read_shares(b)
+
+    # Keep the record rate above 0 with F = 0, so that every zero-length packet is dropped and adds 0 bytes
+    b.comment("counter words written while a stream of dropped zero-length packets updates them")
+    stream_class = 4 % nc
+    packets = m.counter_addr(0, stream_class, m.DROPPED_PACKETS)
+    octets = m.counter_addr(0, stream_class, m.DROPPED_BYTES)
+    b.write(m.ctrl_addr(0), 0x01)
+    pin_shares(b, {stream_class: 0})
+    b.write(packets, 0x0001_0000)
+    b.write(packets + 4, 0x0012)
+    b.write(octets, 0x0002_0000)
+    b.write(octets + 4, 0x0034)
+    key = b.key()
+    b.send(b.free(), 0, key, 16000, stream_class)
+    b.quiet()
+
+    # Cover every edge of the three write windows with updates of the written counters
+    writes = [(packets + 4, 0xA5A5), (octets, 0x5A5A_0F0F), (octets + 4, 0x00C3)]
+    lead = m.LATENCY + 2
+    count = lead + m.APB_SLOT * len(writes) + 8
+    start = b.free()
+    b.stream(start, 0, count, key, 0, stream_class)
+    b.wait(start + lead)
+    for addr, value in writes:
+        b.write(addr, value)
+    b.quiet()
+    # The high-word write takes the place of one packet update, so the low word misses exactly one increment
+    expect_read(b, report, packets, 0x0001_0000 + count, "dropped packets low after the stream")
+    for addr, value in writes:
+        expect_read(b, report, addr, value, f"counter word {addr:03x} written during the stream")
+
+    b.comment("a different value in every counter word of every lane and class")
+    count = m.PORTS * nc * 4
+    write_counters(b, distinct_values(b, count, 32), distinct_values(b, count, 16))
+    read_counters(b)
+
+    # Fill the unused upper bits too, which must read back as 0
+    b.comment("a different value in every fair-share register")
+    values = distinct_values(b, 4 * nc, 16)
+    for klass in range(nc):
+        for field in range(4):
+            b.write(m.class_config_addr(klass, field), values[4 * klass + field] | (b.rng.getrandbits(16) << 16))
+    b.write(m.PI_GAIN, 0x0000_1B06)
+    b.write(m.LEVEL_REF, 0x0015_A5A5)
+    for klass in range(nc):
+        for field in range(4):
+            b.read(m.class_config_addr(klass, field))
+    b.read(m.PI_GAIN)
+    b.read(m.LEVEL_REF)
+    read_shares(b)
     b.finish()
     report["zero_seed"] = (cycle, drop_class)
 
@@ -540,6 +644,7 @@ def case_wrap(b, report):
     b.traffic(schedule)
     b.quiet()
     b.read(m.counter_addr(2, stat_class, m.DROPPED_PACKETS))
+    read_shares(b)
     b.finish()
     report["statistics"] = (key, stat_class)
 
@@ -613,6 +718,7 @@ def case_resets(b, report):
     b.read(m.ctrl_addr(1))
     b.read(m.class_config_addr(3 % nc, m.SHARE_MAX))
     b.read(m.counter_addr(0, 0, m.ADMITTED_PACKETS))
+    read_shares(b)
 
     # Two back-to-back resets
     first = b.free() + 50
@@ -634,6 +740,7 @@ def case_resets(b, report):
     schedule.update(around_accept(fourth))
     b.traffic(schedule)
     b.quiet()
+    read_shares(b)
 
     # APB reset alone in mid-traffic
     b.comment("APB reset alone in mid-traffic")
@@ -650,6 +757,7 @@ def case_resets(b, report):
     b.read(m.ctrl_addr(2))
     b.read(m.class_config_addr(1 % nc, m.SHARE_MAX))
     b.read(m.counter_addr(2, 1 % nc, m.DROPPED_PACKETS))
+    read_shares(b)
 
     b.comment("APB reset across a write, then an access right after the APB reset")
     cut = b.free()
@@ -677,6 +785,7 @@ def case_resets(b, report):
     b.quiet()
     b.read(m.ctrl_addr(2))
     b.read(m.ctrl_addr(3))
+    read_shares(b)
 
     # Long core reset with APB accesses during and after it
     b.comment("long core reset: reads and a write fail, the first access after it succeeds")
@@ -749,8 +858,152 @@ def case_workload(b, report):
     b.mark("idle_start_ns")
     b.wait(refill + 1000)
     b.mark("idle_end_ns")
+    b.comment("every counter and share after the load")
+    read_counters(b)
+    read_shares(b)
     b.finish()
     report["workload"] = (start, cycles)
+
+
+def expect_read(b, report, addr, value, text):
+    """Read a register that the case is built to bring to a known value, and note the value for the check."""
+    report.setdefault("reads", []).append((len(b.ops), value, text))
+    b.read(addr)
+
+
+def clamp_share(value, low, high):
+    return high if value > high else (low if value < low else value)
+
+
+def case_limits(b, report):
+    nc = b.num_classes
+    ports = range(m.PORTS)
+    b.wait(READY)
+    b.comment("policing off, so that no return moves a bucket")
+    for p in ports:
+        b.write(m.ctrl_addr(p), 0x00)
+
+    # Drive increments to both 18-bit limits
+    b.comment("KP = 0, KI = 0, L_REF = 2^20 - 1, buckets of classes 0 to 3 filled to B = 2^20 - 1, then no refill")
+    b.write(m.PI_GAIN, 0x0000)
+    b.write(m.LEVEL_REF, 0x0F_FFFF)
+    limit_classes = [k % nc for k in ports]
+    for klass in limit_classes:
+        b.write(m.class_config_addr(klass, m.BURST), 0xF_FFFF)
+        b.write(m.class_config_addr(klass, m.REFILL), 0xFFFF)
+    b.wait(b.free() + 100)
+    for klass in limit_classes:
+        b.write(m.class_config_addr(klass, m.REFILL), 0)
+
+    b.comment("port k drains its bucket of class k by 9 x 16383 bytes, so its increments reach -2^17")
+    keys = [b.key() for _ in ports]
+    start = b.free()
+    b.traffic({start + n: {k: (keys[k], 16383, limit_classes[k]) for k in ports} for n in range(9)})
+    b.quiet()
+
+    b.comment("F[k] pinned, then released to the full range")
+    pins = [30000 + 1111 * k for k in ports]
+    for k in ports:
+        b.write(m.class_config_addr(limit_classes[k], m.SHARE_MIN), pins[k])
+        b.write(m.class_config_addr(limit_classes[k], m.SHARE_MAX), pins[k])
+    b.traffic({b.free(): {k: (keys[k], 0, limit_classes[k]) for k in ports}})
+    b.quiet()
+    for k in ports:
+        b.write(m.class_config_addr(limit_classes[k], m.SHARE_MIN), 0)
+        b.write(m.class_config_addr(limit_classes[k], m.SHARE_MAX), 0xFFFF)
+
+    # Port k+1 has a full bucket and the reset e_prev, so it gives 2^17 - 1; port k gives -2^17; F falls by 1
+    b.comment("port k at -2^17 with port k+1 at 2^17 - 1, then with ports k+2 and k+3 added one at a time")
+    for extra in range(3):
+        cycle = b.free()
+        schedule = {}
+        for k in ports:
+            lanes = [(k + n) % m.PORTS for n in range(extra + 2)]
+            schedule[cycle + k] = {p: (keys[p] if p == k else b.key(), 0, limit_classes[k]) for p in lanes}
+        b.traffic(schedule)
+        b.quiet()
+        for k in ports:
+            expect_read(b, report, m.share_addr(limit_classes[k]), pins[k] - 1 - extra,
+                        f"F[{limit_classes[k]}] after -2^17 + (2^17 - 1), step {extra + 1}")
+
+    # Make every increment exactly minus the length
+    b.comment("KP = 0, KI = 31, L_REF = -2^20 and no refill: each increment is minus the request length")
+    b.write(m.PI_GAIN, 31 << 8)
+    b.write(m.LEVEL_REF, 0x10_0000)
+    exact_classes = [(4 + k) % nc for k in ports]
+    for klass in exact_classes:
+        b.write(m.class_config_addr(klass, m.REFILL), 0)
+        b.write(m.class_config_addr(klass, m.BURST), 0xF_FFFF)
+
+    full = [16383] * 4
+    tests = [(5000, 1000, 0xFFFF, [1000, 1000, 1000, 999]), (5000, 1000, 0xFFFF, [1000, 1000, 1000, 1000]),
+             (5000, 1000, 0xFFFF, [1000, 1000, 1000, 1001]), (5000, 1000, 0xFFFF, [16383]),
+             (100, 0, 0xFFFF, [101]), (0xFFFF, 2, 0xFFFF, full), (0xFFFF, 4, 0xFFFF, full),
+             (1, 0x8000, 0xFFFF, [0]), (40000, 16, 0xFFFF, full), (50000, 0, 30000, [100]),
+             (4000, 5000, 3000, [0]), (2500, 5000, 3000, [250, 250])]
+    b.comment("F[c] set, then moved across F_MIN or F_MAX by a known sum of one to four requests")
+    for first in range(0, len(tests), m.PORTS):
+        batch = list(zip(exact_classes, tests[first:first + m.PORTS]))
+        for klass, (share, _, _, _) in batch:
+            b.write(m.class_config_addr(klass, m.SHARE_MIN), share)
+            b.write(m.class_config_addr(klass, m.SHARE_MAX), share)
+        cycle = b.free()
+        b.traffic({cycle + n: {p: (b.key(), 0, klass) for p in ports} for n, (klass, _) in enumerate(batch)})
+        b.quiet()
+        for klass, (_, low, high, _) in batch:
+            b.write(m.class_config_addr(klass, m.SHARE_MIN), low)
+            b.write(m.class_config_addr(klass, m.SHARE_MAX), high)
+        cycle = b.free()
+        b.traffic({cycle + n: {p: (b.key(), length, klass) for p, length in enumerate(lengths)}
+                   for n, (klass, (_, _, _, lengths)) in enumerate(batch)})
+        b.quiet()
+        for klass, (share, low, high, lengths) in batch:
+            expect_read(b, report, m.share_addr(klass), clamp_share(share - sum(lengths), low, high),
+                        f"F[{klass}] = {share} - {sum(lengths)} within [{low}, {high}]")
+
+    # Refill each bucket alone, so that nothing else keeps the partition clock running
+    gap = 540
+    b.comment("R = 64 and B = 16384 for every class, F[c] pinned at 40000 and every e_prev set to B")
+    for klass in range(nc):
+        b.write(m.class_config_addr(klass, m.BURST), 16384)
+    for klass in range(nc):
+        b.write(m.class_config_addr(klass, m.REFILL), 64)
+    b.wait(b.free() + 2 * 16384 // 64 + 20)
+    for klass in range(nc):
+        b.write(m.class_config_addr(klass, m.SHARE_MIN), 40000)
+        b.write(m.class_config_addr(klass, m.SHARE_MAX), 40000)
+    cycle = b.free()
+    b.traffic({cycle + klass: {p: (b.key(), 0, klass) for p in ports} for klass in range(nc)})
+    b.quiet()
+    for klass in range(nc):
+        b.write(m.class_config_addr(klass, m.SHARE_MIN), 0)
+        b.write(m.class_config_addr(klass, m.SHARE_MAX), 0xFFFF)
+
+    # The increments add up to the bucket's change, from B down to -B and back to B, so F returns to 40000
+    b.comment(f"each bucket in turn drained to -B, left alone for {gap} idle cycles, then probed full")
+    for klass in range(nc):
+        for p in ports:
+            key = b.key()
+            start = b.free()
+            b.traffic({start + n: {p: (key, 16383, klass)} for n in range(3)})
+            b.traffic({start + 2 + gap: {p: (key, 0, klass)}})
+            b.quiet()
+            expect_read(b, report, m.share_addr(klass), 40000, f"F[{klass}] after port {p} refilled its bucket alone")
+
+    read_shares(b)
+    b.finish()
+
+
+def check_reads(name, result, reads):
+    for index, value, text in reads:
+        check(result.reads[index] == value, f"{name}: {text}: model reads {result.reads[index]}, expected {value}")
+    print(f"    {name}: {len(reads)} register values as built")
+
+
+def check_stream_writes(name, result):
+    for index, window, updated in result.stream_writes:
+        print(f"    {name}: write of op {index} meets a counter update at {updated} of the {window} edges of its window")
+        check(updated == window, f"{name}: op {index} can take effect at an edge without a counter update")
 
 
 # Files and summary
@@ -794,7 +1047,7 @@ def main():
     plan = [("random", 101, lambda b, r: case_random(b)), ("bypass", 102, lambda b, r: case_bypass(b)),
             ("isolated", 103, case_isolated), ("overload", 104, case_overload), ("registers", 105, case_registers),
             ("wrap", 106, case_wrap), ("resets", 107, case_resets), ("apb_reset", 108, case_apb_reset),
-            ("workload", 109, case_workload)]
+            ("workload", 109, case_workload), ("limits", 111, case_limits)]
     selected = set(sys.argv[1:])
     rows = []
     for name, seed, function in plan:
@@ -807,6 +1060,9 @@ def main():
             result = m.expected(ops, num_classes)
         except m.RuleError as error:
             raise SystemExit(f"  {name}: case rule violated: {error}")
+        if "reads" in report:
+            check_reads(name, result, report["reads"])
+        check_stream_writes(name, result)
         if "visibility" in report:
             check_visibility(result, *report["visibility"])
         if "overload" in report:

@@ -125,7 +125,9 @@ module afd_lane_decide
     end
   end
 
-  // Form the partial products of rate' and U16 and reduce them to two rows
+  // Form the partial products of rate' and U16 and reduce them to two rows. Every row
+  // stays below 2^40, since the rows are non-negative and add up to the product, so the
+  // carry shift drops no set bit.
   for (genvar l = 0; l <= CSA_LEVELS; l++) begin : g_level
     localparam int ROWS_HERE = csa_rows(l);
     logic [PRODUCT_W-1:0] rows [ROWS_HERE];

@@ -9,6 +9,7 @@ module jabiru_afd_tb;
   import afd_pkg::ACCEPT_EDGE;
 
   // Descriptor layout and timing
+  localparam int LEN_LSB = 104;
   localparam int CLASS_LSB = 118;
   localparam int LATENCY = 10;
   localparam int ACCEPT_DELAY = ACCEPT_EDGE - 1;
@@ -32,6 +33,7 @@ module jabiru_afd_tb;
   localparam int OP_WQ = 8;
   localparam int OP_CQ = 9;
   localparam int OP_M = 10;
+  localparam int OP_S = 11;
 
   // APB outcomes
   localparam int APB_OKAY = 0;
@@ -94,6 +96,7 @@ module jabiru_afd_tb;
   int op_kind [$];
   int op_first [$];
   int op_second [$];
+  int op_count [$];
   logic [31:0] op_data [$];
   string op_text [$];
   int op_line [$];
@@ -104,6 +107,9 @@ module jabiru_afd_tb;
   bit undefined_cycle [int];
   int reset_start [$];
   int reset_length [$];
+  int stream_port [$];
+  int stream_first [$];
+  int stream_last [$];
   int last_case_cycle;
   int last_exp_cycle;
   int last_desc_cycle;
@@ -121,6 +127,7 @@ module jabiru_afd_tb;
   logic [127:0] stage_data [NUM_PORTS];
   int pending_cycle;
   bit reset_fall [int];
+  bit streamed [longint];
   bit reset_rise [int];
   int apb_reset_fall [int];
   bit core_released;
@@ -149,6 +156,19 @@ module jabiru_afd_tb;
   int last_valid_cycle;
   int full_cycles;
   bit finished;
+
+  // Counters and LFSR states expected from the verdicts
+  localparam int COUNTER_KINDS = 4;
+  localparam int ERRORS_LOCAL = 'h1F8;
+  localparam int SEED_LOCAL = 'h1F4;
+  localparam logic [31:0] SEED_RESET = 32'hACE1_0001;
+  logic [47:0] tally [NUM_PORTS][NUM_CLASSES][COUNTER_KINDS];
+  bit tally_known [NUM_PORTS][NUM_CLASSES][COUNTER_KINDS];
+  logic [31:0] error_tally [NUM_PORTS];
+  logic [31:0] lfsr_state [NUM_PORTS];
+  bit lfsr_known [NUM_PORTS];
+  bit reset_begins [int];
+  int readback_errors;
   int show_limit;
 
   function automatic longint desc_key(int c, int p);
@@ -167,6 +187,7 @@ module jabiru_afd_tb;
       OP_WQ: return "WQ";
       OP_CQ: return "CQ";
       OP_M: return "M";
+      OP_S: return "S";
       default: return "#";
     endcase
   endfunction
@@ -184,11 +205,13 @@ module jabiru_afd_tb;
              valid_bytes);
     $display("TB summary: %0d mismatching cycles (%0d bytes), %0d check errors, %0d APB errors, %0d unknown values",
              mismatch_cycles, mismatch_bytes, check_errors, apb_errors, unknown_errors);
+    $display("TB summary: %0d register read-back errors", readback_errors);
     if (reason == "") begin
       if (mismatch_cycles > 0) reason = {reason, $sformatf(", %0d verdict mismatches", mismatch_cycles)};
       if (check_errors > 0) reason = {reason, $sformatf(", %0d check errors", check_errors)};
       if (apb_errors > 0) reason = {reason, $sformatf(", %0d APB errors", apb_errors)};
       if (unknown_errors > 0) reason = {reason, $sformatf(", %0d unknown values", unknown_errors)};
+      if (readback_errors > 0) reason = {reason, $sformatf(", %0d register read-back errors", readback_errors)};
       if (reason != "") reason = reason.substr(2, reason.len() - 1);
     end
     $display("FIGURE decisions_per_cycle %.4f", rate);
@@ -214,6 +237,7 @@ module jabiru_afd_tb;
     int count;
     int first;
     int second;
+    int length;
     string line;
     string word;
     string text;
@@ -240,6 +264,7 @@ module jabiru_afd_tb;
         op_kind.push_back(OP_NOTE);
         op_first.push_back(0);
         op_second.push_back(0);
+        op_count.push_back(0);
         op_data.push_back('0);
         op_text.push_back(text);
         op_line.push_back(number);
@@ -247,6 +272,7 @@ module jabiru_afd_tb;
       end
       first = 0;
       second = 0;
+      length = 0;
       value = '0;
       text = "";
       case (word)
@@ -278,6 +304,22 @@ module jabiru_afd_tb;
           if (first > last_desc_cycle) last_desc_cycle = first;
           if (first + LATENCY > last_case_cycle) last_case_cycle = first + LATENCY;
         end
+        "S": begin
+          count = $sscanf(line, "%s %d %d %d %h", word, first, second, length, descriptor);
+          if (count != 5 || first < 1 || second < 0 || second >= NUM_PORTS || length < 1)
+            stop_now($sformatf("%s line %0d is not 'S cycle port count hex32'", in_path, number));
+          for (int k = first; k < first + length; k++) begin
+            if (desc_table.exists(desc_key(k, second)))
+              stop_now($sformatf("%s line %0d drives port %0d twice in cycle %0d", in_path, number, second, k));
+            desc_table[desc_key(k, second)] = descriptor;
+            desc_count++;
+          end
+          stream_port.push_back(second);
+          stream_first.push_back(first);
+          stream_last.push_back(first + length - 1);
+          if (first + length - 1 > last_desc_cycle) last_desc_cycle = first + length - 1;
+          if (first + length - 1 + LATENCY > last_case_cycle) last_case_cycle = first + length - 1 + LATENCY;
+        end
         "W", "C", "WQ", "CQ": begin
           count = $sscanf(line, "%s %h %h", word, first, value);
           if (count != 3) stop_now($sformatf("%s line %0d is not '%s address data'", in_path, number, word));
@@ -299,6 +341,7 @@ module jabiru_afd_tb;
         "P": op_kind.push_back(OP_P);
         "A": op_kind.push_back(OP_A);
         "D": op_kind.push_back(OP_D);
+        "S": op_kind.push_back(OP_S);
         "W": op_kind.push_back(OP_W);
         "C": op_kind.push_back(OP_C);
         "E": op_kind.push_back(OP_E);
@@ -308,6 +351,7 @@ module jabiru_afd_tb;
       endcase
       op_first.push_back(first);
       op_second.push_back(second);
+      op_count.push_back(length);
       op_data.push_back(value);
       op_text.push_back(text);
       op_line.push_back(number);
@@ -360,9 +404,11 @@ module jabiru_afd_tb;
     int at;
     int newest;
     bit accepted;
-    foreach (reset_start[i])
+    foreach (reset_start[i]) begin
+      reset_begins[reset_start[i]] = 1;
       for (int k = reset_start[i]; k < reset_start[i] + UNDEFINED_CYCLES; k++)
         undefined_cycle[k] = 1;
+    end
     if (desc_table.first(key))
       do begin
         at = int'(key / NUM_PORTS);
@@ -392,6 +438,82 @@ module jabiru_afd_tb;
       if (full) full_cycles++;
     end
   endtask
+
+  // Clear the expected register state at a core reset
+  function automatic void clear_tallies();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int c = 0; c < NUM_CLASSES; c++)
+        for (int kind = 0; kind < COUNTER_KINDS; kind++) begin
+          tally[p][c][kind] = '0;
+          tally_known[p][c][kind] = 1'b1;
+        end
+      error_tally[p] = '0;
+      lfsr_state[p] = SEED_RESET + (32'(p) << 28);
+      lfsr_known[p] = 1'b1;
+    end
+  endfunction
+
+  // Advance a lane LFSR by one packet
+  function automatic logic [31:0] lfsr_advance(logic [31:0] state);
+    for (int i = 0; i < 16; i++)
+      state = {state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]};
+    return state;
+  endfunction
+
+  // Count one packet into the expected counters; a don't-care verdict leaves its class counters unknown
+  function automatic void count_packet(int p, logic [127:0] descriptor, bit known, bit drop);
+    int packet_class;
+    logic [13:0] length;
+    packet_class = int'(descriptor[CLASS_LSB+:CLASS_FIELD_W]);
+    length = descriptor[LEN_LSB+:14];
+    if (packet_class >= NUM_CLASSES) begin
+      error_tally[p] = error_tally[p] + 1;
+      return;
+    end
+    lfsr_state[p] = lfsr_advance(lfsr_state[p]);
+    if (!known) begin
+      for (int kind = 0; kind < COUNTER_KINDS; kind++) tally_known[p][packet_class][kind] = 1'b0;
+    end else if (drop) begin
+      tally[p][packet_class][2] = tally[p][packet_class][2] + 1;
+      tally[p][packet_class][3] = tally[p][packet_class][3] + 48'(length);
+    end else begin
+      tally[p][packet_class][0] = tally[p][packet_class][0] + 1;
+      tally[p][packet_class][1] = tally[p][packet_class][1] + 48'(length);
+    end
+  endfunction
+
+  // Tell whether a stream on port p has a descriptor in flight during cycles first to last
+  function automatic bit stream_meets(int p, int first, int last);
+    foreach (stream_port[i])
+      if (stream_port[i] == p && stream_first[i] <= last && stream_last[i] + LATENCY >= first)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Follow register writes into the expected counters and LFSR states
+  // A counter written while a stream runs on its lane leaves the tally, because the packet update that the write
+  // replaces depends on the edge of the write. The case's own reads check it instead.
+  function automatic void note_write(logic [11:0] address, logic [31:0] data, int status, int started);
+    int p;
+    int local_address;
+    int c;
+    int kind;
+    if (address < 12'h400 || status == APB_ERROR) return;
+    p = int'(address[11:9]) - 2;
+    if (p >= NUM_PORTS) return;
+    local_address = int'(address[8:2]) * 4;
+    if (local_address == SEED_LOCAL) begin
+      lfsr_state[p] = data | 32'h1;
+      lfsr_known[p] = status == APB_OKAY;
+      return;
+    end
+    c = local_address / 32;
+    kind = (local_address / 8) % COUNTER_KINDS;
+    if (c >= NUM_CLASSES) return;
+    if (status != APB_OKAY || stream_meets(p, started, tick_cycle)) tally_known[p][c][kind] = 1'b0;
+    else if (address[2]) tally[p][c][kind][47:32] = data[15:0];
+    else tally[p][c][kind][31:0] = data;
+  endfunction
 
   // Report one independent check failure
   function automatic void check_failed(string message);
@@ -423,6 +545,7 @@ module jabiru_afd_tb;
     dont_care = listed && exp_dont_care.exists(k);
     expected = listed ? exp_word[k] : 32'h0;
     judged = !dont_care && !undefined_cycle.exists(k);
+    if (reset_begins.exists(k)) clear_tallies();
 
     // Look for unknown bits
     if (core_released && $isunknown(actual)) unknown_seen($sformatf("verdict_data (%h)", actual));
@@ -440,7 +563,15 @@ module jabiru_afd_tb;
                  actual[7:0], actual[15:8], actual[23:16], actual[31:24]);
     end
 
-    if (!judged) return;
+    // Count don't-care verdicts of accepted descriptors as unknown
+    if (!judged) begin
+      if (!undefined_cycle.exists(k))
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          key = desc_key(k - LATENCY, p);
+          if (desc_table.exists(key) && desc_accepted[key]) count_packet(p, desc_table[key], 1'b0, 1'b0);
+        end
+      return;
+    end
 
     // Check every byte against its descriptor and the verdict layout
     valid_ports = 0;
@@ -463,6 +594,7 @@ module jabiru_afd_tb;
         end else begin
           descriptor = desc_table[key];
           sent_class = 4'(descriptor[CLASS_LSB+:CLASS_FIELD_W]);
+          count_packet(p, descriptor, 1'b1, verdict[6] === 1'b1);
           if (!desc_accepted[key])
             check_failed($sformatf("port %0d verdict %h for the descriptor of cycle %0d, which is not accepted", p, verdict,
                                    k - LATENCY));
@@ -495,7 +627,10 @@ module jabiru_afd_tb;
       preset_release = pclk_cycle + apb_reset_fall[k];
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (stage_cycle == k && stage_valid[p]) begin
+      if (streamed.exists(desc_key(k, p))) begin
+        desc_valid[p] = 1'b1;
+        desc_data[128*p+:128] = desc_table[desc_key(k, p)];
+      end else if (stage_cycle == k && stage_valid[p]) begin
         desc_valid[p] = 1'b1;
         desc_data[128*p+:128] = stage_data[p];
       end else begin
@@ -615,6 +750,16 @@ module jabiru_afd_tb;
     reset_rise[c + n] = 1'b1;
   endtask
 
+  // Schedule a descriptor stream, which drive_inputs applies in each of its cycles
+  task automatic schedule_stream(int c, int p, int n, int line);
+    if (too_late(c)) stop_now($sformatf("overrun: line %0d streams from cycle %0d, now %0d", line, c, tick_cycle));
+    for (int k = c; k < c + n; k++) streamed[desc_key(k, p)] = 1'b1;
+    if (tick_cycle == c) begin
+      desc_valid[p] = 1'b1;
+      desc_data[128*p+:128] = desc_table[desc_key(c, p)];
+    end
+  endtask
+
   // Schedule an APB reset
   task automatic schedule_apb_reset(int c, int n, int line);
     if ((c == 0 && tick_cycle == 0) || (!too_late(c) && tick_cycle == c)) begin
@@ -697,7 +842,9 @@ module jabiru_afd_tb;
     string outcome;
     string access;
     bit write;
+    int started;
     write = kind == OP_W || kind == OP_WQ;
+    started = tick_cycle;
     apb_access(write, address, data, status, rdata);
     access = $sformatf("%s %h", op_name(kind), address);
     case (status)
@@ -708,6 +855,7 @@ module jabiru_afd_tb;
     endcase
     if (status == APB_TIMEOUT)
       stop_now($sformatf("APB time-out: line %0d, %s got no pready in %0d pclk cycles", line, access, APB_LIMIT));
+    if (write) note_write(address, data, status, started);
     if (!write && status == APB_ERROR && rdata !== 32'h0)
       apb_failed(line, $sformatf("%s read %h with pslverr, expected 0", access, rdata));
     case (kind)
@@ -725,6 +873,134 @@ module jabiru_afd_tb;
           apb_failed(line, $sformatf("%s read %h, expected %h or pslverr", access, rdata, data));
       default: ;
     endcase
+  endtask
+
+  // Read one register at the end and compare it with the value expected from the verdicts
+  task automatic read_back(logic [11:0] address, logic [31:0] expected, bit judge, string what);
+    int status;
+    logic [31:0] rdata;
+    string outcome;
+    apb_access(1'b0, address, 32'h0, status, rdata);
+    if (status == APB_TIMEOUT) stop_now($sformatf("APB time-out reading %s at %h", what, address));
+    if (!judge) return;
+    if (status != APB_OKAY || rdata !== expected) begin
+      readback_errors++;
+      outcome = status == APB_OKAY ? "" : " with pslverr";
+      if (readback_errors <= show_limit)
+        $display("ERROR cycle %0d: %s at %h read %h%s, expected %h from the verdicts", cycle, what, address, rdata,
+                 outcome, expected);
+    end
+  endtask
+
+  function automatic string counter_name(int kind);
+    case (kind)
+      0: return "admitted packets";
+      1: return "admitted bytes";
+      2: return "dropped packets";
+      default: return "dropped bytes";
+    endcase
+  endfunction
+
+  // Read every lane counter, ERRORS and SEED once the core is ready
+  task automatic read_lane_state();
+    int ready_cycle;
+    int base;
+    string name;
+    ready_cycle = reset_start[$] + reset_length[$] + ACCEPT_EDGE;
+    foreach (reset_start[i])
+      if (reset_start[i] + reset_length[i] + ACCEPT_EDGE > ready_cycle)
+        ready_cycle = reset_start[i] + reset_length[i] + ACCEPT_EDGE;
+    if (tick_cycle < ready_cycle) wait_cycle(ready_cycle, 0);
+    $display("TB cycle %0d: reading counters, ERRORS and SEED of every lane", tick_cycle);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      base = 'h400 + 'h200 * p;
+      for (int c = 0; c < NUM_CLASSES; c++)
+        for (int kind = 0; kind < COUNTER_KINDS; kind++) begin
+          name = $sformatf("lane %0d class %0d %s", p, c, counter_name(kind));
+          read_back(12'(base + 32 * c + 8 * kind), tally[p][c][kind][31:0], tally_known[p][c][kind], {name, " low"});
+          read_back(12'(base + 32 * c + 8 * kind + 4), {16'h0, tally[p][c][kind][47:32]}, tally_known[p][c][kind],
+                    {name, " high"});
+        end
+      read_back(12'(base + ERRORS_LOCAL), error_tally[p], 1'b1, $sformatf("lane %0d ERRORS", p));
+      read_back(12'(base + SEED_LOCAL), lfsr_state[p], lfsr_known[p], $sformatf("lane %0d SEED", p));
+    end
+  endtask
+
+  // Queue one register of the sweep with the value to write and the value it must read back
+  function automatic void sweep_entry(ref logic [11:0] addresses[$], ref logic [31:0] written[$],
+                                      ref logic [31:0] expected[$], input int address, input logic [31:0] mask,
+                                      input logic [31:0] fixed);
+    logic [31:0] pattern;
+    pattern = 32'(address) * 32'h9E37_79B1 ^ 32'h5A5A_1234;
+    addresses.push_back(12'(address));
+    written.push_back(pattern);
+    expected.push_back(mask == 0 ? fixed : (pattern & mask) | fixed);
+  endfunction
+
+  // Write a distinct value to every register, then read them all back
+  // Registers are written before any is read, so that a write decoded to the wrong register shows.
+  task automatic sweep_registers();
+    logic [11:0] addresses[$];
+    logic [31:0] written[$];
+    logic [31:0] expected[$];
+    logic [31:0] value;
+    logic [31:0] rdata;
+    int status;
+    int base;
+    $display("TB cycle %0d: writing and reading back every register", tick_cycle);
+
+    // Top registers
+    sweep_entry(addresses, written, expected, 'h000, 0, {16'h4AFD, 8'(NUM_CLASSES), 8'h01});
+    sweep_entry(addresses, written, expected, 'h008, 32'h0000_000F, 0);
+    sweep_entry(addresses, written, expected, 'h010, 0, 0);
+    sweep_entry(addresses, written, expected, 'h1FC, 0, 0);
+
+    // Fair-share configuration
+    sweep_entry(addresses, written, expected, 'h200, 32'h0000_1F1F, 0);
+    // Write L_REF negative so that its sign extension shows
+    sweep_entry(addresses, written, expected, 'h204, 32'h001F_FFFF, 0);
+    value = written.pop_back() | 32'h0010_0000;
+    written.push_back(value);
+    void'(expected.pop_back());
+    expected.push_back({{11{1'b1}}, value[20:0]});
+    sweep_entry(addresses, written, expected, 'h208, 0, 0);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      sweep_entry(addresses, written, expected, 'h300 + 16 * c, 32'h0000_FFFF, 0);
+      sweep_entry(addresses, written, expected, 'h304 + 16 * c, 32'h000F_FFFF, 0);
+      sweep_entry(addresses, written, expected, 'h308 + 16 * c, 32'h0000_FFFF, 0);
+      sweep_entry(addresses, written, expected, 'h30C + 16 * c, 32'h0000_FFFF, 0);
+    end
+    if (NUM_CLASSES < 16) sweep_entry(addresses, written, expected, 'h300 + 16 * NUM_CLASSES, 0, 0);
+
+    // Lane counters and control
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      base = 'h400 + 'h200 * p;
+      for (int c = 0; c < NUM_CLASSES; c++)
+        for (int kind = 0; kind < COUNTER_KINDS; kind++) begin
+          sweep_entry(addresses, written, expected, base + 32 * c + 8 * kind, 32'hFFFF_FFFF, 0);
+          sweep_entry(addresses, written, expected, base + 32 * c + 8 * kind + 4, 32'h0000_FFFF, 0);
+        end
+      if (NUM_CLASSES < 15) sweep_entry(addresses, written, expected, base + 32 * NUM_CLASSES, 0, 0);
+      sweep_entry(addresses, written, expected, base + 'h1F0, 32'h0000_00F1, 0);
+      sweep_entry(addresses, written, expected, base + SEED_LOCAL, 32'hFFFF_FFFF, 32'h1);
+      sweep_entry(addresses, written, expected, base + ERRORS_LOCAL, 0, error_tally[p]);
+      sweep_entry(addresses, written, expected, base + 'h1FC, 0, 0);
+    end
+
+    // Write, then read in the same order
+    foreach (addresses[i]) begin
+      apb_access(1'b1, addresses[i], written[i], status, rdata);
+      if (status != APB_OKAY) stop_now($sformatf("register sweep: write to %h did not complete OKAY", addresses[i]));
+    end
+    foreach (addresses[i]) begin
+      apb_access(1'b0, addresses[i], 32'h0, status, rdata);
+      if (status != APB_OKAY || rdata !== expected[i]) begin
+        readback_errors++;
+        if (readback_errors <= show_limit)
+          $display("ERROR cycle %0d: register %h wrote %h, read %h (status %0d), expected %h", cycle, addresses[i],
+                   written[i], rdata, status, expected[i]);
+      end
+    end
   endtask
 
   // Execute the case in order
@@ -750,6 +1026,7 @@ module jabiru_afd_tb;
         OP_P: schedule_apb_reset(first, second, line);
         OP_A: wait_cycle(first, line);
         OP_D: drive_descriptor(first, second, line);
+        OP_S: schedule_stream(first, second, op_count[i], line);
         OP_M: begin
           now = $realtime;
           $display("FIGURE %s %0d", op_text[i], $rtoi(now + 0.5));
@@ -794,6 +1071,8 @@ module jabiru_afd_tb;
     check_errors = 0;
     apb_errors = 0;
     unknown_errors = 0;
+    readback_errors = 0;
+    clear_tallies();
     notes_shown = 0;
     valid_bytes = 0;
     first_valid_cycle = -1;
@@ -833,12 +1112,17 @@ module jabiru_afd_tb;
     fork
       run_clk();
       run_pclk();
-      run_watchdog((monitor_until + 1000) * period + apb_count * (APB_LIMIT + 4) * PCLK_PERIOD + apb_reset_ns + 1000.0);
+      run_watchdog((monitor_until + ACCEPT_EDGE + 1000) * period
+                   + (apb_count + 3 * NUM_PORTS * (NUM_CLASSES * COUNTER_KINDS * 2 + 8) + 8 * NUM_CLASSES + 16)
+                     * (APB_LIMIT + 4) * PCLK_PERIOD
+                   + apb_reset_ns + 1000.0);
     join_none
 
     run_operations();
     $display("TB cycle %0d: stimulus done, checking until cycle %0d", tick_cycle, monitor_until);
     if (cycle < monitor_until) @(monitor_done);
+    read_lane_state();
+    if (case_name == "registers") sweep_registers();
 
     // Require continuous throughput in the workload
     if (case_name == "workload") begin
