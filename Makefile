@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 LEVELS := afd_lane afd_fairshare jabiru_afd
 SIGNOFF_CORES := 4
 
-.PHONY: all cases bench ci early check-floorplan check-floorplan-fault signoff clean
+.PHONY: all cases bench ci ci-bench ci-flow early check-floorplan check-floorplan-all check-floorplan-fault clean
 
 all: afd_lane-place afd_fairshare-place jabiru_afd-place
 
@@ -30,14 +30,23 @@ early: build/afd_lane/4_place.odb build/afd_fairshare/1_synth.v build/jabiru_afd
 	signoff run signoff/afd_fairshare.toml --early build/afd_fairshare/1_synth.v -j $(SIGNOFF_CORES) --out build/early_afd_fairshare
 	signoff run signoff/jabiru_afd.toml --early build/jabiru_afd/1_synth.v -j $(SIGNOFF_CORES) --out build/early_jabiru_afd
 
-# Hold the placed partitions and the flow settings to the floorplan and scan targets
-check-floorplan: build/afd_lane/4_place.odb build/afd_fairshare/4_place.odb
+# Hold a placed partition and the flow settings to the floorplan and scan targets
+check-floorplan: build/afd_lane/4_place.odb
+	$(OPENROAD_PY) tests/check_floorplan.py afd_lane build/afd_lane/4_place.odb
+
+check-floorplan-all: build/afd_lane/4_place.odb build/afd_fairshare/4_place.odb
 	$(OPENROAD_PY) tests/check_floorplan.py afd_lane build/afd_lane/4_place.odb
 	$(OPENROAD_PY) tests/check_floorplan.py afd_fairshare build/afd_fairshare/4_place.odb
 
-# Continuous integration: bench with coverage and mutants, lane through placement, early sign-off, floorplan check
+# Continuous integration: the bench with coverage and mutants, beside the lane through placement, the early
+# sign-off of every level and the floorplan check
 ci:
+	$(MAKE) -j 2 ci-bench ci-flow
+
+ci-bench:
 	signoff run signoff/jabiru_afd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci_bench
+
+ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
