@@ -23,8 +23,12 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $scan_enable -location $scan_e
   -buffer_name scan_enable_input -net_name scan_enable_buffered
 
 # Repair slew, capacitance and fanout
+# The functional constraints hold scan_en constant, and repair_design leaves a constant net alone, so the
+# case analysis is lifted while the scan enable tree is built.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 
 # Legalize
 detailed_placement

@@ -36,8 +36,22 @@ foreach master $macro_masters {
 
 # Read the RTL
 puts "synth: reading [llength $::env(RTL_FILES)] files for $top"
-read_slang -D SYNTHESIS --top $top {*}$::env(RTL_FILES)
+set blackboxes {}
+if {[info exists partitions]} {
+  foreach partition $partitions {
+    lappend blackboxes --blackboxed-module $partition
+  }
+}
+read_slang -D SYNTHESIS --top $top {*}$blackboxes {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+
+# Drop the parameter that the frontend leaves on black-boxed partitions
+# OpenSTA cannot read an instance of a hardened block that carries a parameter.
+if {[info exists partitions]} {
+  foreach partition $partitions {
+    setparam -unset p t:$partition
+  }
+}
 
 # Elaborate and flatten
 synth -flatten -top $top -booth -run :fine

@@ -38,11 +38,23 @@ module afd_fs_station
     end
   end
 
+  // Register the class bits in use
+  // A lane drives the class bits above the descriptor's class field as constant zeros, so only the
+  // field's own bits are registered here and the rest are tied off.
+  logic [CLASS_FIELD_W-1:0] request_class_used;
+  logic [CLASS_FIELD_W-1:0] return_class_used;
+
+  always_ff @(posedge clk) begin
+    request_class_used <= request_class_in[CLASS_FIELD_W-1:0];
+    return_class_used <= return_class_in[CLASS_FIELD_W-1:0];
+  end
+
+  assign request_class = CLASS_W'(request_class_used);
+  assign return_class = CLASS_W'(return_class_used);
+
   // Register the payloads
   always_ff @(posedge clk) begin
-    request_class <= request_class_in;
     request_len <= request_len_in;
-    return_class <= return_class_in;
     return_len <= return_len_in;
     response_class <= response_class_in;
     response_share <= response_share_in;
