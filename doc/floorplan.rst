@@ -17,8 +17,8 @@ Outline
 -------
 
 The outline is derived from the partitions' placed sizes, which the floorplan script reads from their abstracts.
-All partitions are 135 um wide. The lane is 52.38 um tall and the fair-share partition 69.66 um, which is taller than
-the specification's estimate because its first synthesis gave about twice the planned cells.
+Both partitions are 135 um wide. The lane is 52.38 um tall and the fair-share partition 73.44 um, which is taller
+than the specification's estimate because its first synthesis gave about twice the planned cells.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ the specification's estimate because its first synthesis gave about twice the pl
      - Derivation
      - Value
    * - west column, least
-     - 129 station flops of 0.36 um² and their port buffers per lane band at 52%, plus the 0.54 um keep-out and one
-       M7 supply pair, on the 0.432 um grid common to M5 tracks and sites
+     - 129 station flops of 0.36 um² and their port buffers for each lane band at 52%, plus the 0.54 um keep-out
+       and one M7 supply pair, on the 0.432 um grid common to M5 tracks and sites
      - 4.32 um
    * - east column, least
      - one scan flop beside the 0.54 um keep-out and one M7 supply pair
@@ -39,20 +39,24 @@ the specification's estimate because its first synthesis gave about twice the pl
    * - south strip, least
      - register block, synchronizers and clock root, plus one keep-out
      - 5.40 um
+   * - track margin
+     - one M6 track, for the move that puts each band's pins on track
+     - 0.064 um
    * - width from the bands
      - 4.32 + 135 + 2.70
      - 142.02 um
    * - height from the stack
-     - 4 x 52.38 + 69.66 + 4 x 3.24 + 5.40 + 2 x 0.27 (core margins)
-     - 298.08 um
+     - 4 x 52.38 + 73.44 + 4 x 3.24 + 5.40 + 0.064 + 2 x 0.27 (core margins)
+     - 301.92 um
    * - die
-     - width = max(142.02, 298.08 / 2), rounded up to a row height; height = 2 x width
-     - 149.04 x 298.08 um
+     - width = max(142.02, 301.92 / 2), rounded up to a row height, and height = 2 x width
+     - 151.20 x 302.40 um
 
-The stack of bands sets the height, so the die is wider than the bands need. The 7.02 um of extra width is split
-between the columns, 3.51 um each, so that the bands stay centred under the clock pin. That gives a west column of
-7.83 um and an east column of 6.21 um. The height left for channels and strip is 298.08 - 0.54 - 279.18 = 18.36 um.
-Each channel takes its least width, and the strip takes the rest.
+The stack of bands sets the height, so the die is wider than the bands need. The extra width is split between the
+columns in whole rows, 4.59 um each, so that the bands stay centred under the clock pin, and the odd 0.27 um goes to
+the west column. That gives a west column of 8.91 um and an east column of 7.29 um. The height left for channels and
+strip is 302.40 - 0.54 - 282.96 = 18.90 um. Each channel takes (18.90 - 5.40 - 0.064) / 4 = 3.356 um, and the strip
+takes the remaining 5.476 um.
 
 .. list-table::
    :header-rows: 1
@@ -63,33 +67,35 @@ Each channel takes its least width, and the strip takes the rest.
      - Channel below (um)
    * - ``u_lane0``
      - R0
-     - (7.83, 245.16)
-     - 3.24
+     - (8.880, 249.744)
+     - 3.396
    * - ``u_lane1``
      - R0
-     - (7.83, 189.54)
-     - 3.24
+     - (8.880, 193.968)
+     - 3.310
    * - ``u_fairshare``
      - R0
-     - (7.83, 116.64)
-     - 3.24
+     - (8.880, 117.218)
+     - 3.386
    * - ``u_lane2``
      - MX
-     - (7.83, 61.02)
-     - 3.24
+     - (8.880, 61.452)
+     - 3.348
    * - ``u_lane3``
      - MX
-     - (7.83, 5.40)
-     - south strip, 5.40
+     - (8.880, 5.724)
+     - south strip, 5.454
 
 Each band is first placed at its derived origin and then moved west and south by less than one track, so that its
-pins on the first horizontal and first vertical pin layer lie on the top's tracks in either orientation. The
-channels therefore come out a few nanometres wider than listed; the script fails if any exceeds 12 um. The numbers
-above are those of the first placed partitions and follow them when the partitions change.
+pins on the first horizontal and first vertical pin layer lie on the top's tracks in either orientation. The moves
+do not add up from band to band, so every channel stays within a track of its derived width; the script fails if
+any channel exceeds 12 um or the stack does not fit. The figures above are those of the first placed partitions,
+and the script derives them again whenever a partition changes size.
 
-The top's own cells take about 600 um², so they fill about 9% of the area outside the partitions. The
-specification's starting utilization of 52% for the top cannot be reached with bands of this size in an outline of
-this shape. The floorplan check therefore holds the top to 52% as a ceiling.
+The top's own cells, taps included, take 570 um² at the floorplan and 650 um² after placement, so they fill 7.6% and
+then 8.6% of the 7,523 um² outside the partitions. The specification's starting utilization of 52% for the top cannot
+be reached with bands of this size in an outline of this shape, since the bands alone set both the width and the
+height. The floorplan check therefore holds the top to 52% as a ceiling.
 
 Rows, keep-outs and taps
 ------------------------

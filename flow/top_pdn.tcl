@@ -12,14 +12,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Find the station columns
-set band_west [expr {double([[$block getDieArea] xMax])}]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set band_west $die_width
 set band_east 0.0
 foreach {instance orientation} $band_order {
   set box [[$block findInst $instance] getBBox]
   set band_west [expr {min($band_west, double([$box xMin]) / $dbu)}]
   set band_east [expr {max($band_east, double([$box xMax]) / $dbu)}]
 }
-set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 lassign $block_halo_um halo_x halo_y
 set pair_width [expr {2 * $m7_width_um + $m7_spacing_um}]
 set west_offset [expr {($band_west - $halo_x - $pair_width) / 2}]

@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import re
 import sys
 import tomllib
 
@@ -34,6 +35,11 @@ def tcl(command):
 
 def tcl_list(command):
     return tcl(f"join [{command}] \\n").split("\n") if tcl(f"llength [{command}]") != "0" else []
+
+
+# Match brackets literally, as port patterns do
+def literal(pattern):
+    return re.sub(r"(?<!\\)([][])", r"\\\1", pattern)
 
 
 def area(inst):
@@ -151,14 +157,15 @@ def check_top_pins():
 
 # Check a partition's pin sides against its pin groups
 def check_partition_pins():
-    groups = tcl_list("set pin_groups")
     wrong = []
     counted = 0
-    for group in groups:
-        edge, start, end, patterns = (tcl(f"lindex {{{group}}} {i}") for i in range(4))
+    for group in range(int(tcl("llength $pin_groups"))):
+        edge, start, end = (tcl(f"lindex $pin_groups {group} {field}") for field in range(3))
+        patterns = [tcl(f"lindex $pin_groups {group} 3 {index}")
+                    for index in range(int(tcl(f"llength [lindex $pin_groups {group} 3]")))]
         for bterm in signal_ports():
             name = bterm.getName()
-            if not any(tcl(f"string match {{{pattern}}} {{{name}}}") == "1" for pattern in patterns.split()):
+            if not any(tcl(f"string match {{{literal(pattern)}}} {{{name}}}") == "1" for pattern in patterns):
                 continue
             counted += 1
             x, y = pin_center(bterm)
