@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 LEVELS := afd_lane afd_fairshare jabiru_afd
 SIGNOFF_CORES := 4
 
-.PHONY: all cases bench ci ci-bench ci-flow early check-floorplan check-floorplan-all check-floorplan-fault clean
+.PHONY: picture all cases bench ci ci-bench ci-flow early check-floorplan check-floorplan-all check-floorplan-fault clean
 
 all: afd_lane-place afd_fairshare-place jabiru_afd-place
 
@@ -50,6 +50,13 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
+
+# Draw the placed top with its partitions for the README
+picture: build/jabiru_afd/4_place.odb build/afd_lane/4_place.odb build/afd_fairshare/4_place.odb
+	PICTURE_DUMP=build/jabiru_afd/picture.dump TOP_DB=build/jabiru_afd/4_place.odb \
+		DB_afd_lane=build/afd_lane/4_place.odb DB_afd_fairshare=build/afd_fairshare/4_place.odb \
+		$(OPENROAD) -exit -no_init flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py build/jabiru_afd/picture.dump doc/jabiru_afd_place.png 240
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,37 @@
+Continuous integration run
+==========================
+
+``.ci/run`` was run on a clean clone of commit 2ba0ad7 with an empty home folder and an empty ``build/``. It took
+13 minutes 10 seconds of wall time (50 minutes of CPU), with the bench and mutants beside the lane flow.
+
+::
+
+    PASS  design       14 of 14 items passed, 14 s
+    PASS  bench        14 of 14 items passed, 45 s
+    PASS  coverage     3 of 3 items passed, 52 s
+    OPEN  mutants      1 of 2 items passed, 339 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF PARTIAL jabiru_afd (not signed off): 3 passed; open: mutants; not applicable: lock
+
+    PASS  placement    2 of 2 items passed, 3 s
+            note: only taps were judged, by the rows and by the 17910 of 17910 cells that lie on one
+    PASS  exceptions   3 of 3 items passed, 51 s
+    PASS  constrained  19 of 19 items passed, 51 s
+    PASS  sdc          20 of 20 items passed, 51 s
+    SIGNOFF PARTIAL afd_lane (not signed off): 4 passed; not applicable: lock
+
+    SIGNOFF PARTIAL afd_fairshare (not signed off): 3 passed; not applicable: lock, placement
+    SIGNOFF PARTIAL jabiru_afd (not signed off): 3 passed; not applicable: lock, placement
+
+    check: FAIL keep-outs: 4 blocks with a halo of 6.00 x 6.00 um, 5881 intruders
+
+The lock check is not applicable in a clone without the locked limits beside it, and passes in the working checkout. The
+fair-share partition and the top are held to their constraints on their synthesized netlists, since CI places only
+the lane. The last line is the planted fault of the floorplan check, which must fail.
+
+The log also holds one Yosys error line, ``File build/kit_lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib not
+found``, printed while the kit's Liberty files were still being unpacked. No stage failed and every synthesis log
+ends normally, and a second clean run of ``make -j 2 early`` did not print it, so its source was not found.
+
+The lane's placement in CI gave exactly the figures of ``lane-place-2`` (WNS -19.3 ps, TNS -651.4 ps, hold -11.7
+ps), so the flow repeats at a fixed thread count.
