@@ -66,3 +66,12 @@ work out of the recurrence:
   can observe the difference.
 
 The partition's size will then be measured again, and ``NUM_CLASSES`` set from the placed total.
+
+The early sign-off on the placed partition (``signoff run signoff/afd_fairshare.toml --early
+build/afd_fairshare/4_place.odb``) passes its constraints and taps::
+
+    PASS  placement    2 of 2 items passed, 9 s
+            note: only taps were judged, by the rows and by the 57136 of 57136 cells that lie on one
+    PASS  exceptions   3 of 3 items passed, 88 s
+    PASS  constrained  19 of 19 items passed, 88 s
+    PASS  sdc          20 of 20 items passed, 88 s

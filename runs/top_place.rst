@@ -44,3 +44,13 @@ is added to reach a size, so this stays open until the outline is set again afte
 
 Setup at the top is timed against the partitions' Liberty models, which leave out paths inside them. The fair-share
 model's own setup arc on ``cfg_*`` is about 840 ps, taken from a partition that still misses by 262 ps.
+
+The early sign-off on the placed top (``signoff run signoff/jabiru_afd.toml --early build/jabiru_afd/4_place.odb``)
+judged the taps with every cell::
+
+    PASS  placement    2 of 2 items passed, 3 s
+            note: only taps were judged, by the rows and by the 3430 of 3430 cells that lie on one
+    PASS  constrained  19 of 19 items passed, 40 s
+    PASS  exceptions   3 of 3 items passed, 41 s
+    PASS  sdc          23 of 23 items passed, 41 s
+    SIGNOFF PARTIAL jabiru_afd (not signed off): 5 passed
