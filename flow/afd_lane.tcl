@@ -41,3 +41,15 @@ set scan_in scan_in
 set scan_out scan_out
 set scan_strip_width 4.0
 set scan_avoid_last {*sync_meta*}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set hold_margin 5
+set hold_buffer_percent 5
+
+# Global route
+set signal_layers M2-M6
+set clock_layers M4-M6
+set route_adjustment 0.25

@@ -337,7 +337,7 @@ def case_isolated(b, report):
     start = READY + 20
 
     # Build records near the share on every lane with class 7 packets
-    watched, helper = 6 % nc, 7 % nc
+    watched, builder_class = 6 % nc, 7 % nc
     t0 = start + 40
     b.comment("records of about 64000 bytes on every lane")
     probes = {}
@@ -347,7 +347,7 @@ def case_isolated(b, report):
     for p in range(m.PORTS):
         for n, key in enumerate(probes[p]):
             for k in range(4):
-                schedule.setdefault(start + 8 * n + 2 * k, {})[p] = (key, 16000, helper)
+                schedule.setdefault(start + 8 * n + 2 * k, {})[p] = (key, 16000, builder_class)
     b.traffic(schedule)
 
     b.comment("lane 0 lowers F; every lane probes 2 and 3 cycles later")
