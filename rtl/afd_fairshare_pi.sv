@@ -6,12 +6,11 @@ module afd_fairshare_pi
   input  logic                                  clk,
   input  logic                                  rst,
   input  logic [NUM_CLASSES-1:0]                select,
-  input  logic [BUCKET_W-1:0]                   error_level,
-  input  logic [BUCKET_W-1:0]                   previous_level,
+  input  logic [BUCKET_W:0]                     change,
+  input  logic [BUCKET_W:0]                     offset,
   input  logic [NUM_CLASSES-1:0]                under,
   input  logic [GAIN_W-1:0]                     kp,
   input  logic [GAIN_W-1:0]                     ki,
-  input  logic [BUCKET_W-1:0]                   reference,
   output logic [NUM_CLASSES-1:0]                increment_select,
   output logic [INC_W-1:0]                      increment
 );
@@ -22,10 +21,6 @@ module afd_fairshare_pi
   localparam logic signed [SUM_W-1:0] INC_MIN = -SUM_W'(1 << (INC_W - 1));
 
   logic                     windup_hold;
-  logic signed [DIFF_W-1:0] error;
-  logic signed [DIFF_W-1:0] previous;
-  logic signed [DIFF_W-1:0] change;
-  logic signed [DIFF_W-1:0] offset;
   logic signed [DIFF_W-1:0] proportional;
   logic signed [DIFF_W-1:0] integral_raw;
   logic signed [DIFF_W-1:0] integral;
@@ -37,14 +32,9 @@ module afd_fairshare_pi
 
   assign windup_hold = |(select & under);
 
-  assign error = DIFF_W'($signed(error_level));
-  assign previous = DIFF_W'($signed(previous_level));
-
-  // Form the proportional and integral terms
-  assign change = error - previous;
-  assign offset = error - DIFF_W'($signed(reference));
-  assign proportional = change >>> kp;
-  assign integral_raw = offset >>> ki;
+  // Shift the differences into the proportional and integral terms
+  assign proportional = $signed(change) >>> kp;
+  assign integral_raw = $signed(offset) >>> ki;
 
   // Test the integral term for a positive value beside the shift
   assign integral_mask = {DIFF_W{1'b1}} << ki;

@@ -18,8 +18,6 @@ module afd_fairshare_regs
   output logic [NUM_CLASSES-1:0][BURST_W-1:0]   burst,
   output logic [NUM_CLASSES-1:0]                refill_active,
   output logic [NUM_CLASSES-1:0][BUCKET_W-1:0]  burst_low,
-  output logic [NUM_CLASSES-1:0][BUCKET_W+1:0]  refill_less_burst,
-  output logic [NUM_CLASSES-1:0][BUCKET_W+1:0]  refill_plus_burst,
   output logic [NUM_CLASSES-1:0][SHARE_W-1:0]   share_min,
   output logic [NUM_CLASSES-1:0][SHARE_W-1:0]   share_max,
   output logic [GAIN_W-1:0]                     kp,
@@ -28,9 +26,6 @@ module afd_fairshare_regs
 );
 
   localparam int WORD_W = CFG_ADDR_W - 2;
-  localparam int LIMIT_W = BUCKET_W + 2;
-  localparam logic [LIMIT_W-1:0] LESS_RESET = LIMIT_W'(REFILL_RESET) - LIMIT_W'(BURST_RESET);
-  localparam logic [LIMIT_W-1:0] PLUS_RESET = LIMIT_W'(REFILL_RESET) + LIMIT_W'(BURST_RESET);
 
   // Word addresses
   localparam logic [WORD_W-1:0] PI_GAIN_WORD = WORD_W'('h000 >> 2);
@@ -48,10 +43,6 @@ module afd_fairshare_regs
   logic [WORD_W-1:0] access_word;
   logic [DATA_W-1:0] read_data;
   logic [3:0]        write_class;
-  logic [REFILL_W-1:0] refill_operand;
-  logic [BURST_W-1:0]  burst_operand;
-  logic [LIMIT_W-1:0]  less_next;
-  logic [LIMIT_W-1:0]  plus_next;
 
   assign word = cfg_addr[CFG_ADDR_W-1:2];
   assign write_strobe = cfg_valid && cfg_write;
@@ -73,48 +64,24 @@ module afd_fairshare_regs
     end
   end
 
-  // Form the refill less and plus the burst of the written class
-  // The bucket limit tests take these sums from registers, so they are updated on the edge that writes R or B.
+  // Write class registers
   assign write_class = word[5:2];
 
-  always_comb begin
-    refill_operand = '0;
-    burst_operand = '0;
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      if (write_class == 4'(c)) begin
-        refill_operand = refill[c];
-        burst_operand = burst[c];
-      end
-    end
-    if (word[1:0] == REFILL_FIELD) begin
-      refill_operand = cfg_wdata[REFILL_W-1:0];
-    end
-    if (word[1:0] == BURST_FIELD) begin
-      burst_operand = cfg_wdata[BURST_W-1:0];
-    end
-  end
-
-  assign less_next = LIMIT_W'(refill_operand) - LIMIT_W'(burst_operand);
-  assign plus_next = LIMIT_W'(refill_operand) + LIMIT_W'(burst_operand);
-
-  // Write class registers
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
     logic class_write;
 
     assign class_write = write_strobe && (word[WORD_W-1] == CLASS_PAGE) && (write_class == 4'(c));
 
+    assign burst_low[c] = -BUCKET_W'(burst[c]);
+
+    // Register a nonzero-refill flag with R to keep the compare off the busy path
     always_ff @(posedge clk) begin
       if (rst) begin
-        refill_less_burst[c] <= LESS_RESET;
-        refill_plus_burst[c] <= PLUS_RESET;
-      end else if (class_write && (word[1:0] == REFILL_FIELD || word[1:0] == BURST_FIELD)) begin
-        refill_less_burst[c] <= less_next;
-        refill_plus_burst[c] <= plus_next;
+        refill_active[c] <= REFILL_RESET != '0;
+      end else if (class_write && word[1:0] == REFILL_FIELD) begin
+        refill_active[c] <= cfg_wdata[REFILL_W-1:0] != '0;
       end
     end
-
-    assign refill_active[c] = refill[c] != '0;
-    assign burst_low[c] = -BUCKET_W'(burst[c]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
