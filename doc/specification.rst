@@ -307,6 +307,11 @@ proportional-integral law in velocity form. Shifts are arithmetic and round towa
 port, whose bucket is full, from raising F while another port overloads the class. Without it, the full buckets of
 the quiet ports would hold F up and the overloading port would keep its excess.
 
+L_REF and e_prev are read at the request's F1 edge, where the differences e - e_prev and e - L_REF are formed beside
+the bucket update and registered with it. The next stage only shifts, applies the rule above, adds and clamps. So an
+L_REF written on the F1 edge of a request is not seen by that request, which the rule for configuration written
+during traffic already allows.
+
 Two edges after F1 the partition writes
 
 .. code-block:: text

@@ -56,3 +56,12 @@ into all 1,536 counter flops through a seven-buffer fanout tree. The next paths 
 bank and bypass muxes into the 16-bit subtract that forms the decay shift amounts (-1.7 ps and -0.9 ps). Both will
 lose more once the macro clock runs through its gate and the tree. The fix planned for the rebudget is a register
 on the register port inside the lane and a 25% outside budget for the station inputs.
+
+The placed lane still has slew misses of up to 700 ps against the SDC's 120 ps on the 256 ``wmask_in`` pins of
+the four macros, which are tied high::
+
+    u_record.g_bank[3].u_sram.u_macro/wmask_in[63]  120.00  700.07 -580.07 (VIOLATED)
+
+Synthesis maps every constant to one tie cell (``hilomap -singleton``), so a single TIEHI drives all of them, and
+``repair_design`` leaves a constant net alone. The fix is a tie cell per constant bit, or one per macro, at
+synthesis. It changes the lane's netlist and is left for the next run of the lane.
