@@ -56,22 +56,54 @@ and both limit tests with three adders and selects among them. The increment sta
 register to register paths had positive slack. About 220 ps is lost to wires and fanout across the 135 um band,
 and timing-driven repair added 15,000 buffers.
 
-The cause is in the RTL, not in the flow settings. The planned fix keeps every edge of the specification and moves
-work out of the recurrence:
+The cause is in the RTL, not in the flow settings. The third run (``fairshare-place-3``, commit b0f1bf5) moves work
+out of the recurrence and keeps every edge of the specification:
 
-- The per-bucket change R - request + return is formed on the input path into the F0 register, so the loop is one
-  two-operand add with parallel limit tests.
-- The controller's differences are formed beside the loop and registered with the new level.
-- The derived configuration sums are written one edge after R and B, which is allowed only if no access or packet
-  can observe the difference.
+- The bucket stage tests both limits with carry-save additions beside the main add. The derived R - B and R + B
+  registers and their register-port path are gone.
+- The differences e - e_prev and e - L_REF are formed beside the recurrence for the open and both clamped cases,
+  selected with the clamp decision and registered with the new level.
+- The increment stage only shifts, applies the anti-windup rule, adds and clamps.
 
-The partition's size will then be measured again, and ``NUM_CLASSES`` set from the placed total.
+Pre-adding the lengths on the input path into F0 was tried and dropped, because the subtract failed the 40% input
+budget (-69 ps after placement). The restructured RTL was compared with the previous one at the partition's ports
+over 20 seeds of 2 million cycles with no difference, except that L_REF is now read at a request's bucket edge,
+which a configuration write during traffic is allowed to show.
 
-The early sign-off on the placed partition (``signoff run signoff/afd_fairshare.toml --early
-build/afd_fairshare/4_place.odb``) passes its constraints and taps::
+.. list-table::
+   :header-rows: 1
 
-    PASS  placement    2 of 2 items passed, 9 s
-            note: only taps were judged, by the rows and by the 57136 of 57136 cells that lie on one
-    PASS  exceptions   3 of 3 items passed, 88 s
-    PASS  constrained  19 of 19 items passed, 88 s
-    PASS  sdc          20 of 20 items passed, 88 s
+   * - Figure
+     - ``fairshare-place-2``
+     - ``fairshare-place-3``
+   * - Cells after synthesis
+     - 45,040
+     - 42,467
+   * - Placed cells, taps aside
+     - 57,136
+     - 54,296
+   * - Utilization placed
+     - 70%
+     - 67%
+   * - WNS and TNS at SS
+     - -262.8 ps, -285,628 ps
+     - -158.3 ps, -169,530 ps
+   * - Hold at FF, ideal clocks
+     - -3.9 ps
+     - -3.0 ps
+   * - SLVT share
+     - 18.8%
+     - 24.4%
+
+The worst paths are now the bucket recurrence (-158 ps), the registered differences (-147 to -152 ps), the
+increment stage (-145 ps), the F update (-120 ps) and ``busy`` (-107 ps)::
+
+    Startpoint: return_select[28]_reg
+    Endpoint: g_port[3].u_bucket.level[102]_reg
+                                   -158.34   slack (VIOLATED)
+
+Every stage is now about one adder deep, and placement adds 160 to 345 ps to the slack seen after synthesis: wires
+across the 135 um band, about 15,000 buffers, and repair limited to the worst 10% of failing endpoints. Synthesis
+is given no input or output delays, so ABC sizes every path down to the same delay. The next steps are delay
+targets for ABC from the SDC, full repair on this partition, and a floorplan that keeps each port's buckets
+together. The partition's size will then be measured again, and ``NUM_CLASSES`` set from the placed total.

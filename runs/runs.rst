@@ -63,6 +63,17 @@ routing, which no run has reached yet.
      - -
      - 6,730
      - ``fairshare_place.rst``
+   * - ``fairshare-place-3``
+     - b0f1bf5
+     - ``afd_fairshare``
+     - placement
+     - -158.3
+     - -169,530
+     - -3.0
+     - -
+     - -
+     - 6,458
+     - ``fairshare_place.rst``
    * - ``top-place-1``
      - 2ba0ad7
      - ``jabiru_afd``
@@ -73,6 +84,17 @@ routing, which no run has reached yet.
      - -
      - -
      - 551
+     - ``top_place.rst``
+   * - ``top-place-2``
+     - 656f42d
+     - ``jabiru_afd``
+     - placement
+     - +41.4
+     - 0
+     - -2.4
+     - -
+     - -
+     - 549
      - ``top_place.rst``
    * - ``mutants-1`` to ``mutants-3``
      - 262cb2a to 1bd565a

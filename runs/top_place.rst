@@ -54,3 +54,7 @@ judged the taps with every cell::
     PASS  exceptions   3 of 3 items passed, 41 s
     PASS  sdc          23 of 23 items passed, 41 s
     SIGNOFF PARTIAL jabiru_afd (not signed off): 5 passed
+
+A second run (``top-place-2``, commit 656f42d) took the fair-share partition's new views from ``fairshare-place-3``.
+The outline and channels are unchanged. Setup at SS is +41.4 ps (TNS 0), hold at FF -2.4 ps (TNS -871 ps), and the
+top has 3,422 placed cells. The fair-share model's register-port arcs are shorter, which moved the top's worst path.

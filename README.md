@@ -9,14 +9,14 @@ block is built in ASAP7 for a 1.2 GHz core clock as a top level with four copies
 
 ![Placed top level](doc/jabiru_afd_place.png)
 
-The picture shows the placed top level of run `top-place-1` (commit 2ba0ad7, drawn by `make picture`) with the
+The picture shows the placed top level of run `top-place-2` (commit 656f42d, drawn by `make picture`) with the
 placed cells of each partition inside its band: flops red, logic blue, buffers green, SRAM macros grey. From north
 to south the bands are `u_lane0`, `u_lane1`, `u_fairshare`, `u_lane2` and `u_lane3`, the lower two mirrored so that
 every lane's macros sit on the edge away from the fair-share partition. The top's stations fill the west and east
 columns and the channels.
 
 **Status: not signed off.** Every level is synthesized and placed at full size. Clock trees, routing, GDS and the
-full sign-off have not been run yet. The fair-share partition misses setup by 262 ps after placement, and the
+full sign-off have not been run yet. The fair-share partition misses setup by 158 ps after placement, and the
 general mutation draw is one mutant short of its bar. The table below gives each target against what has been
 measured so far.
 
@@ -36,25 +36,25 @@ typical-only view is an estimate. A dash means the figure does not exist yet.
 | Mutants, control logic | 14 of 20 | 20 of 20 | 2ba0ad7, `ci-1` | closed |
 | Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | lane, fair-share and top pass | 2ba0ad7, `ci-1` | closed |
 | `afd_lane` placed setup at SS | WNS no worse than -42 ps | -19.3 ps (TNS -651 ps) | 2ba0ad7, `lane-place-2` | closed |
-| `afd_fairshare` placed setup at SS | WNS no worse than -42 ps | -262.8 ps (TNS -285,628 ps) | 2ba0ad7, `fairshare-place-2` | open |
-| `jabiru_afd` placed setup at SS | WNS no worse than -42 ps | +0.4 ps (TNS 0) | 2ba0ad7, `top-place-1` | closed |
-| Placed hold at FF, ideal clocks | repaired after the clock tree | lane -11.7 ps, fair-share -3.9 ps, top -2.7 ps | as above | open |
-| Cells, whole block | about 117,000 placed | 132,206 placed (4 x 17,910 + 57,136 + 3,430) | as above | open |
+| `afd_fairshare` placed setup at SS | WNS no worse than -42 ps | -158.3 ps (TNS -169,530 ps) | b0f1bf5, `fairshare-place-3` | open |
+| `jabiru_afd` placed setup at SS | WNS no worse than -42 ps | +41.4 ps (TNS 0), against the partitions' models | 656f42d, `top-place-2` | closed |
+| Placed hold at FF, ideal clocks | repaired after the clock tree | lane -11.7 ps, fair-share -3.0 ps, top -2.4 ps | as above | open |
+| Cells, whole block | about 117,000 placed | 129,358 placed (4 x 17,910 + 54,296 + 3,422) | placement runs above | open |
 | Cells, lane (each of four) | about 22,000 planned | 17,910 placed (16,517 after synthesis) | 2ba0ad7, `lane-place-2` | estimate replaced |
-| Cells, fair-share partition | about 19,000 planned, ceiling 38,000 | 57,136 placed (45,040 after synthesis) | 2ba0ad7, `fairshare-place-2` | open |
-| Cells, top's own | about 10,000 planned | 3,430 placed (2,585 after synthesis) | 2ba0ad7, `top-place-1` | estimate replaced |
+| Cells, fair-share partition | about 19,000 planned, ceiling 38,000 | 54,296 placed (42,467 after synthesis) | b0f1bf5, `fairshare-place-3` | open |
+| Cells, top's own | about 10,000 planned | 3,422 placed (2,585 after synthesis) | 656f42d, `top-place-2` | estimate replaced |
 | Utilization, lane | 52% at the start | 51% at floorplan, 54% placed | `lane-place-2` | closed |
-| Utilization, fair-share partition | 58% at the start | 58% at floorplan, 70% placed | `fairshare-place-2` | open |
-| Utilization, top's own cells | 52% at the start | 7.3% at floorplan | `top-place-1` | open |
-| Outline | twice as tall as wide | 151.20 x 302.40 um | `top-place-1` | closed |
-| Channels between partitions | at most 12 um | 3.3 to 3.4 um | `top-place-1` | closed |
-| SLVT share | at most 35% of cells | lane 11.8%, fair-share 18.8%, top 4.1% | placement runs | closed |
+| Utilization, fair-share partition | 58% at the start | 58% at floorplan, 67% placed | `fairshare-place-3` | open |
+| Utilization, top's own cells | 52% at the start | 7.3% at floorplan | `top-place-2` | open |
+| Outline | twice as tall as wide | 151.20 x 302.40 um | `top-place-2` | closed |
+| Channels between partitions | at most 12 um | 3.3 to 3.4 um | `top-place-2` | closed |
+| SLVT share | at most 35% of cells | lane 11.8%, fair-share 24.4%, top 4.1% | placement runs | closed |
 | Skew, insertion delay, hold buffers, idle power, IR drop | see the specification | - | no clock tree or routing yet | open |
 | Setup and hold in both modes at both corners, flat | met | - | no routed design yet | open |
 | DRC, LVS, GDS and hand-off views | clean | - | not built yet | open |
 
-The first synthesis kept `NUM_CLASSES` at 8. With 8 classes the placed total is 132,206 cells, above 117,000, but the
-fair-share partition carries about 15,000 buffers from its failed timing repair. Its size at 8 classes will be known
+The first synthesis kept `NUM_CLASSES` at 8. With 8 classes the placed total is 129,358 cells, above 117,000, but the
+fair-share partition carries about 15,000 buffers from its unfinished timing repair. Its size at 8 classes will be known
 once it meets timing, and `NUM_CLASSES` is set then. The top has about a quarter of its planned cells, so its own
 utilization is far below 52% inside an outline that the partition bands fix. Both are listed in `signoff/pending`.
 
