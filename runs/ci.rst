@@ -35,3 +35,8 @@ ends normally, and a second clean run of ``make -j 2 early`` did not print it, s
 
 The lane's placement in CI gave exactly the figures of ``lane-place-2`` (WNS -19.3 ps, TNS -651.4 ps, hold -11.7
 ps), so the flow repeats at a fixed thread count.
+
+A second clean run (``ci-2``) on commit 656f42d, after the fair-share restructure, took 13 minutes 6 seconds and
+gave the same verdicts: design, bench and coverage pass, mutants open at 25 of 30, the early sign-off passes at all
+three levels, and the floorplan check fails on its planted fault. The Yosys error line of the first run did not
+appear.

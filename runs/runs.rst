@@ -118,6 +118,17 @@ routing, which no run has reached yet.
      - -
      - -
      - ``ci.rst``
+   * - ``ci-2``
+     - 656f42d
+     - all
+     - bench, coverage, mutants, lane placement, early sign-off
+     - -19.3 (lane)
+     - -651 (lane)
+     - -
+     - -
+     - -
+     - -
+     - ``ci.rst``
    * - flow checks
      - a8d4839
      - ``afd_lane``

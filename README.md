@@ -27,14 +27,14 @@ typical-only view is an estimate. A dash means the figure does not exist yet.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Bench, all ten runs | BENCH PASS | 10 of 10 pass | 2ba0ad7, CI run `ci-1` | closed |
-| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | 2ba0ad7, `ci-1` (`+case=workload`) | closed |
+| Bench, all ten runs | BENCH PASS | 10 of 10 pass | 656f42d, CI run `ci-2` | closed |
+| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | 656f42d, `ci-2` (`+case=workload`) | closed |
 | Descriptor to verdict | at most 14 cycles | 10 cycles | specification, every bench run | closed |
 | Fair-share visibility | at most 10 cycles | 10 cycles | `+case=isolated` | closed |
-| Coverage of lines and branches | 90% | pass (3 of 3 items) | 2ba0ad7, `ci-1` | closed |
-| Mutants, general draw | 26 of 30 | 25 of 30 | 2ba0ad7, `ci-1`; `runs/mutants.rst` | open |
-| Mutants, control logic | 14 of 20 | 20 of 20 | 2ba0ad7, `ci-1` | closed |
-| Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | lane, fair-share and top pass | 2ba0ad7, `ci-1` | closed |
+| Coverage of lines and branches | 90% | pass (3 of 3 items) | 656f42d, `ci-2` | closed |
+| Mutants, general draw | 26 of 30 | 25 of 30 | 656f42d, `ci-2`; `runs/mutants.rst` | open |
+| Mutants, control logic | 14 of 20 | 20 of 20 | 656f42d, `ci-2` | closed |
+| Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | lane, fair-share and top pass | 656f42d, `ci-2` | closed |
 | `afd_lane` placed setup at SS | WNS no worse than -42 ps | -19.3 ps (TNS -651 ps) | 2ba0ad7, `lane-place-2` | closed |
 | `afd_fairshare` placed setup at SS | WNS no worse than -42 ps | -158.3 ps (TNS -169,530 ps) | b0f1bf5, `fairshare-place-3` | open |
 | `jabiru_afd` placed setup at SS | WNS no worse than -42 ps | +41.4 ps (TNS 0), against the partitions' models | 656f42d, `top-place-2` | closed |
@@ -65,7 +65,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 and GNU make, with the 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with coverage and mutants, the lane through placement, the early sign-off of all three levels, and the floorplan check with its planted fault. About 15 minutes. |
+| `make ci` | The test command: the bench with coverage and mutants, the lane through placement, the early sign-off of all three levels, and the floorplan check with its planted fault. About 13 minutes on this machine. |
 | `make bench` | The bench alone on the RTL, through `signoff run --only lock,design,bench`. |
 | `make cases` | Regenerates `tests/cases/` from the reference model. |
 | `make afd_lane-place`, `make afd_fairshare-place`, `make jabiru_afd-place` | One level through synthesis, floorplan, power grid and placement, a checkpoint per stage under `build/LEVEL/`. |
