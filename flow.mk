@@ -1,6 +1,7 @@
-# Partition flow: synthesis, floorplan, power grid and placement
+# Partition flow: synthesis, floorplan, power grid, placement, clock tree and global route
 
 FLOW_LEVELS := afd_lane afd_fairshare
+FLOW_ROUTE_LEVELS := afd_lane
 FLOW_THREADS := 4
 FLOW_KIT_LIB := build/kit_lib
 FLOW_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -30,7 +31,7 @@ $(FLOW_KIT_LIB)/%.lib: $(FLOW_NLDM)/%.lib.gz
 define flow_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); \
-	  awk -v section='# $(2)' '/^# (Synthesis|Floorplan|Power grid|Placement)$$/ { on = ($$0 == section) } on' \
+	  awk -v section='# $(2)' '/^# (Synthesis|Floorplan|Power grid|Placement|Clock tree|Global route)$$/ { on = ($$0 == section) } on' \
 	  flow/$(1).tcl | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $@ changed"; fi
 endef
@@ -85,3 +86,26 @@ $(1)-place: build/$(1)/4_place.odb build/$(1)/4_place.png
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_rules,$(level))))
+
+# Clock tree and global route for one partition
+define flow_route_rules
+build/$(1)/5_cts.stamp: build/$(1)/4_place.odb flow/cts.tcl flow/kit.tcl constraints/$(1).func.sdc FORCE
+	$$(call flow_stamp,$(1),Clock tree)
+
+build/$(1)/5_cts.odb: build/$(1)/5_cts.stamp
+	@echo "flow: clock tree of $(1)"
+	$$(call FLOW_ENV,$(1)) $$(call FLOW_TIME,$(1) clock tree) $$(FLOW_OPENROAD) -log build/$(1)/logs/5_cts.log flow/cts.tcl
+
+build/$(1)/6_grt.stamp: build/$(1)/5_cts.odb flow/grt.tcl flow/kit.tcl constraints/$(1).func.sdc FORCE
+	$$(call flow_stamp,$(1),Global route)
+
+build/$(1)/6_grt.odb: build/$(1)/6_grt.stamp
+	@echo "flow: global route of $(1)"
+	$$(call FLOW_ENV,$(1)) $$(call FLOW_TIME,$(1) global route) $$(FLOW_OPENROAD) -log build/$(1)/logs/6_grt.log flow/grt.tcl
+
+.PHONY: $(1)-cts $(1)-grt
+$(1)-cts: build/$(1)/5_cts.odb
+$(1)-grt: build/$(1)/6_grt.odb
+endef
+
+$(foreach level,$(FLOW_ROUTE_LEVELS),$(eval $(call flow_route_rules,$(level))))

@@ -41,15 +41,22 @@ set scan_in scan_in
 set scan_out scan_out
 set scan_strip_width 4.0
 set scan_avoid_last {*sync_meta*}
-
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 8
+set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+# Repair only the worst quarter of the failing endpoints, to bound the run while the register port misses by far.
+set clock_repair_tns_percent 25
 set hold_margin 5
-set hold_buffer_percent 5
+set hold_buffer_percent 10
 
 # Global route
 set signal_layers M2-M6
 set clock_layers M4-M6
-set route_adjustment 0.25
+# At the kit's 0.25 the router kept 58 one-track overflows in the middle of the die, where the register port and
+# fair-share pins meet the macro cluster; at 0.10 it found none with 70% of every layer free.
+set route_adjustment 0.10

@@ -74,6 +74,17 @@ routing, which no run has reached yet.
      - -
      - 6,458
      - ``fairshare_place.rst``
+   * - ``lane-grt-1``
+     - this commit
+     - ``afd_lane``
+     - clock tree and global route
+     - -66.2
+     - -32,600
+     - +5.0
+     - 0
+     - -
+     - 2,851
+     - ``lane_cts_grt.rst``
    * - ``top-place-1``
      - 2ba0ad7
      - ``jabiru_afd``

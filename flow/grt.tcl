@@ -1,0 +1,66 @@
+# Partition global route
+
+source flow/kit.tcl
+read_db $out/5_cts.odb
+source $platform/setRC.tcl
+set_dont_use $repair_dont_use
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/$top.func.sdc
+
+# Route on the partition's layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+utl::teeStringBegin
+global_route -congestion_report_file $out/reports/grt_congestion.rpt -allow_congestion -verbose
+set messages [utl::teeStringEnd]
+
+# Report usage and overflow by layer
+set stream [open $out/reports/grt_overflow.txt w]
+set table 0
+set overflow -1
+foreach line [split $messages \n] {
+  if {[string match "*Final congestion report*" $line]} {
+    set table 1
+  }
+  if {$table && [regexp {^\s*(Layer|-+$|M\d|Total)} $line]} {
+    puts $stream $line
+    if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> overflow]} {
+      set table 0
+    }
+  }
+}
+puts $stream "overflow $overflow"
+close $stream
+puts [exec cat $out/reports/grt_overflow.txt]
+if {$overflow < 0} {
+  error "grt: no overflow figure in the router's report"
+}
+
+# Time on the global routes
+estimate_parasitics -global_routing
+report_stage_timing grt_routed
+
+# Repair on the global routes
+# The repair runs ahead of the incremental route, because inside it the router's update failed with GRT-0228.
+repair_design
+repair_timing -setup -repair_tns $clock_repair_tns_percent -max_passes 10 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report
+estimate_parasitics -global_routing
+report_stage_timing grt
+check_constrained
+report_clock_latency -digits 1 > $out/reports/grt_clock.txt
+report_clock_skew -setup -digits 1 >> $out/reports/grt_clock.txt
+report_clock_skew -hold -digits 1 >> $out/reports/grt_clock.txt
+report_cell_classes $out/reports/grt_cells.txt
+report_design_area
+write_guides $out/6_grt.guide
+write_db $out/6_grt.odb
