@@ -75,7 +75,7 @@ routing, which no run has reached yet.
      - 6,458
      - ``fairshare_place.rst``
    * - ``lane-grt-1``
-     - this commit
+     - 46dc50d
      - ``afd_lane``
      - clock tree and global route
      - -66.2

@@ -49,9 +49,9 @@ typical-only view is an estimate. A dash means the figure does not exist yet.
 | Outline | twice as tall as wide | 151.20 x 302.40 um | `top-place-2` | closed |
 | Channels between partitions | at most 12 um | 3.3 to 3.4 um | `top-place-2` | closed |
 | SLVT share | at most 35% of cells | lane 11.8%, fair-share 24.4%, top 4.1% | placement runs | closed |
-| Lane clock tree, pin to sinks | at most 250 ps, skew 40 ps inside a partition | about 258 ps, 52 ps at SS | `lane-grt-1` | open |
-| Lane setup after global route | met at SS | -66.2 ps (TNS -32.6 ns), no overflow | `lane-grt-1` | open |
-| Hold buffers, lane | under 10% of standard-cell area | 3.0% after the tree | `lane-grt-1` | closed at this stage |
+| Lane clock tree, pin to sinks | at most 250 ps, skew 40 ps inside a partition | about 258 ps, 52 ps at SS | 46dc50d, `lane-grt-1` | open |
+| Lane setup after global route | met at SS | -66.2 ps (TNS -32.6 ns), no overflow | 46dc50d, `lane-grt-1` | open |
+| Hold buffers, lane | under 10% of standard-cell area | 3.0% after the tree | 46dc50d, `lane-grt-1` | closed at this stage |
 | Flat skew and insertion, idle power, IR drop | see the specification | - | no routed design yet | open |
 | Setup and hold in both modes at both corners, flat | met | - | no routed design yet | open |
 | DRC, LVS, GDS and hand-off views | clean | - | not built yet | open |
