@@ -12,10 +12,10 @@ set abc_target 0
 set scan_enable scan_en
 
 # Floorplan
-set die_width 135.0
+set die_width 132.948
 set core_margin 0.54
-# 220 rows put 58% of the synthesised cells and taps over the core (40,585 cells at NUM_CLASSES = 5).
-set core_rows 220
+# 221 rows put 58.5% of the synthesised cells and taps over the core (40,585 cells at NUM_CLASSES = 5).
+set core_rows 221
 set die_height [expr {$core_rows * 0.27 + 2 * $core_margin}]
 set macro_halo 2.0
 set middle [expr {$die_width / 2}]
@@ -80,8 +80,12 @@ set clock_wire_layer M5
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 8
+# The lane's tree reaches its median sink in 273 ps at SS on placement estimates, and the partitions' trees must
+# lie within 25 ps of each other.
+set clock_insertion_target 270
 set clock_repair_tns_percent 100
-set hold_margin 5
+# Hold inside a partition came out 4 to 6 ps worse in flat timing than alone.
+set hold_margin 8
 # Detailed routing and extraction cost up to 10.6 ps of setup and 16% of slew after the global-route repair (runs
 # lane-route-1 and fairshare-route-1), so the tree and global-route repairs aim 20 ps and 20% inside the limits.
 set route_setup_margin 20

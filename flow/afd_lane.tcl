@@ -11,11 +11,11 @@ set abc_target 0
 set scan_enable scan_en
 
 # Floorplan
-set die_width 135.0
+set die_width 132.948
 set core_margin 0.54
-# 174 rows put 52% of cells, taps and macros over the core, and a count of 8k + 6 rows keeps the core's top
+# 182 rows put 51.7% of cells, taps and macros over the core, and a count of 8k + 6 rows keeps the core's top
 # edge on the M4 track grid for the macro pins.
-set core_rows 174
+set core_rows 182
 set die_height [expr {$core_rows * 0.27 + 2 * $core_margin}]
 # Each 12 um channel keeps 8 um of rows between the halos of two facing pin edges.
 set macro_channel 12.0

@@ -176,6 +176,24 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {!$padded} break
   estimate_parasitics -placement
 }
+
+# Pad the root up to the insertion target
+# The top balances the partitions' trees only within a tolerance, so a tree much shorter than its neighbours'
+# launches its boundary registers early into the top's hold paths.
+if {[info exists clock_insertion_target]} {
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set root_location [list [expr {double([$port_box xCenter]) / $dbu}] [expr {double([$port_box yCenter]) / $dbu + 1.0}]]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set median [median_arrival [clock_groups $sink_pins]]
+    if {$median >= $clock_insertion_target - $clock_balance_tolerance} break
+    set root_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $root_loads -location $root_location \
+      -buffer_name clkroot_$pass -net_name clkrootnet_$pass
+    estimate_parasitics -placement
+    puts [format "cts: median sink %.1f ps against a target of %.1f, root padded" $median $clock_insertion_target]
+  }
+  puts [format "cts: median sink %.1f ps after root padding" [median_arrival [clock_groups $sink_pins]]]
+}
 detailed_placement
 
 # Time against the built tree

@@ -163,15 +163,7 @@ check_constrained
 report_cell_classes $out/reports/final_cells.txt
 
 # Report slack at each corner
-set stream [open $out/reports/final_corners.txt w]
-puts $stream [format "%-7s %12s %12s %12s %12s" corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps]
-foreach corner {ss ff} {
-  puts $stream [format "%-7s %12.1f %12.1f %12.1f %12.1f" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-}
-close $stream
-puts [exec cat $out/reports/final_corners.txt]
+report_corner_slack $out/reports/final_corners.txt
 report_clock_skew -setup -digits 1 > $out/reports/final_clock.txt
 report_clock_skew -hold -digits 1 >> $out/reports/final_clock.txt
 

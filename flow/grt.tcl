@@ -43,7 +43,11 @@ report_stage_timing grt_routed
 
 # Repair on the global routes
 # The repair runs ahead of the incremental route, because inside it the router's update failed with GRT-0228.
+# The functional constraints hold scan_en constant, which repair_design skips, so the case analysis is lifted
+# around it as in placement.
+unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $clock_repair_tns_percent -max_passes 10 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 

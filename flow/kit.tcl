@@ -112,6 +112,19 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_electrical.txt
 }
 
+# Report slack at each corner
+proc report_corner_slack {file} {
+  set stream [open $file w]
+  puts $stream [format "%-7s %12s %12s %12s %12s" corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps]
+  foreach corner {ss ff} {
+    puts $stream [format "%-7s %12.1f %12.1f %12.1f %12.1f" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  close $stream
+  puts [exec cat $file]
+}
+
 # Read an SDC and stop on any object that matches nothing
 proc read_constraints {file} {
   sta::redirect_string_begin

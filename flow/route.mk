@@ -74,8 +74,9 @@ build/$(1)/views_final/$(1)_FF.lib: build/$(1)/views_final/$(1)_TT.lib
 $(1)-route: build/$(1)/7_route.odb
 $(1)-final: build/$(1)/8_final.odb build/$(1)/8_final.def build/$(1)/8_final.v build/$(1)/8_final.spef
 $(1)-gds: build/$(1)/8_final.gds
+# The GDS is part of the views, since every sign-off reads it.
 $(1)-views-final: build/$(1)/views_final/$(1).lef build/$(1)/views_final/$(1)_SS.lib \
-	build/$(1)/views_final/$(1)_TT.lib build/$(1)/views_final/$(1)_FF.lib
+	build/$(1)/views_final/$(1)_TT.lib build/$(1)/views_final/$(1)_FF.lib build/$(1)/8_final.gds
 endef
 
 $(foreach level,$(FLOW_ROUTE_LEVELS),$(eval $(call flow_finish_rules,$(level))))

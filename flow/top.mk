@@ -1,7 +1,7 @@
 # Top flow: partition views, synthesis, floorplan, power grid and placement
 
 TOP_PARTITIONS := afd_lane afd_fairshare
-TOP_VIEW_STAGE ?= 6_grt
+TOP_VIEW_STAGE ?= final
 TOP_VIEW_PROPAGATED ?= 1
 OPENROAD_PY ?= $(OPENROAD) -python -exit -no_init
 jabiru_afd_RTL ?= rtl/afd_pkg.sv $(filter-out rtl/afd_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -62,6 +62,13 @@ figure = "decisions_per_ns"
 value = "bench_decisions_per_cycle / period_ns"
 min = 4.8
 
+# Outline at RTL freeze: the least rectangle, twice as tall as wide, that holds the lanes at 52% and the
+# fair-share partition at 58% with the top's least station columns, channels and south strip, plus row and
+# track rounding
+[[goal]]
+figure = "die_area_um2"
+max = 39500
+
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
