@@ -57,24 +57,66 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 # 10% of the SDC's limit takes the next larger clock buffer. This follows the repairs, because a repair after a swap
 # on the global routes stops with EST-0104, and the incremental route then legalizes the buffers.
 set clock_slew_limit 120.0
+set clock_load_buffer BUFx8_ASAP7_75t_L
 set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# A driver is upsized again while its net stays near the limit and a larger buffer is left. On the 132.948 um
+# floorplan one gated tree's root, with 16 loads over 26 um, stayed at 133 ps at SS as BUFx16f (run lane-grt-5).
+proc worst_load_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
 set upsized 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $clock_upsize $master]} continue
   set driver [get_pins [$inst getName]/Y]
   if {![sta::is_clock $driver]} continue
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  while {[dict exists $clock_upsize $master] && [set worst [worst_load_slew $driver]] >= 0.9 * $clock_slew_limit} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[dict get $clock_upsize $master]] 0]
+    puts [format "grt: %s from %s to %s, %.1f ps" [$inst getName] $master [dict get $clock_upsize $master] $worst]
+    set master [dict get $clock_upsize $master]
+    incr upsized
   }
-  if {$worst < 0.9 * $clock_slew_limit} continue
-  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[dict get $clock_upsize $master]] 0]
-  puts [format "grt: %s from %s to %s, %.1f ps" [$inst getName] $master [dict get $clock_upsize $master] $worst]
-  incr upsized
+
+  # Take input capacitance off a net that stays near the limit at the largest driver
+  # The large clock buffers load 2.26 fF an input against 0.82 for BUFx8, so each load is made a BUFx8 where its
+  # own net then stays inside 90% of the limit.
+  if {[worst_load_slew $driver] < 0.9 * $clock_slew_limit} continue
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set load_cell [get_cells -of_objects $load]
+    set load_master [get_property $load_cell ref_name]
+    if {$load_master ni {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}} continue
+    replace_cell $load_cell [lindex [get_lib_cells */$clock_load_buffer] 0]
+    set load_output [get_pins -of_objects $load_cell -filter "direction == output"]
+    if {[worst_load_slew $load_output] >= 0.9 * $clock_slew_limit} {
+      replace_cell $load_cell [lindex [get_lib_cells */$load_master] 0]
+      continue
+    }
+    puts [format "grt: %s from %s to %s" [get_full_name $load_cell] $load_master $clock_load_buffer]
+    incr upsized
+  }
+  puts [format "grt: %s net at %.1f ps after its loads" [$inst getName] [worst_load_slew $driver]]
 }
-puts "grt: $upsized clock buffers upsized"
+
+# Upsize clock gates in the same way, since a small gated group's net hangs from its gate directly
+set gate_upsize {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+foreach driver [get_pins -quiet */GCLK] {
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {![sta::is_clock $driver]} continue
+  while {[dict exists $gate_upsize $master] && [set worst [worst_load_slew $driver]] >= 0.9 * $clock_slew_limit} {
+    replace_cell $cell [lindex [get_lib_cells */[dict get $gate_upsize $master]] 0]
+    puts [format "grt: %s from %s to %s, %.1f ps" [get_full_name $cell] $master [dict get $gate_upsize $master] $worst]
+    set master [dict get $gate_upsize $master]
+    incr upsized
+  }
+}
+puts "grt: $upsized clock buffers and gates resized"
 
 global_route -start_incremental
 detailed_placement
