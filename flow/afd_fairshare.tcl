@@ -80,9 +80,9 @@ set clock_wire_layer M5
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 8
-# The lane's tree reaches its median sink in 273 ps at SS on placement estimates, and the partitions' trees must
-# lie within 25 ps of each other.
-set clock_insertion_target 270
+# The lane's tree reaches its median sink in 291 ps at SS on placement estimates (run lane-cts-5), and the
+# partitions' trees must lie within 25 ps of each other.
+set clock_insertion_target 290
 set clock_repair_tns_percent 100
 # Hold inside a partition came out 4 to 6 ps worse in flat timing than alone.
 set hold_margin 8

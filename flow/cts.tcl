@@ -186,7 +186,7 @@ if {[info exists clock_insertion_target]} {
   for {set pass 0} {$pass < 6} {incr pass} {
     set median [median_arrival [clock_groups $sink_pins]]
     if {$median >= $clock_insertion_target - $clock_balance_tolerance} break
-    set root_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+    set root_loads [get_pins -of_objects [get_nets [[[$block findBTerm clk] getNet] getName]] -filter "direction == input"]
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins $root_loads -location $root_location \
       -buffer_name clkroot_$pass -net_name clkrootnet_$pass
     estimate_parasitics -placement

@@ -67,6 +67,10 @@ set m9_offset_um 1.0
 
 # Placement
 set place_density 0.55
+# The scan enable chain runs at this share of the die width, between the partitions' scan pins and clear of the
+# clock trunks at the middle.
+set scan_enable_chain_x 0.3
+set scan_enable_buffer BUFx8_ASAP7_75t_L
 set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -99,6 +103,11 @@ set clock_trunk_spacing_um 1.08
 set clock_insertion_target 500.0
 set clock_insertion_limit 595.0
 set clock_leaf_tolerance 10.0
+# The descriptor station's column branches can take the clock ahead of the other top sinks, inside the window that
+# the clock check allows registers on port paths. A lead of 25 ps at SS left 1,166 hold cells against 1,186 (run
+# top-cts-9), because the station holds half of the top's registers and the mean arrival follows it, so none is set.
+set port_clock_lead 0.0
+set port_clock_groups {west_*}
 set clock_view_pin_limit_ff 50.0
 set clock_repair_tns_percent 100
 # Hold fell from +3.4 ps after global route to -3.9 ps at FF on the extracted top (runs top-grt-1, top-route-1),
@@ -106,13 +115,20 @@ set clock_repair_tns_percent 100
 set hold_margin 8
 # The descriptor inputs need two delay cells each at FF, some 1,100 cells or 13% of the instances.
 set hold_buffer_percent 20
-set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Only the two longest delay cells are freed, since they give the most delay for their area (at FF about 290 and
+# 330 ps/um2, against 200 for HB1xp67 and 175 for BUFx2).
+set hold_delay_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global route
 set route_adjustment 0.10
 # Shift mode is repaired for hold from the scan inputs in a session of its own, on placement estimates.
 set shift_hold_margin 8
 set shift_hold_cell HB2xp67_ASAP7_75t_R
+# On the settled trunk routes, paths that start at a partition pin are delayed to a larger margin, by the 4 to 6 ps
+# that flat timing finds inside a block beyond its view.
+set settle_hold_margin 14
+# Delay cells for a shortfall, with their delay at FF into a light load in ps
+set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
 # The tree is balanced on M7 wires, so its branches keep to M6 and M7.
 set clock_route_layers M6-M7
 
@@ -121,6 +137,13 @@ set route_iterations 64
 set antenna_iterations 3
 
 # Finish
+# Hold repair on the routed layout
+# The router takes every net again after the repair, which costs as long as the first detailed route, so only
+# endpoints within a small margin of a miss are taken. The larger margin for partition pins is set before routing.
+set eco_hold_margin 3.0
+set eco_setup_reserve 20.0
+set eco_rounds 4
+
 # Plain fillers only, because decap cells placed after routing can break M1 spacing to the router's wires. Every
 # threshold's fillers are listed, since the filler placer fills beside each cell with its own implant.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -130,13 +130,16 @@ build/jabiru_afd/6_grt.stamp: build/jabiru_afd/5_cts.odb flow/top_grt.tcl flow/t
 		constraints/jabiru_afd.func.sdc constraints/jabiru_afd.shift.sdc $(TOP_VIEWS) FORCE
 	$(call flow_stamp,jabiru_afd,Global route)
 
-# Route, time and repair, then route the repaired netlist again in a session of its own
+# Route, time and repair, repair shift hold, route and repair hold again, then route the repaired netlist in a
+# session of its own
 build/jabiru_afd/6_grt.odb: build/jabiru_afd/6_grt.stamp
 	@echo "flow: global route of jabiru_afd"
 	$(call FLOW_ENV,jabiru_afd) GRT_PASS=repair $(call FLOW_TIME,jabiru_afd global route and repair) $(FLOW_OPENROAD) \
 		-log build/jabiru_afd/logs/6_grt_repair.log flow/top_grt.tcl
 	$(call FLOW_ENV,jabiru_afd) GRT_PASS=shift $(call FLOW_TIME,jabiru_afd shift-mode hold repair) $(FLOW_OPENROAD) \
 		-log build/jabiru_afd/logs/6_grt_shift.log flow/top_grt.tcl
+	$(call FLOW_ENV,jabiru_afd) GRT_PASS=settle $(call FLOW_TIME,jabiru_afd settling hold repair) $(FLOW_OPENROAD) \
+		-log build/jabiru_afd/logs/6_grt_settle.log flow/top_grt.tcl
 	$(call FLOW_ENV,jabiru_afd) GRT_PASS=final $(call FLOW_TIME,jabiru_afd global route) $(FLOW_OPENROAD) \
 		-log build/jabiru_afd/logs/6_grt.log flow/top_grt.tcl
 
@@ -151,7 +154,19 @@ build/jabiru_afd/7_route.odb: build/jabiru_afd/7_route.stamp
 	$(call FLOW_ENV,jabiru_afd) $(call FLOW_TIME,jabiru_afd detailed route) $(FLOW_OPENROAD) \
 		-log build/jabiru_afd/logs/7_route.log flow/route.tcl
 
-build/jabiru_afd/8_final.stamp: build/jabiru_afd/7_route.odb flow/top_finish.tcl flow/top_clock.tcl flow/kit.tcl \
+# Repair hold on the routed layout: scan-in paths in shift mode, then functional paths, then route the touched nets
+build/jabiru_afd/7_eco.stamp: build/jabiru_afd/7_route.odb flow/top_eco.tcl flow/top_clock.tcl flow/kit.tcl \
+		constraints/jabiru_afd.func.sdc constraints/jabiru_afd.shift.sdc $(TOP_FINAL_VIEWS) FORCE
+	$(call flow_stamp,jabiru_afd,Finish)
+
+build/jabiru_afd/7_eco.odb: build/jabiru_afd/7_eco.stamp
+	@echo "flow: hold repair of the routed jabiru_afd"
+	$(call FLOW_ENV,jabiru_afd) ECO_PASS=shift $(call FLOW_TIME,jabiru_afd shift hold repair) $(FLOW_OPENROAD) \
+		-log build/jabiru_afd/logs/7_eco_shift.log flow/top_eco.tcl
+	$(call FLOW_ENV,jabiru_afd) ECO_PASS=func $(call FLOW_TIME,jabiru_afd functional hold repair) $(FLOW_OPENROAD) \
+		-log build/jabiru_afd/logs/7_eco.log flow/top_eco.tcl
+
+build/jabiru_afd/8_final.stamp: build/jabiru_afd/7_eco.odb flow/top_finish.tcl flow/top_clock.tcl flow/kit.tcl \
 		constraints/jabiru_afd.func.sdc $(TOP_FINAL_VIEWS) FORCE
 	$(call flow_stamp,jabiru_afd,Finish)
 
@@ -198,31 +213,42 @@ build/jabiru_afd/views_final/jabiru_afd_FF.lib: build/jabiru_afd/views_final/jab
 	$(call FLOW_ENV,jabiru_afd) VIEW_CORNER=FF $(FLOW_OPENROAD) -log build/jabiru_afd/logs/views_final_FF.log flow/top_views.tcl
 
 # Collect the hand-off: layout, abstract, timing, netlist, parasitics and constraints
-.PHONY: jabiru_afd-cts jabiru_afd-grt jabiru_afd-route jabiru_afd-final jabiru_afd-gds jabiru_afd-handoff
+.PHONY: jabiru_afd-cts jabiru_afd-grt jabiru_afd-route jabiru_afd-eco jabiru_afd-final jabiru_afd-gds jabiru_afd-handoff
 jabiru_afd-cts: build/jabiru_afd/5_cts.odb
 jabiru_afd-grt: build/jabiru_afd/6_grt.odb
 jabiru_afd-route: build/jabiru_afd/7_route.odb
+jabiru_afd-eco: build/jabiru_afd/7_eco.odb
 jabiru_afd-final: build/jabiru_afd/8_final.odb build/jabiru_afd/8_final.def build/jabiru_afd/8_final.v \
 	build/jabiru_afd/8_final.spef
 jabiru_afd-gds: build/jabiru_afd/8_final.gds
-jabiru_afd-handoff: build/jabiru_afd/8_final.gds build/jabiru_afd/views_final/jabiru_afd.lef \
-		build/jabiru_afd/views_final/jabiru_afd_SS.lib build/jabiru_afd/views_final/jabiru_afd_TT.lib \
-		build/jabiru_afd/views_final/jabiru_afd_FF.lib build/jabiru_afd/8_final.v build/jabiru_afd/8_final.spef \
-		constraints/jabiru_afd.func.sdc constraints/jabiru_afd.shift.sdc \
-		$(foreach partition,$(TOP_PARTITIONS),constraints/$(partition).func.sdc constraints/$(partition).shift.sdc) \
+# Every level's netlist and parasitics are called 8_final, so the hand-off names each file after its level.
+TOP_HANDOFF_LEVELS := jabiru_afd $(TOP_PARTITIONS)
+jabiru_afd-handoff: build/jabiru_afd/8_final.gds \
+		$(foreach corner,SS TT FF,build/jabiru_afd/views_final/jabiru_afd_$(corner).lib) \
+		$(foreach level,$(TOP_HANDOFF_LEVELS),build/$(level)/views_final/$(level).lef build/$(level)/8_final.v \
+			build/$(level)/8_final.spef constraints/$(level).func.sdc constraints/$(level).shift.sdc) \
 		build/jabiru_afd/clock/func_SS/clock_tree.rpt build/jabiru_afd/clock/func_FF/clock_tree.rpt
-	@mkdir -p $(TOP_HANDOFF)
-	cp $(filter-out %/clock_tree.rpt,$^) $(TOP_HANDOFF)/
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)
+	cp build/jabiru_afd/8_final.gds $(TOP_HANDOFF)/jabiru_afd.gds
+	cp $(foreach corner,SS TT FF,build/jabiru_afd/views_final/jabiru_afd_$(corner).lib) $(TOP_HANDOFF)/
+	for level in $(TOP_HANDOFF_LEVELS); do \
+	  cp build/$$level/views_final/$$level.lef constraints/$$level.func.sdc constraints/$$level.shift.sdc \
+	    $(TOP_HANDOFF)/ || exit 1; \
+	  cp build/$$level/8_final.v $(TOP_HANDOFF)/$$level.v || exit 1; \
+	  cp build/$$level/8_final.spef $(TOP_HANDOFF)/$$level.spef || exit 1; \
+	done
 	cp build/jabiru_afd/clock/func_SS/clock_tree.rpt $(TOP_HANDOFF)/clock_insertion_SS.rpt
 	cp build/jabiru_afd/clock/func_FF/clock_tree.rpt $(TOP_HANDOFF)/clock_insertion_FF.rpt
 	@echo "flow: hand-off of jabiru_afd in $(TOP_HANDOFF)"
 
 # Report the clock insertion for each partition and each macro, flat over the final netlists and parasitics
 # The flat timing run judges its checks too; a miss there does not stop the report, but a report without its
-# macro lines does.
+# rows for the top, the five partitions and the 32 macro clock pins does.
 TOP_CLOCK_INPUTS := build/jabiru_afd/8_final.v build/jabiru_afd/8_final.spef \
 	$(foreach partition,$(TOP_PARTITIONS),build/$(partition)/8_final.v build/$(partition)/8_final.spef)
-build/jabiru_afd/clock/func_%/clock_tree.rpt: $(TOP_CLOCK_INPUTS) tests/flat_timing.tcl tests/clock_tree.tcl
+build/jabiru_afd/clock/func_%/clock_tree.rpt: $(TOP_CLOCK_INPUTS) tests/flat_timing.tcl tests/clock_tree.tcl \
+		tests/clock_slew.tcl tests/port_budgets.tcl
 	@mkdir -p build/jabiru_afd/logs
 	rm -f $@
 	FLAT_MODE=func FLAT_CORNER=$* FLAT_OUT=build/jabiru_afd/clock \
@@ -230,4 +256,5 @@ build/jabiru_afd/clock/func_%/clock_tree.rpt: $(TOP_CLOCK_INPUTS) tests/flat_tim
 		FLAT_LANE_NETLIST=build/afd_lane/8_final.v FLAT_LANE_SPEF=build/afd_lane/8_final.spef \
 		FLAT_FAIRSHARE_NETLIST=build/afd_fairshare/8_final.v FLAT_FAIRSHARE_SPEF=build/afd_fairshare/8_final.spef \
 		sta -no_splash -threads 4 -exit tests/flat_timing.tcl > build/jabiru_afd/logs/clock_$*.log 2>&1 || true
-	grep -q "^macro " $@
+	test $$(grep -c "^top " $@) -eq 1 && test $$(grep -c "^partition " $@) -eq 5 && test $$(grep -c "^macro " $@) -eq 32
+	grep -q "^flat " $@

@@ -145,3 +145,22 @@ proc check_top_constrained {allowed} {
   }
   puts "constraints: every endpoint is constrained but $open left open by design"
 }
+
+# Report the register that the port budgets count from
+proc report_port_reference {} {
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    puts "clock: port budgets of [lindex [split $key ,] 0] count from [get_full_name $pin]"
+  }
+}
+
+# Pick a delay cell for a shortfall at FF
+# The table gives each cell's delay at FF into a light load, and the longest cell serves any larger shortfall.
+proc delay_cell {shortfall} {
+  global hold_cell_delays
+  foreach {cell delay} $hold_cell_delays {
+    if {$delay >= $shortfall} {
+      return [list $cell $delay]
+    }
+  }
+  return [list $cell $delay]
+}

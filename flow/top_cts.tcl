@@ -454,16 +454,33 @@ set natural [branch_arrivals ss]
 dict for {branch times} $natural {
   puts [format "cts: %-20s %6.1f ps before padding" $branch [lindex $times 1]]
 }
-set top_natural [top_latest]
+# The descriptor station's branches aim the port clock lead ahead of the other top branches.
+proc branch_lead {name} {
+  global port_clock_groups port_clock_lead
+  foreach pattern $port_clock_groups {
+    if {[string match $pattern $name]} {
+      return $port_clock_lead
+    }
+  }
+  return 0.0
+}
+set top_natural 0.0
+dict for {branch times} $natural {
+  if {[dict get $branches $branch kind] eq "top"} {
+    set top_natural [expr {max($top_natural, [lindex $times 1] + [branch_lead $branch])}]
+  }
+}
 set target [tcl::mathfunc::max $clock_insertion_target {*}[lmap {branch times} $natural { lindex $times 1 }]]
 if {$target > $clock_insertion_limit} {
   error [format "cts: the latest branch reaches %.1f ps, over the limit of %.1f" $target $clock_insertion_limit]
 }
-puts [format "cts: balancing every branch to %.1f ps at SS" $target]
+puts [format "cts: balancing every branch to %.1f ps at SS, the top's branches first to %.1f ps less their lead" \
+  $target $top_natural]
 set pad_count 0
 dict for {name branch} $branches {
   if {[dict get $branch kind] eq "top"} {
-    incr pad_count [pad_ahead $name [dict get $branch pad_at] $top_natural [list branch_latest $name]]
+    set aim [expr {$top_natural - [branch_lead $name]}]
+    incr pad_count [pad_ahead $name [dict get $branch pad_at] $aim [list branch_latest $name]]
   }
 }
 
@@ -475,14 +492,18 @@ proc leaf_latest {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin ss max }]]
 }
 set leaves [dict create]
+set leaf_groups [dict create]
 dict for {group pins} $branch_sinks {
   foreach pin $pins {
-    dict lappend leaves [[clock_driver [[db_pin $pin] getNet]] getName] $pin
+    set leaf [[clock_driver [[db_pin $pin] getNet]] getName]
+    dict lappend leaves $leaf $pin
+    dict set leaf_groups $leaf $group
   }
 }
 dict for {leaf pins} $leaves {
-  if {$top_natural - [leaf_latest $pins] > $clock_leaf_tolerance} {
-    incr pad_count [pad_ahead leaf_$leaf [$block findInst $leaf] $top_natural [list leaf_latest $pins]]
+  set aim [expr {$top_natural - [branch_lead [dict get $leaf_groups $leaf]]}]
+  if {$aim - [leaf_latest $pins] > $clock_leaf_tolerance} {
+    incr pad_count [pad_ahead leaf_$leaf [$block findInst $leaf] $aim [list leaf_latest $pins]]
   }
 }
 incr pad_count [pad_ahead top $top_root $target top_latest]
@@ -531,8 +552,10 @@ report_branches $out/reports/cts_tree_clock.txt
 # Time against the built tree
 # The port budgets follow the mean register arrival once the tree exists, so the constraints are read again.
 set ::clock_tree_built 1
+array unset ::clock_arrival::chosen
 read_constraints constraints/$top.func.sdc
 estimate_parasitics -placement
+report_port_reference
 report_stage_timing cts_tree
 
 # Repair slew and capacitance, then setup, then hold at both corners

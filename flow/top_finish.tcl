@@ -2,7 +2,7 @@
 
 source flow/kit.tcl
 source flow/top_clock.tcl
-read_db $out/7_route.odb
+read_db $out/7_eco.odb
 
 # Fill the rows
 filler_placement $filler_cells

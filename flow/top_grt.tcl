@@ -8,12 +8,13 @@ source flow/top_clock.tcl
 # FastRoute's incremental mode finds no track above the partitions (GRT-0232). So the first pass routes, times
 # and repairs, and a second session routes the repaired netlist again and reports.
 # Between them, a third session repairs hold in shift mode, whose scan ports and scan paths the functional
-# constraints leave untimed.
+# constraints leave untimed, and a fourth routes the repaired netlist and repairs hold once more on the routes that
+# the clock trunks then take, since each full route moves them.
 set pass $::env(GRT_PASS)
-if {$pass ni {repair shift final}} {
-  error "grt: GRT_PASS is $pass, not repair, shift or final"
+if {$pass ni {repair shift settle final}} {
+  error "grt: GRT_PASS is $pass, not repair, shift, settle or final"
 }
-read_db $out/[dict get {repair 5_cts.odb shift 6_grt_repair.odb final 6_grt_shift.odb} $pass]
+read_db $out/[dict get {repair 5_cts.odb shift 6_grt_repair.odb settle 6_grt_shift.odb final 6_grt_settle.odb} $pass]
 
 # Time the partitions by their views
 foreach partition $partitions {
@@ -173,6 +174,41 @@ if {$pass eq "repair"} {
   global_connect
   check_supplies
   write_db $out/6_grt_repair.odb
+  exit
+}
+
+# Repair hold on the settled trunk routes
+if {$pass eq "settle"} {
+  report_stage_timing grt_settle_routed
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  set_dont_use $hold_delay_cells
+
+  # Delay the paths from partition pins further
+  # Flat timing finds hold on these paths a few ps worse than the partitions' views do, so each endpoint that a
+  # partition pin starts gets a delay cell beside it for its shortfall against the larger margin.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set masters [lmap partition $partitions { expr {$partition} }]
+  set boundary 0
+  foreach end [find_timing_paths -path_delay min -corner ff -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $settle_hold_margin] {
+    set start [get_property $end startpoint]
+    if {[get_property $start is_port] || [get_property [get_cells -of_objects $start] ref_name] ni $masters} continue
+    set pin [get_property $end endpoint]
+    lassign [delay_cell [expr {$settle_hold_margin - [get_property $end slack]}]] cell delay
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name boundary_hold_$boundary -net_name boundary_hold_net_$boundary
+    incr boundary
+  }
+  puts "grt: $boundary delay cells on paths from partition pins"
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supplies
+  write_db $out/6_grt_settle.odb
   exit
 }
 

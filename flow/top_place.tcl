@@ -69,8 +69,53 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set pin_box [[lindex [[[ord::get_db_block] findBTerm $scan_enable] getBPins] 0] getBBox]
 set scan_enable_location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu + 1.0}]]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $scan_enable -location $scan_enable_location \
-  -buffer_name scan_enable_input -net_name scan_enable_buffered
+set scan_enable_input [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $scan_enable -location $scan_enable_location \
+  -buffer_name scan_enable_input -net_name scan_enable_buffered]
+
+# Distribute the scan enable
+# A chain of buffers runs north from the south strip, one buffer in the strip and one in each channel, and each
+# takes the scan enable loads nearest to it: the root gates and their enable registers in the strip, and the
+# partitions' scan_en pins and the top's flops beside each channel. Left to repair, the net reached the root gates
+# from a buffer three bands to the north (169 ps at SS, run top-signoff-4).
+set block [ord::get_db_block]
+set bands [lsort -real -index 1 [lmap {instance orientation} $band_order {
+  set box [[$block findInst $instance] getBBox]
+  list $instance [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+}]]
+set core_box [$block getCoreArea]
+set region_y [list [expr {(double([$core_box yMin]) / $dbu + [lindex $bands 0 1]) / 2}]]
+for {set band 1} {$band < [llength $bands]} {incr band} {
+  lappend region_y [expr {([lindex $bands [expr {$band - 1}] 2] + [lindex $bands $band 1]) / 2}]
+}
+proc scan_enable_region {y} {
+  global region_y
+  set best 0
+  for {set region 1} {$region < [llength $region_y]} {incr region} {
+    if {abs($y - [lindex $region_y $region]) < abs($y - [lindex $region_y $best])} {
+      set best $region
+    }
+  }
+  return $best
+}
+set region_loads [dict create]
+set scan_enable_net [get_nets -of_objects [get_pins [get_full_name $scan_enable_input]/Y]]
+foreach pin [get_pins -of_objects $scan_enable_net -filter "direction == input"] {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  dict lappend region_loads [scan_enable_region [expr {double([$box yCenter]) / $dbu}]] $pin
+}
+set die_box [$block getDieArea]
+set chain_x [expr {$scan_enable_chain_x * double([$die_box dx]) / $dbu}]
+set previous ""
+for {set region [expr {[llength $region_y] - 1}]} {$region >= 0} {incr region -1} {
+  set loads [expr {[dict exists $region_loads $region] ? [dict get $region_loads $region] : {}}]
+  if {$previous ne ""} {
+    lappend loads [get_pins [get_full_name $previous]/A]
+  }
+  if {![llength $loads]} continue
+  set previous [insert_buffer -buffer_cell $scan_enable_buffer -load_pins $loads \
+    -location [list $chain_x [lindex $region_y $region]] -buffer_name scan_enable_$region -net_name scan_enable_$region]
+  puts [format "place: scan enable buffer %d at y %.3f drives %d loads" $region [lindex $region_y $region] [llength $loads]]
+}
 
 # Repair slew, capacitance and fanout
 # The functional constraints hold scan_en constant, and repair_design leaves a constant net alone, so the

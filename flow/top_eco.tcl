@@ -1,0 +1,211 @@
+# Jabiru-AFD top hold repair on the routed layout
+
+source flow/kit.tcl
+source flow/top_clock.tcl
+
+# Choose the pass
+# The shift pass repairs the scan-in paths that only shift mode times and writes the placed cells. The func pass
+# then repairs the functional hold misses, with setup checked in func mode, and routes every touched net.
+set pass $::env(ECO_PASS)
+if {$pass ni {shift func}} {
+  error "eco: ECO_PASS is $pass, not shift or func"
+}
+read_db $out/[dict get {shift 7_route.odb func 7_eco_shift.odb} $pass]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time the partitions by their final views
+foreach partition $partitions {
+  set views [file dirname $out]/$partition/$final_view_dir
+  read_liberty -corner ss $views/${partition}_SS.lib
+  read_liberty -corner ff $views/${partition}_FF.lib
+}
+
+# Time on extracted parasitics
+# Nets that the shift pass added carry no wires yet, so they are timed by their pins alone.
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/7_eco_$pass.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/7_eco_$pass.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/$top.$pass.sdc
+set_propagated_clock [all_clocks]
+report_stage_timing eco_${pass}_before
+
+# List the endpoints that miss hold by the margin at either corner
+proc hold_misses {margin} {
+  set misses [dict create]
+  foreach corner {ss ff} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      set pin [get_property $end endpoint]
+      set slack [get_property $end slack]
+      set name [get_full_name $pin]
+      if {![dict exists $misses $name] || $slack < [lindex [dict get $misses $name] 1]} {
+        dict set misses $name [list $pin $slack [get_full_name [get_property $end startpoint]]]
+      }
+    }
+  }
+  return $misses
+}
+
+# Delay each miss at its endpoint
+# In the shift pass only scan inputs and paths from the scan-in ports are taken, since the functional setup of a
+# data pin is not timed there. A cell is added only where the endpoint's setup slack at SS covers about three
+# times its FF delay and a reserve.
+set added {}
+set skipped 0
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set misses [hold_misses $eco_hold_margin]
+  set count 0
+  dict for {name miss} $misses {
+    lassign $miss pin slack start
+    if {$pass eq "shift" && ![string match */SI $name] && ![string match scan_in* $start]} continue
+    lassign [delay_cell [expr {$eco_hold_margin - $slack}]] cell delay
+    set setup [get_property $pin slack_max]
+    if {$pass eq "func" && $setup < 3 * $delay + $eco_setup_reserve} {
+      puts [format "eco: %s misses hold by %.1f ps, but its setup slack is %.1f ps" $name $slack $setup]
+      incr skipped
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set suffix "${pass}_${round}_[llength $added]"
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name eco_hold_$suffix -net_name eco_hold_net_$suffix]
+    lappend added [get_full_name $buffer]
+    incr count
+  }
+  puts [format "eco: %s round %d, %d endpoints under the margin, %d delay cells added" $pass $round \
+    [dict size $misses] $count]
+  if {$count == 0} break
+}
+puts "eco: [llength $added] delay cells in the $pass pass, $skipped endpoints left for setup"
+
+# Legalize the new cells only
+# Every other cell is locked, so that no routed cell moves.
+set new_cells [lmap name $added { $block findInst $name }]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Record the pass
+set stream [open $out/reports/eco_$pass.txt w]
+puts $stream "delay_cells [llength $added]"
+puts $stream "left_for_setup $skipped"
+foreach name $added {
+  puts $stream "cell $name [[[$block findInst $name] getMaster] getName]"
+}
+close $stream
+if {$pass eq "shift"} {
+  write_db $out/7_eco_shift.odb
+  exit
+}
+
+# Keep the routed layout where neither pass added a cell
+# The router takes every net again, which costs as long as the first detailed route.
+set shift_count 0
+set shift_report [open $out/reports/eco_shift.txt]
+regexp {delay_cells (\d+)} [read $shift_report] -> shift_count
+close $shift_report
+if {$shift_count == 0 && [llength $added] == 0} {
+  puts "eco: no hold miss on the routed layout, so it is kept as routed"
+  set stream [open $out/reports/eco.txt w]
+  puts $stream "nets_touched 0"
+  puts $stream "drc_violations 0"
+  puts $stream "antenna_nets 0"
+  close $stream
+  write_db $out/7_eco.odb
+  exit
+}
+
+# Clear and guide every net of a new cell
+# Each touched net keeps its global-route guides and gains a box on M1 to M4 around its new cells, and around its
+# loads where a new cell drives it, so that the router reaches the new pins. The shift pass's cells are included,
+# since their nets have no wires yet.
+set guide_layers {M1 M2 M3 M4}
+set guide_margin [expr {round(2.0 * $dbu)}]
+set die [$block getDieArea]
+set shift_cells {}
+set shift_report [open $out/reports/eco_shift.txt]
+foreach line [split [read $shift_report] \n] {
+  if {[regexp {^cell (\S+)} $line -> name]} {
+    lappend shift_cells $name
+  }
+}
+close $shift_report
+set touched [dict create]
+foreach name [concat $shift_cells $added] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set x1 [$die xMax]
+  set y1 [$die yMax]
+  set x2 [$die xMin]
+  set y2 [$die yMin]
+  set new_driver 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in [concat $shift_cells $added]} {
+      set new_driver 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {!$new_driver && [$inst getName] ni [concat $shift_cells $added]} continue
+    set box [$inst getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  set rect [odb::new_Rect [expr {max([$die xMin], $x1 - $guide_margin)}] [expr {max([$die yMin], $y1 - $guide_margin)}] \
+    [expr {min([$die xMax], $x2 + $guide_margin)}] [expr {min([$die yMax], $y2 + $guide_margin)}]]
+  foreach layer_name $guide_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+}
+puts "eco: [dict size $touched] nets cleared and guided"
+
+# Route the touched nets
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
+detailed_route -droute_end_iter $route_iterations -output_drc $out/reports/eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set antenna_nets [check_antennas -report_file $out/reports/eco_antennas.txt]
+global_connect
+check_supplies
+
+# Report
+set stream [open $out/reports/eco.txt w]
+puts $stream "nets_touched [dict size $touched]"
+puts $stream "drc_violations $violations"
+puts $stream "antenna_nets $antenna_nets"
+close $stream
+puts [exec cat $out/reports/eco.txt]
+report_design_area
+if {$violations > 0 || $antenna_nets > 0} {
+  write_db $out/7_eco_failed.odb
+  error "eco: $violations DRC violations and $antenna_nets antenna nets remain, see $out/reports/eco_drc.rpt"
+}
+write_db $out/7_eco.odb
