@@ -66,13 +66,17 @@ OWN_NET = FLAT_TOP_NETLIST=build/jabiru_afd/8_final.v FLAT_TOP_SPEF=build/jabiru
 	FLAT_FAIRSHARE_NETLIST=build/afd_fairshare/8_final.v FLAT_FAIRSHARE_SPEF=build/afd_fairshare/8_final.spef
 OWN_POWER = $(subst FLAT_,POWER_,$(OWN_NET))
 
-.PHONY: own-checks flat-timing own-layout own-power scan-shift reset-x signoff
+.PHONY: own-checks flat-timing port-budgets own-layout own-power scan-shift reset-x signoff
 
-# Time the whole chip flat in each mode at each corner, one session each, with the clock tree and slew checks
+# Time the whole chip flat in each mode at each corner, one session each, with the clock tree, slew and budget checks
 flat-timing: $(OWN_FINAL)
 	status=0; for mode in func shift; do for corner in SS FF; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(OWN_NET) sta -no_splash -threads 4 -exit tests/flat_timing.tcl \
 	    || status=1; done; done; exit $$status
+
+# Tabulate each partition's port budgets from the flat sessions
+port-budgets:
+	python3 tests/port_budgets.py build/own_checks/flat build/own_checks/port_budgets.rpt
 
 # Every script runs, and the target fails if any of them does
 own-layout: $(OWN_FINAL)
@@ -96,7 +100,7 @@ reset-x: $(OWN_FINAL)
 	python3 tests/reset_x/reset_x.py --gates
 
 own-checks:
-	status=0; for check in flat-timing own-layout own-power scan-shift reset-x; do \
+	status=0; for check in flat-timing port-budgets own-layout own-power scan-shift reset-x; do \
 	  $(MAKE) $$check || status=1; done; exit $$status
 
 # Write the top's bump sites from its power grid as sign-off's power sources (a committed, generated file)

@@ -59,8 +59,46 @@ the chip's own drop to the bumps comes on top. ``make bump-sources`` writes the 
 Hand-off views
 --------------
 
-``make jabiru_afd-handoff`` collects the block's views under ``build/jabiru_afd/handoff``: the GDS with the
-partitions' layouts merged in, the LEF abstract, Liberty models at SS, TT and FF, each written in a session with one
-corner, the netlist, the extracted SPEF, the SDC of each mode, each partition's port budgets and a clock report that
-gives the insertion delay for each partition and each macro. The SRAM macro has only a typical view, so every
-figure that rests on it is an estimate. The README lists what is closed and what is open.
+``make jabiru_afd-handoff`` collects the views of every level in ``build/jabiru_afd/handoff``, each file named
+after its level. It builds whatever view is missing or older than its sources, so on a fresh checkout it runs every
+level to GDS first. Each view can also be built alone with the command in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Built by
+   * - Layout of the block, with the partitions' layouts merged into their cells
+     - ``jabiru_afd.gds``
+     - ``make jabiru_afd-gds``
+   * - Abstract of the block
+     - ``jabiru_afd.lef``
+     - ``flow/top_views.tcl`` in its SS session, through ``make jabiru_afd-handoff``
+   * - Timing models of the block at SS, TT and FF
+     - ``jabiru_afd_SS.lib``, ``jabiru_afd_TT.lib``, ``jabiru_afd_FF.lib``
+     - ``flow/top_views.tcl``, one session for each corner, through ``make jabiru_afd-handoff``
+   * - Gate netlists
+     - ``jabiru_afd.v``, ``afd_lane.v``, ``afd_fairshare.v``
+     - ``make jabiru_afd-final``, ``make afd_lane-final``, ``make afd_fairshare-final``
+   * - Extracted parasitics
+     - ``jabiru_afd.spef``, ``afd_lane.spef``, ``afd_fairshare.spef``
+     - the same targets as the netlists
+   * - Constraints of each mode, with the partitions' port budgets
+     - ``jabiru_afd.func.sdc``, ``jabiru_afd.shift.sdc``, ``afd_lane.func.sdc``, ``afd_lane.shift.sdc``,
+       ``afd_fairshare.func.sdc``, ``afd_fairshare.shift.sdc``
+     - committed in ``constraints/``
+   * - Abstracts of the partitions
+     - ``afd_lane.lef``, ``afd_fairshare.lef``
+     - ``make afd_lane-views-final``, ``make afd_fairshare-views-final``
+   * - Clock report at SS and FF
+     - ``clock_insertion_SS.rpt``, ``clock_insertion_FF.rpt``
+     - ``make build/jabiru_afd/clock/func_SS/clock_tree.rpt`` and the same for ``func_FF``
+
+The top's SPEF holds only the top's own nets. To time the block flat, read it and then each partition's SPEF once
+for every instance under that instance's path (``read_spef -path u_lane0 afd_lane.spef`` and so on), as the flat
+timing check does. The clock report gives, at each corner, the least, mean and largest insertion delay of the top's
+own sinks, of each partition instance and of each macro clock pin, measured from the block's ``clk`` pin and from
+the partition's clock pin (taken at the top's driver of its clock net), and the flat skew over every sink. The SRAM
+macro has only a typical view, so every figure that rests on it is an estimate. The README lists what is closed and
+what is open.

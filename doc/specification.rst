@@ -438,6 +438,371 @@ sinks to the same total insertion delay.
 Hold is closed at the fast corner with 5% OCV on every boundary. Every boundary signal is registered on both sides,
 and hold buffers stay under 10% of the standard-cell area at every level.
 
+Port budgets
+------------
+
+Every partition port is budgeted against the mean clock arrival at the partition's own registers, and the
+partition's constraints give the outside share as an input or output delay. A port that meets a station register of
+the top gives the top 40% of the period (333.2 ps) and leaves the partition 60% (499.8 ps). The lanes' register-port
+inputs (``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``) give each side 50% (416.5 ps), because the lane
+registers them at its pins and the register block sits in the south strip, far from the outer lanes. In scan shift
+the functional ports keep 40% of the 10 ns period, and the chain ends (``scan_in``, ``scan_out``) take 2.0 ns
+outside. Every minimum delay is 0, so the sending side must not change a boundary signal before the mean arrival and
+the receiving side must not need it after. ``scan_en`` is held by case analysis in both modes and has no budget.
+
+The flat timing check measures every budget on the final netlists and extracted parasitics, setup at SS and hold at
+FF in both modes, with the same sessions as ``make flat-timing``. Each pin is split at the sending side's driver, so
+the wire belongs to the receiving side. Both sides are measured from the partition's mean register arrival, with the
+top's clock variation counted outside and the clock uncertainty counted inside, as the partition's own constraints
+charge it. Clock reconvergence credit is not taken, which makes the outside figures a few picoseconds pessimistic. A
+setup figure is the part of the period that one side takes. A hold figure is the earliest change at the pin for the
+sending side and the latest time that the receiving side still needs the old value, both after the mean arrival, so
+the sending side must be at or above its budget and the receiving side at or below it. The slack is that of the worse
+side. ``make port-budgets`` writes the tables to ``build/own_checks/port_budgets.rpt`` and fails on a broken budget,
+on an interface that no path crosses, or on a constraint line that it does not read. Constant pins (``lane_id`` and
+the unused class bit) and pins without a load are listed but have no path. In ``func`` the scan chain ends have no
+path, because the top's constraints make them false paths and ``scan_en`` = 0 takes every scan input out of the
+timing.
+
+.. note::
+
+   The figures below come from run ``budgets-snapshot``, which timed copies of the layouts of runs
+   ``lane-route-3``, ``fairshare-eco-1`` and ``top-route-3`` (the layouts of run ``flat-2``), taken before the
+   partitions were rebuilt at 132.948 um. They are not the final layouts' figures. Setup rows are ``func`` at SS and
+   hold rows ``func`` at FF. Shift mode gives the same hold figures and leaves over 3.5 ns of setup slack on every
+   functional port, so only its scan rows are listed. Each lane figure is the worst of the four instances.
+
+.. list-table:: Lane partition budgets (ps), snapshot
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - Budget inside
+     - Budget outside
+     - Measured inside
+     - Measured outside
+     - Slack
+   * - ``desc_*`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 384.8
+     - 256.8
+     - +76.4
+   * - ``desc_*`` in
+     - hold
+     - 0
+     - 0
+     - -15.9
+     - +5.7
+     - +5.7
+   * - ``verdict`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 313.8
+     - 118.5
+     - +186.0
+   * - ``verdict`` out
+     - hold
+     - 0
+     - 0
+     - +61.0
+     - +29.2
+     - -29.2 outside
+   * - ``fs_req_*`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 284.3
+     - 329.9
+     - +3.3
+   * - ``fs_req_*`` out
+     - hold
+     - 0
+     - 0
+     - +47.9
+     - +49.8
+     - -49.8 outside
+   * - ``fs_ret_*`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 199.7
+     - 347.8
+     - -14.6 outside
+   * - ``fs_ret_*`` out
+     - hold
+     - 0
+     - 0
+     - +24.7
+     - +42.5
+     - -42.5 outside
+   * - ``fs_rsp_*`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 219.0
+     - 293.2
+     - +40.0
+   * - ``fs_rsp_*`` in
+     - hold
+     - 0
+     - 0
+     - -16.5
+     - +23.0
+     - +16.5
+   * - ``cfg_*`` in
+     - setup
+     - 416.5
+     - 416.5
+     - 340.0
+     - 486.6
+     - -70.1 outside
+   * - ``cfg_*`` in
+     - hold
+     - 0
+     - 0
+     - -16.0
+     - +22.2
+     - +16.0
+   * - ``cfg_rdata`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 230.9
+     - 338.2
+     - -5.0 outside
+   * - ``cfg_rdata`` out
+     - hold
+     - 0
+     - 0
+     - +27.3
+     - -16.0
+     - +16.0
+   * - ``rst`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 212.9
+     - 441.6
+     - -108.4 outside
+   * - ``rst`` in
+     - hold
+     - 0
+     - 0
+     - -23.4
+     - +90.2
+     - +23.4
+   * - ``epoch`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 243.1
+     - 314.8
+     - +18.4
+   * - ``epoch`` in
+     - hold
+     - 0
+     - 0
+     - -22.7
+     - +44.6
+     - +22.7
+   * - ``lane_id`` in
+     - both
+     - 499.8, 0
+     - 333.2, 0
+     - constant
+     - constant
+     - no path
+   * - ``busy`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 446.5
+     - 321.2
+     - +12.0
+   * - ``busy`` out
+     - hold
+     - 0
+     - 0
+     - +61.0
+     - -60.0
+     - +60.0
+   * - ``scan_in``, shift
+     - setup
+     - 8000
+     - 2000
+     - 251.4
+     - 2263.0
+     - -263.0 outside
+   * - ``scan_in``, shift
+     - hold
+     - 0
+     - 0
+     - -26.3
+     - -1.5
+     - -1.5 outside
+   * - ``scan_out``, shift
+     - setup
+     - 8000
+     - 2000
+     - 256.7
+     - 2173.7
+     - -173.7 outside
+   * - ``scan_out``, shift
+     - hold
+     - 0
+     - 0
+     - +52.2
+     - -79.4
+     - +52.2
+
+.. list-table:: Fair-share partition budgets (ps), snapshot
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - Budget inside
+     - Budget outside
+     - Measured inside
+     - Measured outside
+     - Slack
+   * - ``fs_req_*`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 427.4
+     - 240.4
+     - +72.4
+   * - ``fs_req_*`` in
+     - hold
+     - 0
+     - 0
+     - -10.3
+     - +14.3
+     - +10.3
+   * - ``fs_ret_*`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 362.6
+     - 236.1
+     - +97.1
+   * - ``fs_ret_*`` in
+     - hold
+     - 0
+     - 0
+     - -11.8
+     - +19.0
+     - +11.8
+   * - ``fs_rsp_*`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 249.6
+     - 336.7
+     - -3.5 outside
+   * - ``fs_rsp_*`` out
+     - hold
+     - 0
+     - 0
+     - +13.5
+     - +36.8
+     - -36.8 outside
+   * - ``cfg_*`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 481.9
+     - 333.3
+     - -0.1 outside
+   * - ``cfg_*`` in
+     - hold
+     - 0
+     - 0
+     - -12.8
+     - +25.1
+     - +12.8
+   * - ``cfg_rdata`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 235.7
+     - 237.7
+     - +95.5
+   * - ``cfg_rdata`` out
+     - hold
+     - 0
+     - 0
+     - +23.7
+     - -19.5
+     - +19.5
+   * - ``rst`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 180.6
+     - 382.8
+     - -49.6 outside
+   * - ``rst`` in
+     - hold
+     - 0
+     - 0
+     - -19.5
+     - +112.7
+     - +19.5
+   * - ``busy`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 465.9
+     - 313.9
+     - +19.3
+   * - ``busy`` out
+     - hold
+     - 0
+     - 0
+     - +80.2
+     - -112.6
+     - +80.2
+   * - ``scan_in``, shift
+     - setup
+     - 8000
+     - 2000
+     - 208.7
+     - 2203.0
+     - -203.0 outside
+   * - ``scan_in``, shift
+     - hold
+     - 0
+     - 0
+     - -25.6
+     - +53.7
+     - +25.6
+   * - ``scan_out``, shift
+     - setup
+     - 8000
+     - 2000
+     - 244.2
+     - 2172.4
+     - -172.4 outside
+   * - ``scan_out``, shift
+     - hold
+     - 0
+     - 0
+     - +64.6
+     - -113.8
+     - +64.6
+
+Every break in the snapshot is on the top's side. The hold breaks on ``verdict``, ``fs_req_*``, ``fs_ret_*`` and
+``fs_rsp_*`` show that the top's station registers need the old value 29 to 50 ps after the partition's mean
+arrival at FF, where the budget allows none. Flat hold still passes on most of these paths only because the
+partition's clock-to-output covers the gap, and misses where it does not. The setup breaks on ``rst``, ``cfg_*`` and
+the request and return valid bits are paths that run across the die from the south strip or into the root gates'
+enable registers. The scan chain ends break because the top takes its own 2.0 ns from the scan pads against the top's
+mean arrival, which leaves nothing for the route to the partition pin.
+
 Power grid and routing
 ----------------------
 

@@ -75,21 +75,20 @@ check "skew" [expr {$latest - $earliest <= $skew_limit}] \
 
 # Measure each level from its clock pin
 # A partition's pin is taken at the top's driver of its clock net, so the top's last wire counts to the partition.
-puts $report [format "%-12s %7s %9s %9s %9s %9s" level sinks pin_ps earliest latest insertion]
 set partition_insertion {}
+set level_root {}
 dict for {level times} $by_level {
-  set root 0.0
-  if {[dict exists $instances $level]} {
-    set net [get_nets -of_objects [get_pins $level/clk]]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1} {
-      stop "the clock pin of $level has [llength $drivers] drivers"
-    }
-    set root [get_property $drivers arrival_max_rise]
-    dict set partition_insertion $level [expr {[tcl::mathfunc::max {*}$times] - $root}]
+  if {![dict exists $instances $level]} {
+    continue
   }
-  puts $report [format "%-12s %7d %9.1f %9.1f %9.1f %9.1f" $level [llength $times] $root \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - $root}]]
+  set net [get_nets -of_objects [get_pins $level/clk]]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    stop "the clock pin of $level has [llength $drivers] drivers"
+  }
+  set root [get_property $drivers arrival_max_rise]
+  dict set level_root $level $root
+  dict set partition_insertion $level [expr {[tcl::mathfunc::max {*}$times] - $root}]
 }
 
 # Judge each lane tree and the fair-share tree against it
@@ -116,8 +115,35 @@ dict for {instance partition} $instances {
     [format "%.1f ps against %.1f, within %.0f" $fairshare $lane $fairshare_offset_limit]
 }
 
-# List the macro clock pins
-foreach name $macro_sinks {
-  puts $report [format "macro %-56s %8.1f" $name [dict get $arrivals $name]]
+# Tabulate the insertion from the top's clock pin and from each partition's own pin
+# Times count from the clock edge at the top pin, so they include the driving cell that the top's constraints put
+# on every input.
+set port_arrival [get_property [sta::get_port_pin [get_ports clk]] arrival_max_rise]
+proc insertion_row {kind name times top_pin level_pin} {
+  global report
+  set least [tcl::mathfunc::min {*}$times]
+  set largest [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $report [format "%-9s %-50s %6d %7.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $kind $name [llength $times] \
+    $level_pin [expr {$least - $top_pin}] [expr {$mean - $top_pin}] [expr {$largest - $top_pin}] \
+    [expr {$least - $level_pin}] [expr {$mean - $level_pin}] [expr {$largest - $level_pin}]]
 }
+set title "insertion of the rising edge of clk at %s in ps, late arrival, from the top pin (%.1f ps) and the level's pin"
+puts $report [format $title $corner $port_arrival]
+puts $report [format "%-9s %-50s %6s %7s %8s %8s %8s %8s %8s %8s" kind name sinks pin_ps top_min top_mean top_max \
+  pin_min pin_mean pin_max]
+insertion_row top $top [dict get $by_level top] $port_arrival $port_arrival
+foreach level [lsort [dict keys $level_root]] {
+  insertion_row partition $level [dict get $by_level $level] $port_arrival [dict get $level_root $level]
+}
+foreach name [lsort $macro_sinks] {
+  regexp {^([^/]+)/} $name -> level
+  if {![dict exists $arrivals $name]} {
+    puts $report "macro     $name unclocked"
+    continue
+  }
+  insertion_row macro $name [list [dict get $arrivals $name]] $port_arrival [dict get $level_root $level]
+}
+insertion_row flat all [dict values $arrivals] $port_arrival $port_arrival
+puts $report [format "skew %.1f ps over %d sinks" [expr {$latest - $earliest}] [dict size $arrivals]]
 puts "flat: clock tree measured after [elapsed]"

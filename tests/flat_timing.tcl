@@ -232,9 +232,10 @@ dict for {instance partition} $instances {
 }
 puts "flat: crossings reported after [elapsed]"
 
-# Measure the clock trees in the same session
+# Measure the clock trees and the port budgets in the same session
 source tests/clock_tree.tcl
 source tests/clock_slew.tcl
+source tests/port_budgets.tcl
 close $report
 
 # Summarize
