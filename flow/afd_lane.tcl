@@ -51,6 +51,8 @@ set clock_wire_layer M5
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 8
+# A leaf buffer whose farthest sink pin lies beyond this is moved to its sinks.
+set clock_leaf_reach_um 45.0
 set clock_repair_tns_percent 100
 # Routing took 1.5 to 3.5 ps of hold after the global-route repair (runs lane-route-1, fairshare-route-1).
 set hold_margin 8

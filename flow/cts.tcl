@@ -48,6 +48,61 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
+# Move far-reaching leaf buffers to their sinks
+# The builder's tree can leave a leaf buffer far from a small group of scattered flops. In the 132.948 um lane one
+# such net reached 78 um, and its far clock pins had 70.7 ps at TT against sign-off's 60 (run lane-signoff-6). A leaf
+# buffer whose farthest sink pin lies beyond the setting is moved to the middle of its sink pins, with its dummy
+# loads.
+if {[info exists clock_leaf_reach_um]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set points {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match clkbuf* [$load getName]] || [[$load getMaster] isBlock]} {
+        set leaf 0
+        break
+      }
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend points [list [$box xCenter] [$box yCenter]]
+    }
+    if {!$leaf || ![llength $points]} continue
+    set box [$inst getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0.0
+    foreach point $points {
+      lassign $point x y
+      set reach [expr {max($reach, double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu)}]
+    }
+    if {$reach <= $clock_leaf_reach_um} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    foreach cell [concat [list $inst] $dummies] {
+      set master [$cell getMaster]
+      $cell setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "cts: %s reached %.1f um, moved to the middle of its %d sinks" [$inst getName] $reach [llength $points]]
+    incr moved
+  }
+  puts "cts: $moved leaf clock buffers moved"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Balance the gated subtrees and the ungated flops
 # The builder pads branches with chains of single-load buffers to match its estimate of the gated subtrees, and
 # overshoots by up to 35 ps. Chain buffers are bypassed above groups that arrive late, and each gate whose sinks
