@@ -120,13 +120,22 @@ set hold_buffer_percent 20
 set hold_delay_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global route
-set route_adjustment 0.10
+# With the channels at their least width of 3.3 um, a 10% capacity cut let each full route send some long nets
+# round a band through the columns, up to 420 ps of slew, and three settling rounds did not converge (run
+# top-grt-10). With the full capacity the first round met setup by 16.1 ps with no slew miss (run top-grt-11).
+set route_adjustment 0.0
 # Shift mode is repaired for hold from the scan inputs in a session of its own, on placement estimates.
 set shift_hold_margin 8
 set shift_hold_cell HB2xp67_ASAP7_75t_R
 # On the settled trunk routes, paths that start at a partition pin are delayed to a larger margin, by the 4 to 6 ps
 # that flat timing finds inside a block beyond its view.
 set settle_hold_margin 14
+# The settling pass repairs with margins, because the final route moves the long nets again, and runs again while
+# the final route shows a setup, slew or capacitance miss (the final route of run top-grt-9 moved one enable path by
+# 54 ps and left 12 pins up to 306 ps of slew).
+set settle_setup_margin 15
+set settle_slew_margin 20
+set settle_rounds 3
 # Delay cells for a shortfall, with their delay at FF into a light load in ps
 set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
 # The tree is balanced on M7 wires, so its branches keep to M6 and M7.

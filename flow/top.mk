@@ -138,10 +138,14 @@ build/jabiru_afd/6_grt.odb: build/jabiru_afd/6_grt.stamp
 		-log build/jabiru_afd/logs/6_grt_repair.log flow/top_grt.tcl
 	$(call FLOW_ENV,jabiru_afd) GRT_PASS=shift $(call FLOW_TIME,jabiru_afd shift-mode hold repair) $(FLOW_OPENROAD) \
 		-log build/jabiru_afd/logs/6_grt_shift.log flow/top_grt.tcl
-	$(call FLOW_ENV,jabiru_afd) GRT_PASS=settle $(call FLOW_TIME,jabiru_afd settling hold repair) $(FLOW_OPENROAD) \
-		-log build/jabiru_afd/logs/6_grt_settle.log flow/top_grt.tcl
-	$(call FLOW_ENV,jabiru_afd) GRT_PASS=final $(call FLOW_TIME,jabiru_afd global route) $(FLOW_OPENROAD) \
-		-log build/jabiru_afd/logs/6_grt.log flow/top_grt.tcl
+	for round in 1 2 3; do \
+	  $(call FLOW_ENV,jabiru_afd) GRT_PASS=settle GRT_ROUND=$$round $(call FLOW_TIME,jabiru_afd settling repair) \
+	    $(FLOW_OPENROAD) -log build/jabiru_afd/logs/6_grt_settle_$$round.log flow/top_grt.tcl || exit 1; \
+	  $(call FLOW_ENV,jabiru_afd) GRT_PASS=final GRT_ROUND=$$round $(call FLOW_TIME,jabiru_afd global route) \
+	    $(FLOW_OPENROAD) -log build/jabiru_afd/logs/6_grt_$$round.log flow/top_grt.tcl; status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; exit 1
 
 build/jabiru_afd/6_grt.guide: build/jabiru_afd/6_grt.odb
 

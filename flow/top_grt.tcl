@@ -14,7 +14,12 @@ set pass $::env(GRT_PASS)
 if {$pass ni {repair shift settle final}} {
   error "grt: GRT_PASS is $pass, not repair, shift, settle or final"
 }
-read_db $out/[dict get {repair 5_cts.odb shift 6_grt_repair.odb settle 6_grt_shift.odb final 6_grt_settle.odb} $pass]
+set round [expr {[info exists ::env(GRT_ROUND)] ? $::env(GRT_ROUND) : 1}]
+set inputs [dict create repair 5_cts.odb shift 6_grt_repair.odb settle 6_grt_shift.odb final 6_grt_settle.odb]
+if {$pass eq "settle" && $round > 1} {
+  dict set inputs settle 6_grt_settle.odb
+}
+read_db $out/[dict get $inputs $pass]
 
 # Time the partitions by their views
 foreach partition $partitions {
@@ -177,9 +182,15 @@ if {$pass eq "repair"} {
   exit
 }
 
-# Repair hold on the settled trunk routes
+# Repair again on the settled routes
+# Each full route moves the clock trunks and the long nets' detours, so slew, setup and hold are repaired once more,
+# with margins, on routes close to those that the final pass will take.
 if {$pass eq "settle"} {
-  report_stage_timing grt_settle_routed
+  report_stage_timing grt_settle_routed_$round
+  unset_case_analysis [get_ports $scan_enable]
+  repair_design -slew_margin $settle_slew_margin
+  set_case_analysis 0 [get_ports $scan_enable]
+  repair_timing -setup -setup_margin $settle_setup_margin -repair_tns $clock_repair_tns_percent -max_passes 10 -verbose
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   set_dont_use $hold_delay_cells
@@ -210,6 +221,22 @@ if {$pass eq "settle"} {
   check_supplies
   write_db $out/6_grt_settle.odb
   exit
+}
+
+# Accept the routes, or send the netlist back to the settling pass
+# The final pass repairs nothing, because the router could not take the repaired nets in this session. While setup,
+# slew or capacitance misses remain and rounds are left, it exits with status 3 and the settling pass runs again on
+# its own output.
+report_stage_timing grt_final_$round
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [sta::redirect_string_end]
+set electrical_misses [regexp -all -line {\(VIOLATED\)} $electrical]
+set setup_wns [sta::worst_slack -max -corner ss]
+puts [format "grt: round %d of %d, setup %.1f ps at SS, %d slew or capacitance misses" $round $settle_rounds \
+  $setup_wns $electrical_misses]
+if {($setup_wns < 0 || $electrical_misses > 0) && $round < $settle_rounds} {
+  exit 3
 }
 
 # Report
