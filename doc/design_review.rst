@@ -117,3 +117,70 @@ covers it.
      - The top's floorplan script places tap cells in every row segment of the columns, channels and south strip, and
        fails if a segment has none.
      - Floorplan check, sign-off placement check
+
+Outline review at the RTL freeze
+--------------------------------
+
+The outline of the RTL freeze (132.948 um partitions, channels at their least width, a die of 140.40 x 280.80 um) was
+read against the requirements by a reviewer who had not made the change. The derivation was recomputed over every
+width on the site grid, the placed databases were measured, and the channel contents were counted in 10 um bins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - The derivation might not give the least die, or a lane row count off the 8k + 6 rule might put the macro pins
+       off the M4 tracks.
+     - moderate
+     - None needed. The sweep gives 140.40 x 280.80 um (39,424 um²) as the least die under the rules, and all 832
+       macro signal pins are on track at 182 rows.
+     - Floorplan log of run ``top-place-5``, the die-area goal in the top's sign-off
+   * - O2
+     - The fair-share core sits 0.015 point under its half-point bound, so a dozen more cells after a new synthesis
+       would need a 222nd row, which breaks the die-area goal.
+     - moderate
+     - Not changed, since the RTL is frozen. The floorplan document states that the stack has under a row to spare.
+     - ``tests/utilization.py`` at half a point (``own-checks-4``)
+   * - O3
+     - Lowering the macro cluster by the pin residue would free the row rule and give a die of 38,971 um², 1.2% less.
+     - minor
+     - Not taken. The cluster stays flush with the core edge, because rows under 14 um beside a macro get no taps, and
+       the goal is met either way.
+     - Floorplan check
+   * - O4
+     - The fair-share placed database fills 70.4% of its core against the floorplan check's 70% ceiling, since the
+       second timing-driven placement pass keeps about 11,200 buffers on the narrower core.
+     - moderate
+     - Open. CI checks the lane only. The partition routes without DRC and meets timing (run ``fairshare-route-3``).
+     - ``make check-floorplan-all``, listed as a miss
+   * - O5
+     - The utilization checks allowed 2 points against the derivation's half point, and nothing held the channels to
+       their least width.
+     - moderate
+     - Both checks take half a point, and ``tests/utilization.py`` holds each channel between 3.24 and 12 um. A copy
+       of the placed top with ``u_lane1`` moved 0.1 um north fails it (3.200 um).
+     - ``own-checks-4``
+   * - O6
+     - The scan-enable chain buffer of the channel between ``u_lane2`` and ``u_lane3`` ends in the south strip after
+       placement, 53.5 um from its loads, which left 245.6 ps of slew after placement.
+     - serious
+     - The settling repair at global route buffers the net again with the case analysis lifted (no slew miss in run
+       ``top-grt-11``). Fixing the chain buffers in place after the first legalization is the planned cure, for the
+       next rebuild of the top's placement.
+     - Slew in the top's sign-off (run ``top-signoff-5``)
+   * - O7
+     - The fair-share tree's latest sink is 25.8 ps later than the lane's in the views, against "within 25 ps".
+     - minor
+     - The fair-share root is padded to the lane's median (run ``fairshare-cts-5``). Flat timing judges the figure.
+     - ``flat-3``
+   * - O8
+     - The documents still gave the 135 um outline.
+     - minor
+     - The floorplan document, the specification, the integration notes and the README give the new figures.
+     - This change

@@ -17,8 +17,17 @@ Outline
 -------
 
 The outline is derived from the partitions' placed sizes, which the floorplan script reads from their abstracts.
-Both partitions are 135 um wide. With ``NUM_CLASSES`` = 5 the lane is 48.06 um tall and the fair-share partition
-60.48 um, which is taller than the specification's estimate because the partition places about 50,000 cells.
+Both partitions are 132.948 um wide. With ``NUM_CLASSES`` = 5 the lane is 50.22 um tall (182 rows) and the
+fair-share partition 60.75 um (221 rows).
+
+The partition width and the row counts are chosen together, as the least die that meets the starting utilizations.
+For each width on the site grid, the lane takes the fewest rows within half a point of 52% and the fair-share
+partition the fewest within half a point of 58%, and the die is the larger of the width from the bands and half the
+height of the stack. A lane's row count must be 8k + 6, so that the core's top edge, where the macro cluster sits
+flush, stays on the M4 track grid of the macro pins. The least die comes at 132.948 um, with the lane at 51.7% (3,347
+um² of cells, taps and macros) and the fair-share partition at 58.5% (4,602 um² of cells and taps). The stack then
+has 0.21 um to spare, less than a row, so any added row moves the die to 140.67 x 281.34 um, over the 39,500 um²
+goal. Seven further widths up to 133.326 um give the same die.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +43,7 @@ Both partitions are 135 um wide. With ``NUM_CLASSES`` = 5 the lane is 48.06 um t
      - one scan flop beside the 0.54 um keep-out and one M7 supply pair
      - 2.70 um
    * - channel, least
-     - two lanes' request, response and return stations (118 flops) at 52% over 135 um, plus two keep-outs
+     - two lanes' request, response and return stations (118 flops) at 52% over 132.948 um, plus two keep-outs
      - 3.24 um
    * - south strip, least
      - register block, synchronizers and clock root, plus one keep-out
@@ -43,17 +52,17 @@ Both partitions are 135 um wide. With ``NUM_CLASSES`` = 5 the lane is 48.06 um t
      - one M6 track, for the move that puts each band's pins on track
      - 0.064 um
    * - width from the bands
-     - 4.32 + 135 + 2.70
-     - 142.02 um
+     - 4.32 + 132.948 + 2.70
+     - 139.968 um
    * - height from the stack
-     - 4 x 48.06 + 60.48 + 4 x 3.24 + 5.40 + 0.064 + 2 x 0.27 (core margins)
-     - 271.68 um
+     - 4 x 50.22 + 60.75 + 4 x 3.24 + 5.40 + 0.064 + 2 x 0.27 (core margins)
+     - 280.594 um
    * - die
-     - width = max(142.02, 271.68 / 2), rounded up to a row height, and height = 2 x width
-     - 142.02 x 284.04 um
+     - width = max(139.968, 280.594 / 2), rounded up to a row height, and height = 2 x width
+     - 140.40 x 280.80 um (39,424 um²)
 
-The bands set the width, so the columns keep their least widths and the height left over goes to the channels and
-the strip: 284.04 - 0.54 - 252.72 = 30.78 um, of which each channel takes about 6.3 um and the strip the rest.
+The stack sets the height. The 0.432 um left over in the width goes to the west column (4.752 um), and the 18.63 um
+of height outside the bands gives channels of 3.288 um and a strip of 5.478 um.
 
 .. list-table::
    :header-rows: 1
@@ -64,35 +73,35 @@ the strip: 284.04 - 0.54 - 252.72 = 30.78 um, of which each channel takes about 
      - Channel below (um)
    * - ``u_lane0``
      - R0
-     - (4.320, 235.680)
-     - 6.324
+     - (4.752, 230.304)
+     - 3.300
    * - ``u_lane1``
      - R0
-     - (4.320, 181.296)
-     - 6.302
+     - (4.752, 176.784)
+     - 3.270
    * - ``u_fairshare``
      - R0
-     - (4.320, 114.514)
-     - 6.346
+     - (4.752, 112.764)
+     - 3.300
    * - ``u_lane2``
      - MX
-     - (4.320, 60.108)
-     - 6.324
+     - (4.752, 59.244)
+     - 3.300
    * - ``u_lane3``
      - MX
-     - (4.320, 5.724)
+     - (4.752, 5.724)
      - south strip, 5.454
 
 Each band is first placed at its derived origin and then moved west and south by less than one track, so that its
 pins on the first horizontal and first vertical pin layer lie on the top's tracks in either orientation. The moves
 do not add up from band to band, so every channel stays within a track of its derived width; the script fails if
-any channel exceeds 12 um or the stack does not fit. The figures above are those of run ``top-place-4``, and the
+any channel exceeds 12 um or the stack does not fit. The figures above are those of run ``top-place-5``, and the
 script derives them again whenever a partition changes size.
 
-The top's own cells, taps excluded, take 569 um² at the floorplan, so they fill 9.1% of the 6,222 um² outside the
-partitions. The specification's starting utilization of 52% for the top cannot be reached with bands of this size in
-an outline of this shape, since the bands alone set both the width and the height. The floorplan check therefore
-holds the top to 52% as a ceiling.
+The top's own cells, taps included, take 562.8 um² at the floorplan, so they fill 12.1% of the 4,641 um² outside the
+partitions (run ``top-place-5``). The specification's starting utilization of 52% for the top cannot be reached,
+because the least widths of the columns, channels and strip, not the top's cells, set the area outside the bands.
+The floorplan check therefore holds the top to 52% as a ceiling.
 
 Rows, keep-outs and taps
 ------------------------

@@ -34,28 +34,28 @@ table gives the planned sizes and the placed sizes at ``NUM_CLASSES`` = 5, witho
      - ``jabiru_afd``
      - 1
      - 10,000 of its own
-     - about 3,100 of its own
+     - 4,466 of its own (run ``top-place-5``)
      - 52% of the area outside the partitions
    * - lane partition
      - ``afd_lane``
      - ``u_lane0`` to ``u_lane3``
      - 22,000 each, plus four SRAM macros
-     - 17,750 each, with the four macros
+     - 18,307 each, and the four macros (run ``lane-place-6``)
      - 52% (cells and macros over core)
    * - fair-share partition
      - ``afd_fairshare``
      - ``u_fairshare``
      - 19,000
-     - 50,800
+     - 50,719 (run ``fairshare-place-7``)
      - 58%
 
 The planned total is about 117,000 placed cells and 16 macros. Every size comes from the package ``afd_pkg``, and the
 partitions are instantiated without parameter overrides. ``NUM_CLASSES`` is the sizing parameter, and any value from 4
-to 12 is accepted. It is 5. At 8 classes the placed total was 129,358 cells. At 5 it is about 125,000, against about
-107,000 estimated at 4 from the placed sizes per class. The fair-share partition is larger than planned, and the
-lanes and the top are smaller. The partition holds a bucket with its own one-cycle recurrence for every port and
-class, and about a quarter of its placed cells are buffers added by timing-driven placement across its 135 um width.
-The reference model reads it from the package, so the test cases follow it.
+to 12 is accepted. It is 5. At 8 classes the placed total was 129,358 cells. At 5 it is 4 x 18,307 + 50,719 + 4,466
+= 128,413, against about 107,000 estimated at 4 from the placed sizes per class. The fair-share partition is larger
+than planned, and the lanes and the top are smaller. The partition holds a bucket with its own one-cycle recurrence
+for every port and class, and about a quarter of its placed cells are buffers added by timing-driven placement across
+its 132.948 um width. The reference model reads it from the package, so the test cases follow it.
 
 The flow-record memory is the kit's two-port ``fakeregfile_128x64`` (one read port and one write port, separate
 ``rclk`` and ``wclk``, 8.36 x 33.6 um, all signal pins on the west edge on M4). It is instantiated only inside the

@@ -102,6 +102,41 @@ passed in 7.1 seconds together, and the longest, ``registers``, takes 2.6 second
 
 The general draw therefore stays at 25 of 30, one short of its bar, and is listed as pending. Control logic passes.
 
+Round 7 (run ``mutants-7``, in ``build/h1_scratch`` and ``build/h1_hier``) tried a clock-gating check in the bench
+against survivors 13 and 18. The bench sampled each root gate's output (``u_clocks.lane_clk`` and
+``u_clocks.fairshare_clk``) and the read and write gate outputs of every bank by hierarchical reference, and counted
+their edges in windows planned from each case. A lane clock must have an edge at every core edge from edge 2 to edge
+10 of each packet and through the row clear, and none from edge 12 on while no packet, register access or reset is in
+flight. A bank's read clock must have an edge exactly at edge 4 of each packet that reads that bank, and its write
+clock at edge 7 and at every edge of the row clear. The fair-share clock must run from edge 4 to edge 7 of each
+request and at edges 11 and 12 of each return, and must stop in the power window of ``workload``.
+
+On the unchanged RTL all ten runs passed. With each mutant applied by hand to a copy of the RTL, all ten runs failed,
+while the bench without the check passed all ten on both copies. The first failure of ``isolated`` was this line for
+mutant 13 and for mutant 18.
+
+.. code-block:: text
+
+   ERROR cycle 240: clock gating: lane 1 bank 0 read clock (u_lane1.u_record.g_bank[0].u_sram.read_clock) has 166 edges in the stop window of core edges 21 to 239, expected 0
+   ERROR cycle 174: clock gating: lane 0 root clock (u_clocks.lane_clk[0]) has 22 edges in the stop window of core edges 152 to 173, expected 0
+
+The check was not kept. The sign-off command's design check rejects a bench that reaches inside the design, and its
+mutation check simulates the design as Yosys flattens it, where these names do not exist, so the bench would not
+build there.
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 33 s
+           fail bench/inside: 13 places where the bench reaches inside the design
+   %Error: jabiru_afd_tb.sv:1298:24: Can't find definition of 'u_clocks' in dotted scope/variable: 'dut.u_clocks'
+
+Both survivors change only clock pins inside the design, and the specification requires that gating never changes
+state, so no bench that stays at the ports can see them. The command proves equivalent a mutant that changes only a
+memory's pins while it is idle, but only for the memory port names that it knows (the kit's fakeram, OpenRAM and IHP
+names). The register-file macro's pins (``rclk``, ``wclk``, ``ren_in`` and the rest) are not among them, so mutant 13
+is counted as a survivor where a known memory would have set it aside, and with it set aside the draw would be 25 of
+29 (86.2%) against 85%. The general draw stays at 25 of 30 and is listed as pending with that reason.
+
 The fair-share partition's own draw
 -----------------------------------
 

@@ -11,7 +11,7 @@ import openroad
 
 # Starting utilization of each level, from the specification's outline targets
 UTILIZATION = {"jabiru_afd": 0.52, "afd_lane": 0.52, "afd_fairshare": 0.58}
-UTILIZATION_SLACK = 0.02
+UTILIZATION_SLACK = 0.005
 
 # Keep placed utilization under this, to leave room for the clock tree and hold buffers
 PLACED_CEILING = 0.70
@@ -80,7 +80,7 @@ def check_utilization(level, chip, placed):
         report("utilization at floorplan", value <= target, f"{value:.1%} {where}, at most {target:.0%}")
     else:
         report("utilization at floorplan", abs(value - target) <= UTILIZATION_SLACK,
-               f"{value:.1%} {where}, target {target:.0%} within {UTILIZATION_SLACK:.0%}")
+               f"{value:.1%} {where}, target {target:.0%} within {UTILIZATION_SLACK:.1%}")
 
 
 # Check that no cell or row lies in a keep-out

@@ -11,8 +11,10 @@ from layout_check import Checks, read_block  # noqa: E402
 
 # Starting utilization of each level and the outline, from the specification
 TARGETS = {"afd_lane": 0.52, "afd_fairshare": 0.58, "jabiru_afd": 0.52}
-TARGET_TOLERANCE = 0.02
+TARGET_TOLERANCE = 0.005
 CHANNEL_LIMIT_UM = 12.0
+# The least channel of the floorplan derivation, which the outline's die-area goal keeps the channels at
+CHANNEL_LEAST_UM = 3.24
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.01
 
@@ -89,7 +91,7 @@ def main():
             target = TARGETS[block.getName()]
             stream.write(f"start {block.getName()} {path} {value:.4f}\n")
             check(f"starting utilization of {block.getName()}", abs(value - target) <= TARGET_TOLERANCE,
-                  f"{value:.1%}, {detail}, target {target:.0%} within {TARGET_TOLERANCE:.0%}", stream)
+                  f"{value:.1%}, {detail}, target {target:.0%} within {TARGET_TOLERANCE:.1%}", stream)
 
         # Report the current utilization, and the top's outline and channels
         for path in args.current:
@@ -114,9 +116,9 @@ def main():
                 continue
             narrowest = min(gaps)
             widest = max(gaps)
-            check("channels", all(0 < gap <= CHANNEL_LIMIT_UM for gap, _ in gaps),
+            check("channels", all(CHANNEL_LEAST_UM <= gap <= CHANNEL_LIMIT_UM for gap, _ in gaps),
                   f"{len(gaps)} channels from {narrowest[0]:.3f} um ({narrowest[1]}) to {widest[0]:.3f} um "
-                  f"({widest[1]}), above 0 and at most {CHANNEL_LIMIT_UM:.0f}", stream)
+                  f"({widest[1]}), at least {CHANNEL_LEAST_UM:.2f} and at most {CHANNEL_LIMIT_UM:.0f}", stream)
 
         passed = sum(results)
         summary = f"{passed} passed, {len(results) - passed} failed"
