@@ -110,8 +110,16 @@ foreach name $added {
   puts $stream "cell $name [[[$block findInst $name] getMaster] getName]"
 }
 close $stream
+# Write the pass's database, or copy the routed one where nothing changed
+# Extraction drops the router's patches from the session's database, so an unchanged layout is copied from its
+# file rather than written from this session, with the time of the copy so that make takes the stage as done.
 if {$pass eq "shift"} {
-  write_db $out/7_eco_shift.odb
+  if {[llength $added] == 0} {
+    file copy -force $out/7_route.odb $out/7_eco_shift.odb
+    file mtime $out/7_eco_shift.odb [clock seconds]
+  } else {
+    write_db $out/7_eco_shift.odb
+  }
   exit
 }
 
@@ -128,7 +136,8 @@ if {$shift_count == 0 && [llength $added] == 0} {
   puts $stream "drc_violations 0"
   puts $stream "antenna_nets 0"
   close $stream
-  write_db $out/7_eco.odb
+  file copy -force $out/7_route.odb $out/7_eco.odb
+  file mtime $out/7_eco.odb [clock seconds]
   exit
 }
 
