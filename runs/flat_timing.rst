@@ -129,3 +129,51 @@ fair-share stations: ``fs_rsp_class`` of the fair-share partition to ``u_fs_stat
 ``fs_ret_len`` of lanes 0 to 2 to their stations (-13.8, -15.6 and -3.7 ps). The top's repair saw these paths
 through the partitions' global-route views, whose clock-to-output at FF is about 14 ps longer than the final views',
 and flat timing reads them about 6 ps worse again than the final views do.
+
+Third round
+-----------
+
+Run ``flat-3`` is ``make flat-timing`` (commit 4088e98's scripts) on the final layouts of runs ``lane-route-5``,
+``fairshare-route-3`` and ``top-route-4``, the outline of the RTL freeze. The sessions now also tabulate the port
+budgets (specification, section Port budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Worst hold path
+   * - func SS
+     - +5.5 ps
+     - +18.6 ps
+     - -
+   * - func FF
+     - +234.2 ps
+     - +3.3 ps
+     - -
+   * - shift SS
+     - +285.8 ps
+     - +9.6 ps
+     - -
+   * - shift FF
+     - +515.0 ps
+     - -0.6 ps (TNS -0.8 ps)
+     - ``scan_in[5]`` to ``u_west_station.station_data[511]_reg/SI``
+
+The functional mode closes at both corners. The boundary paths from the partitions' registers to the top's stations,
+which missed by 15.6 ps in ``flat-2``, now hold by at least 3.3 ps, because the top delays each endpoint that a
+partition pin starts to 14 ps on its views before routing. Shift mode misses by 0.6 ps at FF on the scan-in path of
+chain 5. The top's sign-off, with the partitions as their views, reads that path as met and misses instead by
+0.25 ps on the scan input of the APB chain (run ``top-signoff-5``). Both are listed as pending.
+
+.. code-block:: text
+
+   flat: PASS insertion: 538.1 ps at u_lane2/u_counters.errors[6]_reg/CLK over 10328 sinks, at most 595
+   flat: PASS skew: 76.3 ps from u_lane0/u_record.g_bank[3].u_sram.u_macro/wclk to u_lane2/u_counters.errors[6]_reg/CLK, at most 100
+   flat: FAIL insertion in u_lane0: 256.4 ps from its clock pin, at most 250
+   flat: PASS fair-share against u_lane0: 279.9 ps against 256.4, within 25
+
+At FF the insertion is 317.5 ps and the skew 49.2 ps, and each lane's tree takes 154.1 ps from its pin against the
+fair-share partition's 173.8 ps. Every clock pin is within 120 ps (71.5 ps at most). The lane's tree is 6.4 ps over
+the plan's 250 ps from its pin on the narrower outline, and the sessions fail on that and on the port budgets.

@@ -767,3 +767,168 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``ci.rst``
+   * - ``lane-place-6``
+     - 3bf1ed3
+     - ``afd_lane``
+     - placement, 132.948 um, 182 rows
+     - +42.9
+     - 0
+     - -11.9
+     - -
+     - -
+     - 2,322
+     - ``third_pass.rst``
+   * - ``lane-grt-5``
+     - 3bf1ed3
+     - ``afd_lane``
+     - global route, one clock root at 133 ps
+     - +27.8
+     - 0
+     - +7.5
+     - 0
+     - -
+     - -
+     - ``third_pass.rst``
+   * - ``lane-route-4``
+     - 1fb85ed
+     - ``afd_lane``
+     - route, extraction, flavour repair
+     - +42.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - -
+     - ``third_pass.rst``
+   * - ``lane-signoff-6``
+     - 1fb85ed
+     - ``afd_lane``
+     - full sign-off, FAIL (clock-pin slew 70.7 ps at TT)
+     - +42.3
+     - 0
+     - +6.6
+     - -
+     - 0
+     - -
+     - ``third_pass.rst``
+   * - ``lane-route-5``
+     - d1e2c83
+     - ``afd_lane``
+     - route, extraction, flavour repair, leaves moved
+     - +32.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 2,489
+     - ``third_pass.rst``
+   * - ``lane-signoff-7``
+     - d1e2c83
+     - ``afd_lane``
+     - full sign-off, PASS
+     - +32.5
+     - 0
+     - +6.4
+     - -
+     - 0
+     - 2,489
+     - ``third_pass.rst``
+   * - ``fairshare-place-7``
+     - 3bf1ed3
+     - ``afd_fairshare``
+     - placement, 221 rows
+     - -6.6
+     - -201
+     - -4.1
+     - -
+     - -
+     - 5,537
+     - ``third_pass.rst``
+   * - ``fairshare-route-3``
+     - ce6f584
+     - ``afd_fairshare``
+     - route, extraction, flavour repair
+     - +10.0
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 5,747
+     - ``third_pass.rst``
+   * - ``fairshare-signoff-3``
+     - ce6f584
+     - ``afd_fairshare``
+     - full sign-off, PASS
+     - +10.0
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 5,747
+     - ``third_pass.rst``
+   * - ``top-place-5``
+     - ce6f584
+     - ``jabiru_afd``
+     - placement, 140.40 x 280.80 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 722
+     - ``third_pass.rst``
+   * - ``top-cts-9``
+     - ce6f584
+     - ``jabiru_afd``
+     - tree with a 25 ps port-clock lead, trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``third_pass.rst``
+   * - ``top-grt-9``
+     - ce6f584
+     - ``jabiru_afd``
+     - global route, one settling pass
+     - -38.7
+     - -39
+     - +8.1
+     - 26
+     - -
+     - -
+     - ``third_pass.rst``
+   * - ``top-grt-10``
+     - ce6f584
+     - ``jabiru_afd``
+     - settling loop, 10% capacity cut, no convergence
+     - -16.7
+     - -17
+     - +8.0
+     - 43
+     - -
+     - -
+     - ``third_pass.rst``
+   * - ``top-grt-11``
+     - 925560b
+     - ``jabiru_afd``
+     - settling loop, full capacity, round 1
+     - +16.1
+     - 0
+     - +7.5
+     - 18
+     - -
+     - -
+     - ``third_pass.rst``
+   * - ``top-route-4``
+     - 925560b
+     - ``jabiru_afd``
+     - route, hold repair on the extracted top, finish
+     - +8.7
+     - 0
+     - +5.3
+     - -
+     - 0
+     - -
+     - ``third_pass.rst``
