@@ -470,7 +470,8 @@ timing.
    ``lane-route-3``, ``fairshare-eco-1`` and ``top-route-3`` (the layouts of run ``flat-2``), taken before the
    partitions were rebuilt at 132.948 um. They are not the final layouts' figures. Setup rows are ``func`` at SS and
    hold rows ``func`` at FF. Shift mode gives the same hold figures and leaves over 3.5 ns of setup slack on every
-   functional port, so only its scan rows are listed. Each lane figure is the worst of the four instances.
+   functional port, so only its scan rows are listed. Each lane figure is the worst of the four instances. The
+   same tables on the final layouts (run ``flat-3``) stand in ``runs/port_budgets_flat3.txt``.
 
 .. list-table:: Lane partition budgets (ps), snapshot
    :header-rows: 1

@@ -57,3 +57,8 @@ Run ``ci-5`` is ``.ci/run`` on a clean clone of commit c3aa335, after the second
 budgets and the ``limits`` case. It took 8 minutes 46 seconds and ended with exit 0. The bench and coverage passed,
 the mutants stood OPEN at 25 of 30 on their pending row, the early sign-off of all three levels passed, and the
 floorplan check read 53.2% at floorplan and 54.7% placed, with its planted fault failing.
+
+Run ``ci-6`` is ``.ci/run`` on a clean clone of commit bd7e941, after the third pass narrowed the partitions and
+copied the outline's die-area goal into the top's limits. It took 9 minutes 17 seconds and ended with exit 0. The
+floorplan check read 51.7% at floorplan and 53.2% placed against its new half-point tolerance, with its planted fault
+failing.

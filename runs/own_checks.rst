@@ -417,3 +417,48 @@ SLVT scripts were run by hand on the same databases; the recipe now runs every s
 
 Idle power rose from the 5.0% of ``own-checks-1``, which rested on placement estimates and a top without its tree,
 to 10.5% on the routed layouts. Its breakdown by level and by clock and logic was not analysed.
+
+Third-pass layouts
+------------------
+
+Run ``own-checks-4`` is ``make own-checks`` (commit 4088e98's scripts) on the final layouts of runs ``lane-route-5``,
+``fairshare-route-3`` and ``top-route-4``, the outline of the RTL freeze. It took 41 minutes beside the top's
+sign-off. Starting utilization is now held to half a point and the channels to at least 3.24 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measured
+     - Result
+   * - flat timing, both modes at SS and FF (``flat-3``)
+     - see ``flat_timing.rst``; func met at SS and FF, shift hold -0.6 ps at FF, lane tree 256.4 ps against 250
+     - FAIL
+   * - port budgets
+     - the top's side of several lane and fair-share interfaces takes more than its 40% (specification, section
+       Port budgets)
+     - FAIL
+   * - starting utilization
+     - lane 51.7%, fair-share 58.5%, top 12.3% of the area outside the partitions
+     - FAIL on the top
+   * - utilization of the final layouts
+     - lane 56.4%, fair-share 73.4%, top 21.3%
+     - reported
+   * - outline and channels
+     - 140.40 x 280.80 um; four channels of 3.270 to 3.300 um
+     - PASS
+   * - hold buffers
+     - lane 4.09%, fair-share 1.62%, top 13.45%, chip 3.75% of standard-cell area
+     - FAIL on the top
+   * - SLVT share
+     - lane 19.7%, fair-share 21.9%, top 5.8%, chip 19.9% of cells
+     - PASS
+   * - idle power
+     - 5.144 mW idle against 50.578 mW under full load (10.2%) at TT, with 99.27% of 139,756 drivers annotated
+     - PASS
+   * - scan shift
+     - 7 chains, 10,378 scan flops, 4,792 shift cycles
+     - PASS
+   * - four-state reset simulation
+     - RTL and gate netlists: ``verdict_data`` known from cycle 4, APB outputs from ``pclk`` cycle 3
+     - PASS

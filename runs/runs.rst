@@ -932,3 +932,47 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 0
      - -
      - ``third_pass.rst``
+   * - ``top-signoff-5``
+     - 4088e98
+     - ``jabiru_afd``
+     - full sign-off, OPEN
+     - +8.7
+     - 0
+     - -0.25 (shift)
+     - -
+     - 0
+     - 908
+     - ``third_pass.rst``
+   * - ``flat-3``
+     - 4088e98
+     - all
+     - flat timing, final layouts
+     - +5.5
+     - 0
+     - +3.3 (func), -0.6 (shift)
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``
+   * - ``own-checks-4``
+     - 4088e98
+     - all
+     - own checks, final layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``own_checks.rst``
+   * - ``ci-6``
+     - bd7e941
+     - all
+     - bench, coverage, mutants, lane placement, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ci.rst``

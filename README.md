@@ -81,9 +81,9 @@ recorded in `runs/third_pass.rst`.
 | Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | `lane-signoff-7`, `fairshare-signoff-3` | closed |
 | Flat timing, both modes, SS and FF | met | func: +5.5 ps setup and +18.6 ps hold at SS, hold +3.3 ps at FF; shift: +9.6 ps hold at SS, -0.6 ps at FF (`scan_in[5]`) | 4088e98, `flat-3` | open |
 | Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due | `flat-3` (`doc/specification.rst`, Port budgets) | open |
-| Idle standard-cell power | at most 15% of full load | IDLE_POWER | `own-checks-4` | IDLE_STATE |
-| Scan shift through every chain | every chain intact | SCAN_SHIFT | `own-checks-4` | SCAN_STATE |
-| Four-state reset simulation | no unknown at a port after reset | RESET_X | `own-checks-4` (`runs/reset_x.rst`) | RESET_STATE |
+| Idle standard-cell power | at most 15% of full load | 10.2% (5.14 of 50.58 mW at TT, extracted parasitics, activity of the final netlists) | `own-checks-4` | closed |
+| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | `own-checks-4` | closed |
+| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | `own-checks-4` (`runs/reset_x.rst`) | closed |
 
 The size sets `NUM_CLASSES`. At 8 classes the placed total was 129,358 cells, and the mapper that closes the
 fair-share recurrence gave 63,319 fair-share cells after synthesis, above the 57,000 that sign-off allows. At 5
