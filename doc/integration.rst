@@ -8,7 +8,7 @@ are specified in the interface specification.
 Placement and pins
 ------------------
 
-The block is a rectangle twice as tall as it is wide, 142.02 x 284.04 um in the current floorplan. Descriptors
+The block is a rectangle twice as tall as it is wide, 140.40 x 280.80 um (run ``top-place-5``). Descriptors
 enter on the west edge in port order from north (port 0) to south (port 3), and verdicts leave on the east edge in
 the same order, so that each port's pins sit beside its lane. APB, both clocks, both resets and the scan ports are
 on the south edge, with ``clk`` at mid-width. Signals use M2 to M7 and the supplies use M7 to M9. Keep other routing
@@ -50,8 +50,8 @@ Supplies
 
 The block has one supply, VDD at 0.7 V, and one ground, VSS. Its supply pins are the M9 straps, 1.6 um wide, 1.1 um
 apart and 5.4 um from pair to pair, running north to south over the whole block. Feed them from 30 bumps of 16 um,
-in ten rows 28.4 um apart, whose columns stand 21.6 um apart from x = 15.8 um. Each row takes every other column,
-and the bumps alternate between VDD and VSS along a row and from row to row, so that the nearest bumps are 35.7 um
+in ten rows 28.08 um apart, whose columns stand 21.6 um apart from x = 15.8 um. Each row takes every other column,
+and the bumps alternate between VDD and VSS along a row and from row to row, so that the nearest bumps are 35.4 um
 apart. Each bump lands on the three M9 straps of its own supply beneath it. The block's static drop is judged with
 exactly these bumps as ideal sources, within 1.5% of the supply at the top level and 0.5% inside each partition, so
 the chip's own drop to the bumps comes on top. ``make bump-sources`` writes the bump sites from the top's grid.
