@@ -466,14 +466,12 @@ timing.
 
 .. note::
 
-   The figures below come from run ``budgets-snapshot``, which timed copies of the layouts of runs
-   ``lane-route-3``, ``fairshare-eco-1`` and ``top-route-3`` (the layouts of run ``flat-2``), taken before the
-   partitions were rebuilt at 132.948 um. They are not the final layouts' figures. Setup rows are ``func`` at SS and
-   hold rows ``func`` at FF. Shift mode gives the same hold figures and leaves over 3.5 ns of setup slack on every
-   functional port, so only its scan rows are listed. Each lane figure is the worst of the four instances. The
-   same tables on the final layouts (run ``flat-3``) stand in ``runs/port_budgets_flat3.txt``.
+   The figures below come from run ``flat-3``, the final layouts of runs ``lane-route-5``, ``fairshare-route-3`` and
+   ``top-route-4``. Setup rows are ``func`` at SS and hold rows ``func`` at FF. Shift mode gives the same hold figures
+   and leaves over 3.4 ns of setup slack on every functional port, so only its scan rows are listed. Each lane figure
+   is the worst of the four instances. The full tables, both modes, are in ``runs/port_budgets_flat3.txt``.
 
-.. list-table:: Lane partition budgets (ps), snapshot
+.. list-table:: Lane partition budgets (ps), run ``flat-3``
    :header-rows: 1
 
    * - Interface
@@ -487,322 +485,316 @@ timing.
      - setup
      - 499.8
      - 333.2
-     - 384.8
-     - 256.8
-     - +76.4
+     - 389.1
+     - 235.8
+     - +97.4
    * - ``desc_*`` in
      - hold
      - 0
      - 0
-     - -15.9
-     - +5.7
-     - +5.7
+     - -14.9
+     - 16.3
+     - +14.9
    * - ``verdict`` out
      - setup
      - 499.8
      - 333.2
-     - 313.8
-     - 118.5
-     - +186.0
+     - 316.1
+     - 124.6
+     - +183.7
    * - ``verdict`` out
      - hold
      - 0
      - 0
-     - +61.0
-     - +29.2
-     - -29.2 outside
+     - 23.6
+     - 23.7
+     - -23.7
    * - ``fs_req_*`` out
      - setup
      - 499.8
      - 333.2
-     - 284.3
-     - 329.9
-     - +3.3
+     - 367.0
+     - 413.5
+     - -80.3
    * - ``fs_req_*`` out
      - hold
      - 0
      - 0
-     - +47.9
-     - +49.8
-     - -49.8 outside
+     - 42.3
+     - 30.5
+     - -30.5
    * - ``fs_ret_*`` out
      - setup
      - 499.8
      - 333.2
-     - 199.7
-     - 347.8
-     - -14.6 outside
+     - 217.5
+     - 449.1
+     - -115.9
    * - ``fs_ret_*`` out
      - hold
      - 0
      - 0
-     - +24.7
-     - +42.5
-     - -42.5 outside
+     - 22.8
+     - 26.7
+     - -26.7
    * - ``fs_rsp_*`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 227.9
+     - 326.4
+     - +6.8
+   * - ``fs_rsp_*`` in
+     - hold
+     - 0
+     - 0
+     - -15.3
+     - 16.3
+     - +15.3
+   * - ``cfg_*`` in
+     - setup
+     - 416.5
+     - 416.5
+     - 333.8
+     - 552.4
+     - -135.9
+   * - ``cfg_*`` in
+     - hold
+     - 0
+     - 0
+     - -19.3
+     - 22.7
+     - +19.3
+   * - ``cfg_*`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 223.2
+     - 500.8
+     - -167.6
+   * - ``cfg_*`` out
+     - hold
+     - 0
+     - 0
+     - 20.8
+     - -39.5
+     - +20.8
+   * - ``rst`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 211.2
+     - 344.7
+     - -11.5
+   * - ``rst`` in
+     - hold
+     - 0
+     - 0
+     - -23.9
+     - 104.4
+     - +23.9
+   * - ``epoch`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 230.1
+     - 367.2
+     - -34.0
+   * - ``epoch`` in
+     - hold
+     - 0
+     - 0
+     - -18.3
+     - 39.2
+     - +18.3
+   * - ``busy`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 490.8
+     - 323.0
+     - +9.0
+   * - ``busy`` out
+     - hold
+     - 0
+     - 0
+     - 58.1
+     - -92.8
+     - +58.1
+   * - ``scan_*`` in
+     - setup
+     - 8000.0
+     - 2000.0
+     - 237.6
+     - 2262.1
+     - -262.1
+   * - ``scan_*`` in
+     - hold
+     - 0
+     - 0
+     - -25.4
+     - 7.9
+     - +7.9
+   * - ``scan_*`` out
+     - setup
+     - 8000.0
+     - 2000.0
+     - 249.4
+     - 2217.5
+     - -217.5
+   * - ``scan_*`` out
+     - hold
+     - 0
+     - 0
+     - 48.8
+     - -81.9
+     - +48.8
+
+.. list-table:: Fair-share partition budgets (ps), run ``flat-3``
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - Budget inside
+     - Budget outside
+     - Measured inside
+     - Measured outside
+     - Slack
+   * - ``fs_req_*`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 425.5
+     - 217.9
+     - +74.3
+   * - ``fs_req_*`` in
+     - hold
+     - 0
+     - 0
+     - -14.5
+     - 9.9
+     - +9.9
+   * - ``fs_ret_*`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 389.3
+     - 199.2
+     - +110.5
+   * - ``fs_ret_*`` in
+     - hold
+     - 0
+     - 0
+     - -17.0
+     - 16.0
+     - +16.0
+   * - ``fs_rsp_*`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 258.5
+     - 341.3
+     - -8.1
+   * - ``fs_rsp_*`` out
+     - hold
+     - 0
+     - 0
+     - 12.8
+     - 15.8
+     - -15.8
+   * - ``cfg_*`` in
+     - setup
+     - 499.8
+     - 333.2
+     - 449.1
+     - 338.1
+     - -4.9
+   * - ``cfg_*`` in
+     - hold
+     - 0
+     - 0
+     - -10.6
+     - 54.8
+     - +10.6
+   * - ``cfg_*`` out
+     - setup
+     - 499.8
+     - 333.2
+     - 229.8
+     - 328.0
+     - +5.2
+   * - ``cfg_*`` out
+     - hold
+     - 0
+     - 0
+     - 18.3
+     - -65.2
+     - +18.3
+   * - ``rst`` in
      - setup
      - 499.8
      - 333.2
      - 219.0
-     - 293.2
-     - +40.0
-   * - ``fs_rsp_*`` in
-     - hold
-     - 0
-     - 0
-     - -16.5
-     - +23.0
-     - +16.5
-   * - ``cfg_*`` in
-     - setup
-     - 416.5
-     - 416.5
-     - 340.0
-     - 486.6
-     - -70.1 outside
-   * - ``cfg_*`` in
-     - hold
-     - 0
-     - 0
-     - -16.0
-     - +22.2
-     - +16.0
-   * - ``cfg_rdata`` out
-     - setup
-     - 499.8
-     - 333.2
-     - 230.9
-     - 338.2
-     - -5.0 outside
-   * - ``cfg_rdata`` out
-     - hold
-     - 0
-     - 0
-     - +27.3
-     - -16.0
-     - +16.0
-   * - ``rst`` in
-     - setup
-     - 499.8
-     - 333.2
-     - 212.9
-     - 441.6
-     - -108.4 outside
+     - 284.1
+     - +49.1
    * - ``rst`` in
      - hold
      - 0
      - 0
-     - -23.4
-     - +90.2
-     - +23.4
-   * - ``epoch`` in
-     - setup
-     - 499.8
-     - 333.2
-     - 243.1
-     - 314.8
-     - +18.4
-   * - ``epoch`` in
-     - hold
-     - 0
-     - 0
-     - -22.7
-     - +44.6
-     - +22.7
-   * - ``lane_id`` in
-     - both
-     - 499.8, 0
-     - 333.2, 0
-     - constant
-     - constant
-     - no path
+     - -26.9
+     - 104.5
+     - +26.9
    * - ``busy`` out
      - setup
      - 499.8
      - 333.2
-     - 446.5
-     - 321.2
-     - +12.0
+     - 453.1
+     - 374.3
+     - -41.1
    * - ``busy`` out
      - hold
      - 0
      - 0
-     - +61.0
-     - -60.0
-     - +60.0
-   * - ``scan_in``, shift
+     - 63.2
+     - -150.1
+     - +63.2
+   * - ``scan_*`` in
      - setup
-     - 8000
-     - 2000
-     - 251.4
-     - 2263.0
-     - -263.0 outside
-   * - ``scan_in``, shift
+     - 8000.0
+     - 2000.0
+     - 198.9
+     - 2217.8
+     - -217.8
+   * - ``scan_*`` in
      - hold
      - 0
      - 0
-     - -26.3
-     - -1.5
-     - -1.5 outside
-   * - ``scan_out``, shift
+     - -9.9
+     - 64.8
+     - +9.9
+   * - ``scan_*`` out
      - setup
-     - 8000
-     - 2000
-     - 256.7
-     - 2173.7
-     - -173.7 outside
-   * - ``scan_out``, shift
+     - 8000.0
+     - 2000.0
+     - 257.9
+     - 2148.7
+     - -148.7
+   * - ``scan_*`` out
      - hold
      - 0
      - 0
-     - +52.2
-     - -79.4
-     - +52.2
+     - 61.3
+     - -113.5
+     - +61.3
 
-.. list-table:: Fair-share partition budgets (ps), snapshot
-   :header-rows: 1
-
-   * - Interface
-     - Check
-     - Budget inside
-     - Budget outside
-     - Measured inside
-     - Measured outside
-     - Slack
-   * - ``fs_req_*`` in
-     - setup
-     - 499.8
-     - 333.2
-     - 427.4
-     - 240.4
-     - +72.4
-   * - ``fs_req_*`` in
-     - hold
-     - 0
-     - 0
-     - -10.3
-     - +14.3
-     - +10.3
-   * - ``fs_ret_*`` in
-     - setup
-     - 499.8
-     - 333.2
-     - 362.6
-     - 236.1
-     - +97.1
-   * - ``fs_ret_*`` in
-     - hold
-     - 0
-     - 0
-     - -11.8
-     - +19.0
-     - +11.8
-   * - ``fs_rsp_*`` out
-     - setup
-     - 499.8
-     - 333.2
-     - 249.6
-     - 336.7
-     - -3.5 outside
-   * - ``fs_rsp_*`` out
-     - hold
-     - 0
-     - 0
-     - +13.5
-     - +36.8
-     - -36.8 outside
-   * - ``cfg_*`` in
-     - setup
-     - 499.8
-     - 333.2
-     - 481.9
-     - 333.3
-     - -0.1 outside
-   * - ``cfg_*`` in
-     - hold
-     - 0
-     - 0
-     - -12.8
-     - +25.1
-     - +12.8
-   * - ``cfg_rdata`` out
-     - setup
-     - 499.8
-     - 333.2
-     - 235.7
-     - 237.7
-     - +95.5
-   * - ``cfg_rdata`` out
-     - hold
-     - 0
-     - 0
-     - +23.7
-     - -19.5
-     - +19.5
-   * - ``rst`` in
-     - setup
-     - 499.8
-     - 333.2
-     - 180.6
-     - 382.8
-     - -49.6 outside
-   * - ``rst`` in
-     - hold
-     - 0
-     - 0
-     - -19.5
-     - +112.7
-     - +19.5
-   * - ``busy`` out
-     - setup
-     - 499.8
-     - 333.2
-     - 465.9
-     - 313.9
-     - +19.3
-   * - ``busy`` out
-     - hold
-     - 0
-     - 0
-     - +80.2
-     - -112.6
-     - +80.2
-   * - ``scan_in``, shift
-     - setup
-     - 8000
-     - 2000
-     - 208.7
-     - 2203.0
-     - -203.0 outside
-   * - ``scan_in``, shift
-     - hold
-     - 0
-     - 0
-     - -25.6
-     - +53.7
-     - +25.6
-   * - ``scan_out``, shift
-     - setup
-     - 8000
-     - 2000
-     - 244.2
-     - 2172.4
-     - -172.4 outside
-   * - ``scan_out``, shift
-     - hold
-     - 0
-     - 0
-     - +64.6
-     - -113.8
-     - +64.6
-
-Every break in the snapshot is on the top's side. The hold breaks on ``verdict``, ``fs_req_*``, ``fs_ret_*`` and
-``fs_rsp_*`` show that the top's station registers need the old value 29 to 50 ps after the partition's mean
-arrival at FF, where the budget allows none. Flat hold still passes on most of these paths only because the
-partition's clock-to-output covers the gap, and misses where it does not. The setup breaks on ``rst``, ``cfg_*`` and
-the request and return valid bits are paths that run across the die from the south strip or into the root gates'
-enable registers. The scan chain ends break because the top takes its own 2.0 ns from the scan pads against the top's
-mean arrival, which leaves nothing for the route to the partition pin.
+Every break on the final layouts is on the top's side. The hold breaks on ``verdict``, ``fs_req_*``, ``fs_ret_*``
+and ``fs_rsp_*`` show that the top's station registers need the old value up to 31 ps after the partition's mean
+arrival at FF, where the budget allows none. Flat hold passes on these paths because the top delays each endpoint that
+a partition pin starts, and the partition's clock-to-output covers the rest. The setup breaks on ``rst``, ``epoch``,
+``cfg_*``, ``busy`` and the request and return valid bits are paths that run across the die from the south strip or
+into the root gates' enable registers. The scan chain ends break because the top takes its own 2.0 ns from the scan
+pads against the top's mean arrival, which leaves nothing for the route to the partition pin. A third setting of
+these budgets is still to be made.
 
 Power grid and routing
 ----------------------
