@@ -99,21 +99,30 @@ reset-x: $(OWN_FINAL)
 	python3 tests/reset_x/reset_x.py
 	python3 tests/reset_x/reset_x.py --gates
 
+# The checks write to folders of their own, so three run side by side (flat timing and power take four threads
+# each); the port-budget tables read the flat sessions and come last.
 own-checks:
-	status=0; for check in flat-timing port-budgets own-layout own-power scan-shift reset-x; do \
-	  $(MAKE) $$check || status=1; done; exit $$status
+	status=0; $(MAKE) -k -j 3 flat-timing own-layout own-power scan-shift reset-x || status=1; \
+	$(MAKE) port-budgets || status=1; exit $$status
 
 # Write the top's bump sites from its power grid as sign-off's power sources (a committed, generated file)
 .PHONY: bump-sources
 bump-sources: build/jabiru_afd/3_pdn.odb flow/bump_sources.py
 	$(OPENROAD_PY) flow/bump_sources.py build/jabiru_afd/3_pdn.odb signoff/jabiru_afd.power.toml
 
-# Rebuild every level to GDS, run the full sign-off of each, record its figures, and run the own checks
-signoff: afd_lane-views-final afd_fairshare-views-final jabiru_afd-handoff
-	$(MAKE) bump-sources
-	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$$level || status=1; done; \
-	$(MAKE) own-checks || status=1; exit $$status
+# Rebuild every level to GDS, run the full sign-off of each, record its figures, and run the own checks.
+# The two partitions build side by side (7 and 8 threads), each partition's sign-off starts once its views are
+# written, and the top follows both; the top's sign-off then runs beside the own checks.
+.PHONY: $(LEVELS:%=signoff-%)
+signoff-afd_lane: afd_lane-views-final
+signoff-afd_fairshare: afd_fairshare-views-final
+signoff-jabiru_afd: jabiru_afd-handoff bump-sources
+$(LEVELS:%=signoff-%):
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(@:signoff-%=%)
+
+signoff:
+	status=0; $(MAKE) -k -j 3 signoff-afd_lane signoff-afd_fairshare jabiru_afd-handoff || status=1; \
+	$(MAKE) -k -j 2 signoff-jabiru_afd own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/*

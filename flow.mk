@@ -3,6 +3,12 @@
 FLOW_LEVELS := afd_lane afd_fairshare
 FLOW_ROUTE_LEVELS := afd_lane afd_fairshare
 FLOW_THREADS := 4
+# Each level's stages run at a fixed thread count, since detailed routing and repair repeat exactly only at the
+# count they ran with: the lane at 7 and the fair-share partition at 8, side by side on 15 cores, and the top at 8
+# up to global route and 11 from detailed route on. A count given on make's command line overrides them all.
+build/afd_lane/%: FLOW_THREADS := 7
+build/afd_fairshare/%: FLOW_THREADS := 8
+build/jabiru_afd/%: FLOW_THREADS := 8
 FLOW_KIT_LIB := build/kit_lib
 FLOW_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

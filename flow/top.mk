@@ -149,6 +149,10 @@ build/jabiru_afd/6_grt.odb: build/jabiru_afd/6_grt.stamp
 
 build/jabiru_afd/6_grt.guide: build/jabiru_afd/6_grt.odb
 
+# From detailed route on, the top's stages run at 11 threads (its earlier stages at 8, as set in flow.mk)
+build/jabiru_afd/7_route.odb build/jabiru_afd/7_eco.odb build/jabiru_afd/8_final.odb \
+	$(foreach corner,SS TT FF,build/jabiru_afd/views_final/jabiru_afd_$(corner).lib): FLOW_THREADS := 11
+
 # Route the top with the partition's script
 build/jabiru_afd/7_route.stamp: build/jabiru_afd/6_grt.odb build/jabiru_afd/6_grt.guide flow/route.tcl flow/kit.tcl FORCE
 	$(call flow_stamp,jabiru_afd,Detailed route)
