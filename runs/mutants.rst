@@ -137,6 +137,16 @@ names). The register-file macro's pins (``rclk``, ``wclk``, ``ren_in`` and the r
 is counted as a survivor where a known memory would have set it aside, and with it set aside the draw would be 25 of
 29 (86.2%) against 85%. The general draw stays at 25 of 30 and is listed as pending with that reason.
 
+Round 8 (run ``mutants-8``, commit 3b58c93, ``signoff run signoff/jabiru_afd.toml --only lock,design,bench,mutants``)
+ran the same draw again with version 1.6d of the sign-off command, to see whether its newer version sets survivor 13
+aside. It did not: the draw was 25 of 30 with one mutant proved equivalent, the same five survivors (9, 10, 13, 18
+and 20) and the same notes, in 246 s. The row keeps its ``tool:`` reason.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 246 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
 The fair-share partition's own draw
 -----------------------------------
 

@@ -86,11 +86,25 @@ recorded in `runs/third_pass.rst`.
 | Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | `own-checks-4` | closed |
 | Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | `own-checks-4` (`runs/reset_x.rst`) | closed |
 
-The size sets `NUM_CLASSES`. At 8 classes the placed total was 129,358 cells, and the mapper that closes the
-fair-share recurrence gave 63,319 fair-share cells after synthesis, above the 57,000 that sign-off allows. At 5
-classes the block places 128,413 cells before its trees and hold repair, and at 4 it is estimated at about 107,000,
-so 5 is nearest 117,000. The top has about a third of its planned cells, so its own utilization stays far below 52%
-inside an outline that the least columns, channels and strip fix.
+The size sets `NUM_CLASSES`, chosen after the first synthesis to bring the placed total nearest the plan's 117,000
+cells (`runs/classes_5.rst`). One class costs about 1,760 cells in each lane and 7,500 in the fair-share partition
+after synthesis (the mapped netlists at 8 and 6 classes: lane 22,222 and 18,704, fair-share 63,319 and 48,343), and
+at 8 classes the fair-share netlist (63,319) was above the 57,000 that sign-off's size ratio allows. The two sizes
+compare as follows:
+
+| Classes | Placed cells, taps and macros left out | Against 117,000 | Source |
+|---|---|---|---|
+| 5 | 128,413 (4 x 18,307 + 50,719 + 4,466), measured | +11,413 (+9.8%) | `lane-place-6`, `fairshare-place-7`, `top-place-5` |
+| 5 | about 125,000, estimated before the choice | +8,000 | `fairshare-place-5`, `lane-place-3` (`runs/classes_5.rst`) |
+| 4 | about 107,000, estimated before the choice | -10,000 (-8.5%) | the same runs, less one class |
+| 4 | about 110,400, the measured 5-class total less the same 18,000 cells a class | -6,600 (-5.6%) | `lane-place-6`, `fairshare-place-7`, `top-place-5` |
+
+On the estimates made before the choice, 5 classes were nearer 117,000 (8,000 against 10,000 away). On the measured
+placement, 4 classes would be nearer (about 6,600 to 10,000 away, against 11,413), because each lane placed 18,307
+cells against the 17,750 of `lane-place-3` and the top 4,466, while the fair-share partition stayed near its
+estimate (50,719 against 50,794). The RTL was frozen at 5 classes before this was measured, and
+it stays at 5; this is listed as an open point. The top has about a third of its planned cells, so its own
+utilization stays far below 52% inside an outline that the least columns, channels and strip fix.
 
 ## Using the repository
 
