@@ -59,6 +59,13 @@ picture: build/jabiru_afd/4_place.odb build/afd_lane/4_place.odb build/afd_fairs
 		$(OPENROAD) -exit -no_init flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py build/jabiru_afd/picture.dump doc/jabiru_afd_place.png 240
 
+# Draw the routed top, with its partitions as their abstracts, for the README
+.PHONY: route-picture
+route-picture: build/jabiru_afd/8_final.def build/afd_lane/views_final/afd_lane.lef \
+		build/afd_fairshare/views_final/afd_fairshare.lef flow/image.py
+	IMAGE_WIDTH=360 IMAGE_LEFS="build/afd_lane/views_final/afd_lane.lef build/afd_fairshare/views_final/afd_fairshare.lef" \
+		$(PYTHON_EXE) flow/image.py build/jabiru_afd/8_final.def doc/jabiru_afd_route.png
+
 # Own checks on the final layouts, for what the sign-off command does not measure
 OWN_FINAL := $(foreach level,$(LEVELS),build/$(level)/8_final.odb)
 OWN_NET = FLAT_TOP_NETLIST=build/jabiru_afd/8_final.v FLAT_TOP_SPEF=build/jabiru_afd/8_final.spef \
@@ -100,10 +107,17 @@ reset-x: $(OWN_FINAL)
 	python3 tests/reset_x/reset_x.py --gates
 
 # The checks write to folders of their own, so three run side by side (flat timing and power take four threads
-# each); the port-budget tables read the flat sessions and come last.
-own-checks:
+# each); the port-budget tables read the flat sessions and come last. The final databases are built first by this
+# make, so that a sign-off beside it never builds the same stage at the same time (in run rel-1 two makes ran the
+# top's post-route stage together and broke its parasitics file).
+own-checks: $(OWN_FINAL)
 	status=0; $(MAKE) -k -j 3 flat-timing own-layout own-power scan-shift reset-x || status=1; \
 	$(MAKE) port-budgets || status=1; exit $$status
+
+# Write the top's pin table by edge for the integration notes (a committed, generated file)
+.PHONY: pin-table
+pin-table: build/jabiru_afd/8_final.odb flow/pin_table.py
+	$(OPENROAD_PY) flow/pin_table.py build/jabiru_afd/8_final.odb doc/pin_table.inc
 
 # Write the top's bump sites from its power grid as sign-off's power sources (a committed, generated file)
 .PHONY: bump-sources

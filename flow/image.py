@@ -1,4 +1,4 @@
-# Layout picture of a placed partition
+# Layout picture of a placed or routed level
 
 import os
 import sys
@@ -19,6 +19,8 @@ def main():
         os.path.join(lef, name) for name in sorted(os.listdir(lef))
         if name.startswith(("asap7sc7p5t_28_", "fakeregfile_"))
     ]
+    # A top's partitions are drawn from their abstracts, given in IMAGE_LEFS
+    config.lef_files = config.lef_files + [os.path.abspath(name) for name in os.environ.get("IMAGE_LEFS", "").split()]
     options.lefdef_config = config
 
     # Draw the whole block and save a small picture

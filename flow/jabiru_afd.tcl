@@ -124,8 +124,10 @@ set hold_delay_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # round a band through the columns, up to 420 ps of slew, and three settling rounds did not converge (run
 # top-grt-10). With the full capacity the first round met setup by 16.1 ps with no slew miss (run top-grt-11).
 set route_adjustment 0.0
-# Shift mode is repaired for hold from the scan inputs in a session of its own, on placement estimates.
-set shift_hold_margin 8
+# Shift mode is repaired for hold from the scan inputs in a session of its own, on placement estimates. The path
+# from scan_in[5] read 22.8 ps there (run top-grt-11) and -0.6 ps in flat timing at FF (run flat-3), and the scan
+# inputs have about 8 ns of setup slack in shift, so the margin is 30 ps.
+set shift_hold_margin 30
 set shift_hold_cell HB2xp67_ASAP7_75t_R
 # On the settled trunk routes, paths that start at a partition pin are delayed to a larger margin, by the 4 to 6 ps
 # that flat timing finds inside a block beyond its view.
@@ -133,8 +135,12 @@ set settle_hold_margin 14
 # The settling pass repairs with margins, because the final route moves the long nets again, and runs again while
 # the final route shows a setup, slew or capacitance miss (the final route of run top-grt-9 moved one enable path by
 # 54 ps and left 12 pins up to 306 ps of slew).
+# The slew margin covers what extraction adds on M7 where a net runs beside the crowded crossings of a band: the 12
+# pins over the limit on the extracted top read 87 to 95 ps on the global routes and 122 to 162 ps extracted (runs
+# top-route-4, top-signoff-5), since such a 53 um net carries 0.27 fF/um against the 0.15 fF/um that the layer's
+# estimate and the top's mean M7 net take. A margin of 35% repairs every net estimated above 78 ps.
 set settle_setup_margin 15
-set settle_slew_margin 20
+set settle_slew_margin 35
 set settle_rounds 3
 # Delay cells for a shortfall, with their delay at FF into a light load in ps
 set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
@@ -152,6 +158,14 @@ set antenna_iterations 3
 set eco_hold_margin 3.0
 set eco_setup_reserve 20.0
 set eco_rounds 4
+# Slew that remains on the extracted layout is repaired in the same pass, to this margin in percent, and its new
+# and resized cells are routed with the delay cells.
+set eco_slew_margin 10
+# The repair is reported but not applied, because routing its cells failed: with one shift delay cell and four
+# slew cells, the router's full pass over the guides left 89 spacing and short violations on M1 to M6 and then
+# stopped in its third guide-tile iteration (vector<bool>::_M_fill_insert, after 39 minutes, run top-eco-2). The
+# misses it would have taken stay on the routed layout and are listed.
+set eco_reroute 0
 
 # Plain fillers only, because decap cells placed after routing can break M1 spacing to the router's wires. Every
 # threshold's fillers are listed, since the filler placer fills beside each cell with its own implant.

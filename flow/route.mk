@@ -41,7 +41,7 @@ build/$(1)/8_final.lyt: $$(FLOW_PLATFORM)/KLayout/asap7.lyt
 	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 		--lef-files $$(FLOW_GDS_LEFS) --reference-dir build/$(1)
 
-build/$(1)/8_final.gds: build/$(1)/8_final.def build/$(1)/8_final.lyt $$(FLOW_GDS_CELLS)
+build/$(1)/8_final.gds: build/$(1)/8_final.odb build/$(1)/8_final.def build/$(1)/8_final.lyt $$(FLOW_GDS_CELLS)
 	@echo "flow: GDS of $(1)"
 	GDS_ALLOW_EMPTY='$$(FLOW_GDS_ALLOW_EMPTY)' $$(call FLOW_TIME,$(1) GDS) $$(KLAYOUT) -zz -rd design_name=$(1) \
 		-rd in_def=build/$(1)/8_final.def -rd in_files="$$(FLOW_GDS_CELLS)" -rd seal_file= \

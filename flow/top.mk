@@ -169,6 +169,8 @@ build/jabiru_afd/7_eco.stamp: build/jabiru_afd/7_route.odb flow/top_eco.tcl flow
 
 build/jabiru_afd/7_eco.odb: build/jabiru_afd/7_eco.stamp
 	@echo "flow: hold repair of the routed jabiru_afd"
+	$(call FLOW_ENV,jabiru_afd) ECO_PASS=extract $(call FLOW_TIME,jabiru_afd extraction for repair) $(FLOW_OPENROAD) \
+		-log build/jabiru_afd/logs/7_eco_extract.log flow/top_eco.tcl
 	$(call FLOW_ENV,jabiru_afd) ECO_PASS=shift $(call FLOW_TIME,jabiru_afd shift hold repair) $(FLOW_OPENROAD) \
 		-log build/jabiru_afd/logs/7_eco_shift.log flow/top_eco.tcl
 	$(call FLOW_ENV,jabiru_afd) ECO_PASS=func $(call FLOW_TIME,jabiru_afd functional hold repair) $(FLOW_OPENROAD) \
@@ -191,7 +193,10 @@ build/jabiru_afd/8_final.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt $(TOP_VIEWS)
 		--lef-files $(TOP_GDS_LEFS) --reference-dir build/jabiru_afd
 
 # Stream the top and copy each partition's layout into its cell
-build/jabiru_afd/8_final.gds: build/jabiru_afd/8_final.def build/jabiru_afd/8_final.lyt flow/top_gds.py \
+# The database is named as well as the DEF, because make takes the DEF, written by the finish stage's recipe
+# without one of its own, as unchanged when that recipe runs (a finish rerun left the old GDS in place).
+build/jabiru_afd/8_final.gds: build/jabiru_afd/8_final.odb build/jabiru_afd/8_final.def build/jabiru_afd/8_final.lyt \
+		flow/top_gds.py \
 		$(FLOW_GDS_CELLS) $(TOP_PARTITION_GDS)
 	@echo "flow: GDS of jabiru_afd"
 	$(call FLOW_TIME,jabiru_afd GDS) $(PYTHON_EXE) flow/top_gds.py --def build/jabiru_afd/8_final.def \
@@ -253,8 +258,9 @@ jabiru_afd-handoff: build/jabiru_afd/8_final.gds \
 # Report the clock insertion for each partition and each macro, flat over the final netlists and parasitics
 # The flat timing run judges its checks too; a miss there does not stop the report, but a report without its
 # rows for the top, the five partitions and the 32 macro clock pins does.
-TOP_CLOCK_INPUTS := build/jabiru_afd/8_final.v build/jabiru_afd/8_final.spef \
-	$(foreach partition,$(TOP_PARTITIONS),build/$(partition)/8_final.v build/$(partition)/8_final.spef)
+TOP_CLOCK_INPUTS := build/jabiru_afd/8_final.odb build/jabiru_afd/8_final.v build/jabiru_afd/8_final.spef \
+	$(foreach partition,$(TOP_PARTITIONS),build/$(partition)/8_final.odb build/$(partition)/8_final.v \
+	build/$(partition)/8_final.spef)
 build/jabiru_afd/clock/func_%/clock_tree.rpt: $(TOP_CLOCK_INPUTS) tests/flat_timing.tcl tests/clock_tree.tcl \
 		tests/clock_slew.tcl tests/port_budgets.tcl
 	@mkdir -p build/jabiru_afd/logs

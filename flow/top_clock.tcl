@@ -164,3 +164,19 @@ proc delay_cell {shortfall} {
   }
   return [list $cell $delay]
 }
+
+# Let shift-mode timing pass the clock through the clock gates
+# In shift mode scan_en holds every clock gate's test enable at 1, and OpenSTA then passes no rising edge through
+# the gate, so every register behind a gate is left untimed: the scan input of the APB chain was, and the shift
+# hold repair found no path from scan_in[6] (sign-off, which times them, read -0.25 ps there, run top-signoff-5).
+# A test enable set to 0 instead leaves the gate's enable free, so the clock passes as through an open gate, which
+# is what the test enable does. This stands only in the flow's own shift sessions; the shift constraints keep
+# scan_en at 1.
+proc open_clock_gates_for_shift {} {
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+  if {![llength $gates]} {
+    error "clock: no clock gate found to open for shift timing"
+  }
+  set_case_analysis 0 [lmap gate $gates { get_pins [get_full_name $gate]/SE }]
+  puts "clock: [llength $gates] clock gates timed as open in shift mode"
+}

@@ -4,13 +4,17 @@ source flow/kit.tcl
 source flow/top_clock.tcl
 
 # Choose the pass
-# The shift pass repairs the scan-in paths that only shift mode times and writes the placed cells. The func pass
-# then repairs the functional hold misses, with setup checked in func mode, and routes every touched net.
+# The extract pass extracts the routed layout's parasitics in a session of its own and writes nothing else, since
+# extraction drops the router's patches from the session's database, and a database written or routed after it
+# breaks those nets (the router stopped on rst_n with a connectivity break, run top-eco-2). The shift pass repairs
+# the scan-in paths that only shift mode times and writes the placed cells. The func pass then repairs the
+# functional hold misses, with setup checked in func mode, and routes every touched net. Both time on the extract
+# pass's parasitics.
 set pass $::env(ECO_PASS)
-if {$pass ni {shift func}} {
-  error "eco: ECO_PASS is $pass, not shift or func"
+if {$pass ni {extract shift func}} {
+  error "eco: ECO_PASS is $pass, not extract, shift or func"
 }
-read_db $out/[dict get {shift 7_route.odb func 7_eco_shift.odb} $pass]
+read_db $out/[dict get {extract 7_route.odb shift 7_route.odb func 7_eco_shift.odb} $pass]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -24,14 +28,20 @@ foreach partition $partitions {
 # Time on extracted parasitics
 # Nets that the shift pass added carry no wires yet, so they are timed by their pins alone.
 source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/7_eco_$pass.spef
+if {$pass eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/7_eco_route.spef
+  exit
+}
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/7_eco_$pass.spef
+  read_spef -corner $corner $out/7_eco_route.spef
 }
 set ::clock_tree_built 1
 read_constraints constraints/$top.$pass.sdc
+if {$pass eq "shift"} {
+  open_clock_gates_for_shift
+}
 set_propagated_clock [all_clocks]
 report_stage_timing eco_${pass}_before
 
@@ -71,6 +81,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
       incr skipped
       continue
     }
+    if {!$eco_reroute} {
+      puts [format "eco: %s misses the hold margin by %.1f ps from %s, left as routed" $name \
+        [expr {$eco_hold_margin - $slack}] $start]
+      continue
+    }
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set suffix "${pass}_${round}_[llength $added]"
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
@@ -85,9 +100,36 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 puts "eco: [llength $added] delay cells in the $pass pass, $skipped endpoints left for setup"
 
+# Repair the slew that extraction shows
+# Global route estimates some long M7 nets well below their extracted slew, so the functional pass repairs slew on
+# the extracted parasitics as well, with the case analysis on the scan enable lifted. Each cell that the repair adds
+# or resizes is legalized and routed with the delay cells.
+set slew_cells {}
+if {$pass eq "func" && !$eco_reroute} {
+  report_check_types -max_slew -max_capacitance -violators
+  puts "eco: slew left as routed"
+}
+if {$pass eq "func" && $eco_reroute} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  unset_case_analysis [get_ports $scan_enable]
+  repair_design -slew_margin $eco_slew_margin
+  set_case_analysis 0 [get_ports $scan_enable]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend slew_cells $name
+    }
+  }
+  puts "eco: [llength $slew_cells] cells added or resized by the slew repair"
+}
+set changed [lsort -unique [concat $added $slew_cells]]
+
 # Legalize the new cells only
 # Every other cell is locked, so that no routed cell moves.
-set new_cells [lmap name $added { $block findInst $name }]
+set new_cells [lmap name $changed { $block findInst $name }]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
@@ -105,8 +147,9 @@ global_connect
 # Record the pass
 set stream [open $out/reports/eco_$pass.txt w]
 puts $stream "delay_cells [llength $added]"
+puts $stream "slew_cells [llength $slew_cells]"
 puts $stream "left_for_setup $skipped"
-foreach name $added {
+foreach name $changed {
   puts $stream "cell $name [[[$block findInst $name] getMaster] getName]"
 }
 close $stream
@@ -129,7 +172,7 @@ set shift_count 0
 set shift_report [open $out/reports/eco_shift.txt]
 regexp {delay_cells (\d+)} [read $shift_report] -> shift_count
 close $shift_report
-if {$shift_count == 0 && [llength $added] == 0} {
+if {$shift_count == 0 && [llength $changed] == 0} {
   puts "eco: no hold miss on the routed layout, so it is kept as routed"
   set stream [open $out/reports/eco.txt w]
   puts $stream "nets_touched 0"
@@ -142,10 +185,12 @@ if {$shift_count == 0 && [llength $added] == 0} {
 }
 
 # Clear and guide every net of a new cell
-# Each touched net keeps its global-route guides and gains a box on M1 to M4 around its new cells, and around its
-# loads where a new cell drives it, so that the router reaches the new pins. The shift pass's cells are included,
-# since their nets have no wires yet.
+# Each touched net keeps its global-route guides and gains a box around its new cells, and around its loads where a
+# new cell drives it, so that the router reaches the new pins. The box is on M1 to M4 for a net that has guides,
+# and on M1 to M7 for a new one, since a buffer that the slew repair adds can drive across a band, where only M7 is
+# free. The shift pass's cells are included, since their nets have no wires yet.
 set guide_layers {M1 M2 M3 M4}
+set new_net_guide_layers {M1 M2 M3 M4 M5 M6 M7}
 set guide_margin [expr {round(2.0 * $dbu)}]
 set die [$block getDieArea]
 set shift_cells {}
@@ -157,7 +202,8 @@ foreach line [split [read $shift_report] \n] {
 }
 close $shift_report
 set touched [dict create]
-foreach name [concat $shift_cells $added] {
+set eco_cells [concat $shift_cells $changed]
+foreach name $eco_cells {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -175,13 +221,13 @@ dict for {name net} $touched {
   set y2 [$die yMin]
   set new_driver 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in [concat $shift_cells $added]} {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in $eco_cells} {
       set new_driver 1
     }
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {!$new_driver && [$inst getName] ni [concat $shift_cells $added]} continue
+    if {!$new_driver && [$inst getName] ni $eco_cells} continue
     set box [$inst getBBox]
     set x1 [expr {min($x1, [$box xMin])}]
     set y1 [expr {min($y1, [$box yMin])}]
@@ -190,7 +236,8 @@ dict for {name net} $touched {
   }
   set rect [odb::new_Rect [expr {max([$die xMin], $x1 - $guide_margin)}] [expr {max([$die yMin], $y1 - $guide_margin)}] \
     [expr {min([$die xMax], $x2 + $guide_margin)}] [expr {min([$die yMax], $y2 + $guide_margin)}]]
-  foreach layer_name $guide_layers {
+  set layers [expr {[llength [$net getGuides]] ? $guide_layers : $new_net_guide_layers}]
+  foreach layer_name $layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     odb::dbGuide_create $net $layer $layer $rect 0
   }

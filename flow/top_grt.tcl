@@ -40,6 +40,7 @@ set ::clock_tree_built 1
 # until each meets hold by the margin on placement estimates.
 if {$pass eq "shift"} {
   read_constraints constraints/$top.shift.sdc
+  open_clock_gates_for_shift
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   report_stage_timing grt_shift
@@ -49,13 +50,23 @@ if {$pass eq "shift"} {
   foreach port [get_ports scan_in*] {
     set port_name [get_full_name $port]
     for {set round 0} {$round < 8} {incr round} {
-      set net [get_nets [[[$block findBTerm $port_name] getNet] getName]]
+      set net_name [[[$block findBTerm $port_name] getNet] getName]
+      set net [get_nets $net_name]
       set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $loads] == 0} {
+        error "grt: no load found on $net_name, the net of $port_name"
+      }
       set slack 1e9
       foreach pin $loads {
         set slack [expr {min($slack, [get_property $pin slack_min])}]
       }
-      if {[llength $loads] == 0 || $slack >= $shift_hold_margin} break
+      # A scan input into a partition is not timed here, since the partitions' views are written in func mode;
+      # flat timing and sign-off time it.
+      if {$slack >= 1e9} {
+        puts "grt: $port_name has no timed hold path at the top (a partition's scan input)"
+        break
+      }
+      if {$slack >= $shift_hold_margin} break
       set box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
       set suffix [regsub -all {[^A-Za-z0-9]+} $port_name _]
       insert_buffer -buffer_cell $shift_hold_cell -load_pins $loads \

@@ -106,6 +106,7 @@ foreach pin [get_pins -of_objects $scan_enable_net -filter "direction == input"]
 set die_box [$block getDieArea]
 set chain_x [expr {$scan_enable_chain_x * double([$die_box dx]) / $dbu}]
 set previous ""
+set chain_buffers [list $scan_enable_input]
 for {set region [expr {[llength $region_y] - 1}]} {$region >= 0} {incr region -1} {
   set loads [expr {[dict exists $region_loads $region] ? [dict get $region_loads $region] : {}}]
   if {$previous ne ""} {
@@ -114,6 +115,7 @@ for {set region [expr {[llength $region_y] - 1}]} {$region >= 0} {incr region -1
   if {![llength $loads]} continue
   set previous [insert_buffer -buffer_cell $scan_enable_buffer -load_pins $loads \
     -location [list $chain_x [lindex $region_y $region]] -buffer_name scan_enable_$region -net_name scan_enable_$region]
+  lappend chain_buffers $previous
   puts [format "place: scan enable buffer %d at y %.3f drives %d loads" $region [lindex $region_y $region] [llength $loads]]
 }
 
@@ -125,8 +127,14 @@ unset_case_analysis [get_ports $scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 
-# Legalize
+# Legalize, then hold the scan enable chain where it stands
+# improve_placement moved the buffer of the channel between u_lane2 and u_lane3 into the south strip (the
+# placement of run top-route-4), so each chain buffer is set FIRM once legalized, and no later placement moves it.
 detailed_placement
+foreach buffer $chain_buffers {
+  [$block findInst [get_full_name $buffer]] setPlacementStatus FIRM
+}
+puts "place: [llength $chain_buffers] scan enable chain buffers held FIRM"
 improve_placement
 optimize_mirroring
 
