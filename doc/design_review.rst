@@ -170,10 +170,9 @@ width on the site grid, the placed databases were measured, and the channel cont
      - The scan-enable chain buffer of the channel between ``u_lane2`` and ``u_lane3`` ends in the south strip after
        placement, 53.5 um from its loads, which left 245.6 ps of slew after placement.
      - serious
-     - The settling repair at global route buffers the net again with the case analysis lifted (no slew miss in run
-       ``top-grt-11``). Fixing the chain buffers in place after the first legalization is the planned cure, for the
-       next rebuild of the top's placement.
-     - Slew in the top's sign-off (run ``top-signoff-5``)
+     - Fixed. Each chain buffer is set FIRM after the first legalization, and the five stand in the strip and in
+       each channel in run ``top-place-6`` (the moved one at y = 57.51 um, against 4.05 um before).
+     - ``top-place-6``; slew in the top's sign-off (run ``top-signoff-6``, no scan-enable pin over the limit)
    * - O7
      - The fair-share tree's latest sink is 25.8 ps later than the lane's in the views, against "within 25 ps".
      - minor

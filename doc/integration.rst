@@ -14,6 +14,13 @@ the same order, so that each port's pins sit beside its lane. APB, both clocks, 
 on the south edge, with ``clk`` at mid-width. Signals use M2 to M7 and the supplies use M7 to M9. Keep other routing
 off M2 to M7 over the block.
 
+The table gives every signal pin by edge, with its layer and its span along the edge, measured from the block's
+south-west corner (x along the south edge, y along the west and east edges). Port p's descriptor and verdict pins
+face lane p, with port 0 to the north. The pins are placed at the floorplan and do not move after it; the table
+comes from the final layout of run ``top-route-5``.
+
+.. include:: pin_table.inc
+
 Clocks and resets
 -----------------
 
@@ -22,6 +29,47 @@ Clocks and resets
 at least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles with the clocks running. The block
 accepts descriptors from the 136th ``clk`` edge after ``rst_n`` rises. Descriptors offered earlier are dropped
 without a verdict, and APB accesses in that time end with ``pslverr``.
+
+Scan
+----
+
+The block has full scan on seven chains, with no lockup latch, since no chain mixes clocks. The scan flops are
+ASAP7's ``SDFH`` cells, which have only an inverted output, so each chain's inversion depends on its length; every
+chain has an even length and passes its data through uninverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in`` to ``scan_out``
+     - Flops
+     - Clock
+   * - 0 to 3
+     - bits 0 to 3, through lanes 0 to 3
+     - 1,732 each
+     - ``clk``
+   * - 4
+     - bit 4, through the fair-share partition
+     - 2,268
+     - ``clk``
+   * - 5
+     - bit 5, the top's ``clk`` flops
+     - 940
+     - ``clk``
+   * - 6
+     - bit 6, the top's ``pclk`` flops
+     - 82
+     - ``pclk``
+
+To shift, hold ``scan_en`` high and run both clocks at 100 MHz or slower. ``scan_en`` also opens every clock gate's
+test enable, the root gates of the lanes and of the fair-share partition and each macro's read and write gate, so
+every chain is clocked while it shifts. ``scan_in`` is sampled and ``scan_out`` changes on the rising edge of the
+chain's clock, with 2.0 ns allowed outside the block on each. Every register, the reset synchronizers' too, is a scan flop
+without an asynchronous reset, and the resets reach them only through their data inputs, so a reset does not disturb
+a shift; hold ``rst_n`` and ``presetn`` high while shifting all the same. A capture cycle is a functional cycle with
+``scan_en`` low, timed as the functional mode. The SRAM macros are not on any chain, so a test program treats
+their outputs as unknown after capture. The shift was simulated through every chain on the final gate netlists
+(``make scan-shift``); no test patterns were generated.
 
 Timing budgets
 --------------
@@ -94,6 +142,23 @@ level to GDS first. Each view can also be built alone with the command in the ta
    * - Clock report at SS and FF
      - ``clock_insertion_SS.rpt``, ``clock_insertion_FF.rpt``
      - ``make build/jabiru_afd/clock/func_SS/clock_tree.rpt`` and the same for ``func_FF``
+
+The SRAM macro
+--------------
+
+The flow-record memory of each lane is the kit's ``fakeregfile_128x64``, whose Liberty view is typical only. The flow
+and the sign-off read that one view at SS, TT and FF and derate the macro's cells by 10% early and late, on top of
+the 5% OCV. What rests on it is therefore an estimate at SS and FF: the macro's clock-to-output and its setup and
+hold at its pins, the lane's longest paths (from the registered read data through the record update), the hold
+buffers before its inputs, the insertion delay of the 32 macro clock pins in the clock report, and the macros' part
+of the power figures (the static drop analysis takes 3 mW for each macro). A real memory's views at every corner
+should replace it before the block is built again.
+
+What is open
+------------
+
+The README lists each target with its measured figure and state, and ``signoff/pending`` gives each open item with
+its reason.
 
 The top's SPEF holds only the top's own nets. To time the block flat, read it and then each partition's SPEF once
 for every instance under that instance's path (``read_spef -path u_lane0 afd_lane.spef`` and so on), as the flat

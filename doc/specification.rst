@@ -794,7 +794,9 @@ a partition pin starts, and the partition's clock-to-output covers the rest. The
 ``cfg_*``, ``busy`` and the request and return valid bits are paths that run across the die from the south strip or
 into the root gates' enable registers. The scan chain ends break because the top takes its own 2.0 ns from the scan
 pads against the top's mean arrival, which leaves nothing for the route to the partition pin. A third setting of
-these budgets is still to be made.
+these budgets is still to be made. It changes the partitions' constraints, so both partitions are built and signed
+off again with it. The final layouts of the fourth pass (run ``flat-4``, the top of run ``top-route-5``) break the
+same budgets by similar amounts; their tables are in ``runs/port_budgets_flat4.txt``.
 
 Power grid and routing
 ----------------------

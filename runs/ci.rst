@@ -62,3 +62,8 @@ Run ``ci-6`` is ``.ci/run`` on a clean clone of commit bd7e941, after the third 
 copied the outline's die-area goal into the top's limits. It took 9 minutes 17 seconds and ended with exit 0. The
 floorplan check read 51.7% at floorplan and 53.2% placed against its new half-point tolerance, with its planted fault
 failing.
+
+Run ``ci-7`` is ``.ci/run`` on a clean clone of commit f975802, after the fourth pass changed the top's flow and the
+build's thread counts (the lane now places at its pinned 7 threads here too). It took 9 minutes 45 seconds and ended
+with exit 0: the bench and coverage passed, the mutants stood OPEN at 25 of 30 on their pending row, the early
+sign-off of all three levels passed, and the floorplan check passed with its planted fault failing.

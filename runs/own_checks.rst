@@ -462,3 +462,46 @@ sign-off. Starting utilization is now held to half a point and the channels to a
    * - four-state reset simulation
      - RTL and gate netlists: ``verdict_data`` known from cycle 4, APB outputs from ``pclk`` cycle 3
      - PASS
+
+Fourth-pass top
+---------------
+
+Run ``own-checks-5`` is the own checks of commit f975802 on the final layouts of runs ``lane-route-5``,
+``fairshare-route-3`` and ``top-route-5``, run as their separate targets (``make flat-timing``, which is run
+``flat-4``, then ``make own-layout``, ``make scan-shift``, ``make reset-x``, ``make port-budgets`` and
+``make own-power``) beside the release rebuild and the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measured
+     - Result
+   * - flat timing, both modes at SS and FF (``flat-4``)
+     - func: setup +10.0 ps, hold +18.6 ps at SS and +1.0 ps at FF; shift: hold +18.6 ps at SS and +1.0 ps at FF;
+       the lane tree 256.4 ps against 250 and the port budgets fail each session
+     - FAIL (timing met)
+   * - port budgets
+     - 23 rows broken or without a path, all on the top's side (``runs/port_budgets_flat4.txt``)
+     - FAIL
+   * - starting utilization
+     - lane 51.7%, fair-share 58.5%, top 12.3% of the area outside the partitions
+     - FAIL on the top
+   * - outline and channels
+     - 140.40 x 280.80 um; four channels of 3.270 to 3.300 um
+     - PASS
+   * - hold buffers
+     - lane 4.09%, fair-share 1.62%, top 12.79% (1,185 cells, 120.8 of 944.1 um²), chip 3.73% of standard-cell area
+     - FAIL on the top
+   * - SLVT share
+     - lane 19.7%, fair-share 21.9%, top 7.2%, chip 20.0% of cells
+     - PASS
+   * - idle power
+     - 5.170 mW idle against 50.633 mW under full load (10.2%) at TT, with 99.27% of 139,973 drivers annotated
+     - PASS
+   * - scan shift
+     - 7 chains, 10,378 scan flops, 4,792 shift cycles, 210 s
+     - PASS
+   * - four-state reset simulation
+     - RTL and gate netlists: ``verdict_data`` known from cycle 4, APB outputs from ``pclk`` cycle 3
+     - PASS

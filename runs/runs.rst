@@ -976,3 +976,135 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``ci.rst``
+   * - ``mutants-8``
+     - 3b58c93
+     - ``jabiru_afd``
+     - general and control draws again with sign-off 1.6d, 25 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``
+   * - ``top-place-6``
+     - f975802
+     - ``jabiru_afd``
+     - placement, scan-enable chain held FIRM
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``fourth_pass.rst``
+   * - ``top-grt-12``
+     - f975802
+     - ``jabiru_afd``
+     - settling loop at a 35% slew margin, shift pass with open gates, round 3
+     - +26.3
+     - 0
+     - -
+     - 13
+     - -
+     - -
+     - ``fourth_pass.rst``
+   * - ``top-route-5``
+     - f975802
+     - ``jabiru_afd``
+     - route and finish, 3,091 s at 11 threads
+     - +32.9
+     - 0
+     - +1.0
+     - -
+     - 0
+     - 944
+     - ``fourth_pass.rst``
+   * - ``top-eco-2``
+     - f975802
+     - ``jabiru_afd``
+     - post-route hold and slew repair, route failed (two tries)
+     - -
+     - -
+     - -
+     - -
+     - 89
+     - -
+     - ``fourth_pass.rst``
+   * - ``top-eco-3``
+     - f975802
+     - ``jabiru_afd``
+     - post-route repair reported, layout kept as routed
+     - +32.9
+     - 0
+     - +1.0
+     - -
+     - 0
+     - -
+     - ``fourth_pass.rst``
+   * - ``top-signoff-6``
+     - f975802
+     - ``jabiru_afd``
+     - full sign-off without DRC; LVS read a stale GDS
+     - +32.9
+     - 0
+     - +1.0 (every slack item passes)
+     - -
+     - -
+     - -
+     - ``fourth_pass.rst``
+   * - ``top-signoff-7``
+     - f975802
+     - ``jabiru_afd``
+     - LVS and DRC on the GDS streamed again
+     - -
+     - -
+     - -
+     - -
+     - see record
+     - -
+     - ``fourth_pass.rst``
+   * - ``flat-4``
+     - f975802
+     - all
+     - flat timing, final layouts of the fourth pass
+     - +10.0
+     - 0
+     - +1.0 (func and shift)
+     - -
+     - -
+     - -
+     - ``fourth_pass.rst``
+   * - ``own-checks-5``
+     - f975802
+     - all
+     - own layout checks, scan shift, reset simulation, port budgets and idle power on the fourth-pass top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``own_checks.rst``
+   * - ``rel-1``
+     - d234a80
+     - all
+     - make signoff from an empty build/: lane and fair-share SIGNOFF PASS, the top stopped in its post-route stage
+     - +37.3 (lane), +10.0 (fair-share)
+     - 0
+     - +5.7 (lane), +5.5 (fair-share)
+     - -
+     - 0
+     - -
+     - ``release_1_0.rst``
+   * - ``top-signoff-8``
+     - f975802
+     - ``jabiru_afd``
+     - full sign-off, recorded
+     - +32.9
+     - 0
+     - +1.0
+     - -
+     - -
+     - -
+     - ``fourth_pass.rst``

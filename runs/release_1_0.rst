@@ -1,0 +1,79 @@
+Release 1.0 candidate: the clean rebuild
+========================================
+
+Run ``rel-1`` is ``make signoff`` on a fresh clone of commit d234a80 with an empty ``build/``, started at 17:26:44
+UTC on this machine (15 cores, 47 GB). It ran both partitions side by side at their pinned 7 and 8 threads, and
+later shared the machine with the fourth pass of the top (``fourth_pass.rst``) in the main build, so its times are
+longer than those of a machine to itself.
+
+Result: both partitions rebuilt and signed off with SIGNOFF PASS. The top was routed with no DRC violation, but
+its post-route repair stage did not finish, so the top's sign-off and the own checks did not run. The run was
+stopped at 21:13:45 UTC, after 3 h 47 min, in the first iteration of a route that had 112,870 violations. Release
+1.0 is therefore not made: no level was run with ``--release``, and the README names no release commit as signed
+off.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built
+     - Verdict
+     - Main figures (``runs/signoff.csv`` as the run recorded it)
+   * - ``afd_lane``
+     - views at 18:26:59 (1 h 0 min; detailed route 2,950 s)
+     - SIGNOFF PASS, 27 checks
+     - setup +37.3 ps at SS, hold +5.7 ps at FF, 110,157 um of wire, 13.98 mW
+   * - ``afd_fairshare``
+     - views at 20:04:09 (2 h 37 min; clock tree 1,568 s, global route 1,375 s, detailed route 5,192 s)
+     - SIGNOFF PASS, 26 checks
+     - the same figures as run ``fairshare-signoff-3``: setup +10.0 ps, hold +5.5 ps
+   * - ``jabiru_afd``
+     - routed at 20:46:06 with 0 DRC; the post-route stage did not finish
+     - not run
+     - global route rounds: -15.1 ps and 14 slew or capacitance misses, -94.8 ps and 11, +19.9 ps and 9
+   * - own checks
+     - \-
+     - not run: each needs the top's final database
+     - \-
+
+What stopped the top
+--------------------
+
+The post-route stage's shift pass found one shift endpoint under its 3 ps margin and added a delay cell, so the
+stage had to route. In the scripts of d234a80 that stage extracts parasitics in the same session as its repair, and
+extraction drops the router's patches from the session's database:
+
+1. The first attempt stopped after 762 s on a net that the repair had not touched:
+   ``Error: checkConnectivity break, net apb_pwdata[9]``, then a segmentation fault.
+2. The second phase of ``make signoff`` then started the top's sign-off and the own checks side by side. Both
+   needed the top's final database, and the own checks' inner make ran the post-route stage at the same time as the
+   outer one. One shift pass read the other's half-written parasitics and failed
+   (``STA-1670 build/jabiru_afd/7_eco_shift.spef line 20932, syntax error``), which ended the own checks. The other
+   reached the full route of the repaired top, which had 112,870 violations at 80% of its first iteration after
+   11 minutes, where a clean route starts near 1,000. The run was stopped there.
+
+Both causes are fixed after d234a80, in commit f975802: extraction runs in a session of its own (``ECO_PASS=extract``),
+the stage keeps the routed layout where its own route cannot be trusted (``eco_reroute 0``, with the repair only
+reported), and the own checks build the final databases in the same make as the sign-off beside them.
+
+Comparison with the README
+--------------------------
+
+- The fair-share partition came out with the same recorded figures as the main build's ``fairshare-route-3``: its
+  rebuild repeats exactly at 8 threads (its route's violation counts per iteration, 13,384, 2,703, 2,196, 46, 4, 4
+  and 0, match too).
+- The lane differs a little: setup +37.3 ps against +32.5 ps in ``lane-route-5``, hold +5.7 ps against +6.4 ps, and
+  21 um less wire. Its placement is the same file byte for byte, and its clock-tree database differs only in the
+  numbers in the names of a few delay buffers (``clkdelay_0__32513_3463`` in one, ``clkdelay_0__32513_3464`` in the
+  other, at the same place), which the tree builder hands out in an order that changes from run to run. The routes
+  that follow differ slightly. Both lanes sign off; the README gives the main build's figures, which the top of the
+  fourth pass was built against, and this record gives the clean rebuild's.
+- The top of the clean rebuild was built against that lane, and its global-route rounds and shift repair differ
+  from the main build's third and fourth passes for the same reason.
+
+The whole flow from an empty ``build/`` therefore reached both partitions' sign-off with no manual step. It did not
+reach the top's sign-off or the own checks, and that part of ``make signoff`` from an empty ``build/`` is still to
+be shown, at a commit that holds the fixes.

@@ -25,36 +25,42 @@ The routed fair-share partition of run `fairshare-route-3` (commit ce6f584), fil
 
 ![Routed top level](doc/jabiru_afd_route.png)
 
-The routed top of run `top-route-4` (commit 925560b), with the partitions as their abstracts under the M7 to M9
-supply grid.
+The routed top of run `top-route-5` (commit f975802, drawn by `make route-picture`), with the partitions as their
+abstracts under the M7 to M9 supply grid.
 
-**Status: not signed off.** `NUM_CLASSES` is 5 and the die is 140.40 x 280.80 um (39,424 um², against the outline's
-goal of 39,500). Every level is routed to GDS with no DRC violation, and the top's GDS holds the partitions' layouts.
-Both partitions sign off: the lane's and the fair-share partition's full runs end SIGNOFF PASS (`lane-signoff-7`,
-`fairshare-signoff-3`). The top's run ends SIGNOFF OPEN (`top-signoff-5`, 26 checks pass, the die-area goal among them): it meets setup and functional hold at every
-corner, IR drop, DRC, LVS, gate simulation and the rest, and stands open on 12 pins over the slew limit (up to
-162 ps), on shift hold at FF from `scan_in[6]` (-0.25 ps) and on the general mutant draw (25 of 30 against 26, with a
-`tool:` reason). Flat timing across the hierarchy closes the functional mode at SS and FF and misses shift hold at FF
-by 0.6 ps from `scan_in[5]`. Every open item stands in `signoff/pending` with its figure. The table gives each target
-against what has been measured.
+**Status: not signed off, and release 1.0 is not made.** `NUM_CLASSES` is 5 and the die is 140.40 x 280.80 um
+(39,424 um², against the outline's goal of 39,500). Every level is routed to GDS with no DRC violation, and the top's
+GDS holds the partitions' layouts. Both partitions sign off: the lane's and the fair-share partition's full runs end
+SIGNOFF PASS (`lane-signoff-7`, `fairshare-signoff-3`), and did so again from an empty `build/` (`rel-1`). The top of
+the fourth pass (`top-route-5`, commit f975802) meets every slack item of sign-off in both modes at SS, TT and FF
+(`top-signoff-6`, `top-signoff-8`) and flat timing across the hierarchy in both modes at SS and FF (`flat-4`); its sign-off stands open
+on 8 pins over the slew limit (up to 304.9 ps, two nets that the last global route sends round a band) and on the
+general mutant draw (25 of 30 against 26, with a `tool:` reason). Every open item stands in `signoff/pending` with
+its figure.
+
+Release 1.0 was tried as `make signoff` on a clean clone of commit d234a80 (`rel-1`, `runs/release_1_0.rst`). It
+signed off both partitions and routed the top, and then stopped in the top's post-route repair, whose route broke on
+nets that extraction in the same session had cut. That stage is fixed in commit f975802, and a clean rebuild from a
+commit that holds the fix is still to be run, so no commit is named as release 1.0.
 
 ## Targets and measured results
 
 Figures before routing use estimated wire parasitics, and timing that rests on the SRAM's typical-only view is an
 estimate. Runs are listed in `runs/runs.rst`, and the third pass, which built the outline of the RTL freeze, is
-recorded in `runs/third_pass.rst`.
+recorded in `runs/third_pass.rst`, the fourth pass of the top in `runs/fourth_pass.rst` and the release rebuild in
+`runs/release_1_0.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Bench, all ten runs | BENCH PASS | 10 of 10 pass | 925560b, `top-signoff-5` | closed |
-| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | 925560b, `top-signoff-5` (`+case=workload`) | closed |
+| Bench, all ten runs | BENCH PASS | 10 of 10 pass | f975802, `top-signoff-8` | closed |
+| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | f975802, `top-signoff-8` (`+case=workload`) | closed |
 | Descriptor to verdict | at most 14 cycles | 10 cycles | specification, every bench run | closed |
 | Fair-share visibility | at most 10 cycles | 10 cycles | `+case=isolated` | closed |
-| Coverage of lines and branches, top | 90% | pass | 925560b, `top-signoff-5` | closed |
-| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`) | 925560b, `top-signoff-5` (`runs/mutants.rst`) | open |
-| Mutants, control logic, top | 14 of 20 | 20 of 20 | 925560b, `top-signoff-5` | closed |
+| Coverage of lines and branches, top | 90% | pass | f975802, `top-signoff-8` | closed |
+| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same with sign-off 1.6d | f975802, `top-signoff-8`; 3b58c93, `mutants-8` (`runs/mutants.rst`) | open |
+| Mutants, control logic, top | 14 of 20 | 20 of 20 | f975802, `top-signoff-8` | closed |
 | Mutants, partitions' own draws | 26 of 30 | lane pass; fair-share pass | `lane-signoff-7`, `fairshare-signoff-3` | closed |
-| Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | bd7e941, `ci-6` (`runs/ci.rst`) | closed |
+| Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | f975802, `ci-7` (`runs/ci.rst`) | closed |
 | Cells, whole block | about 117,000 placed | 4 x 18,307 + 50,719 + 4,466 = 128,413 placed, taps and macros left out (4 x 17,480 + 40,585 + 2,829 after synthesis) | `lane-place-6`, `fairshare-place-7`, `top-place-5` | closed |
 | Die area, RTL-freeze outline | at most 39,500 um² | 140.40 x 280.80 um, 39,424 um² | ce6f584, `top-place-5` (`doc/floorplan.rst`) | closed |
 | Utilization at floorplan, lane | 52% within half a point | 51.7% on 182 rows | `own-checks-4` (`runs/own_checks.rst`) | closed |
@@ -63,28 +69,29 @@ recorded in `runs/third_pass.rst`.
 | Outline | twice as tall as wide | 140.40 x 280.80 um | `top-place-5`, `own-checks-4` | closed |
 | Channels between partitions | at least 3.24 um, at most 12 um | 3.27 to 3.30 um | `own-checks-4` | closed |
 | Placed utilization, floorplan check | at most 70% | lane 53.2%; fair-share 70.4% | `make check-floorplan-all` on `lane-place-6`, `fairshare-place-7` | open |
-| SLVT share | at most 35% of cells | lane 19.7%, fair-share 21.9%, top 5.8%, chip 19.9%, final layouts | `own-checks-4` | closed |
-| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 4.09%, fair-share 1.62%, chip 3.75% | `own-checks-4` | closed |
-| Hold buffers, top | under 10% of standard-cell area | 13.45% | `own-checks-4` | open |
-| Lane tree, pin to sinks | at most 250 ps | 256.4 ps at SS, flat | 4088e98, `flat-3` (`runs/flat_timing.rst`) | open |
-| Fair-share tree | within 25 ps of the lane's | 279.9 ps against 256.4 at SS (23.5 ps), 173.8 against 154.1 at FF | `flat-3` | closed |
-| Flat insertion and skew | at most 595 ps and 100 ps | 538.1 ps and 76.3 ps at SS, 317.5 ps and 49.2 ps at FF, over 10,328 sinks | `flat-3` | closed |
-| Skew inside a partition, top's own | 40 ps, 30 ps | lane 50.9 ps (the macro write clocks early on purpose), fair-share 36.0 ps, top 23.9 ps at SS, flat | `flat-3` | open |
-| Clock slew where the SDC limits it | 120 ps | at most 71.5 ps, flat at SS and FF | `flat-3` | closed |
+| SLVT share | at most 35% of cells | lane 19.7%, fair-share 21.9%, top 7.2%, chip 20.0%, final layouts | f975802, `own-checks-5` | closed |
+| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 4.09%, fair-share 1.62%, chip 3.73% | f975802, `own-checks-5` (`runs/own_checks.rst`) | closed |
+| Hold buffers, top | under 10% of standard-cell area | 12.79% (1,185 cells, 120.8 of 944.1 um²; two attempts made) | f975802, `own-checks-5` | open |
+| Lane tree, pin to sinks | at most 250 ps | 256.4 ps at SS, flat | f975802, `flat-4` (`runs/clock_report.txt`) | open |
+| Fair-share tree | within 25 ps of the lane's | 279.9 ps against 256.4 at SS (23.5 ps), 173.8 against 154.1 at FF | `flat-4` | closed |
+| Flat insertion and skew | at most 595 ps and 100 ps | 533.7 ps and 69.2 ps at SS, 315.6 ps and 47.7 ps at FF, over 10,328 sinks | `flat-4` | closed |
+| Skew inside a partition, top's own | 40 ps, 30 ps | lane 50.9 ps at SS and 34.6 ps at FF (the macro write clocks early on purpose), fair-share 36.0 and 24.0 ps, top 26.0 and 31.6 ps, flat; no split of 100 ps holds at both corners, since the largest parts (50.9 ps inside the lane at SS, 18.3 ps between the partitions' mean arrivals at SS, 31.6 ps at the top's sinks at FF) add up to 100.8 ps | `flat-4` | open |
+| Clock slew where the SDC limits it | 120 ps | at most 85.1 ps (top), 63.0 ps (lanes), 47.6 ps (fair-share), flat at SS | `flat-4` | closed |
 | Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +32.5 ps at SS, hold +6.4 ps at FF | d1e2c83, `lane-route-5` (`runs/third_pass.rst`) | closed |
 | Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; recorded | d1e2c83, `lane-signoff-7` | closed |
 | Fair-share routed, extracted | setup and hold met, 0 DRC | 0 DRC, +10.0 ps at SS, hold +5.5 ps at FF | ce6f584, `fairshare-route-3` | closed |
 | Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; recorded | ce6f584, `fairshare-signoff-3` | closed |
-| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +8.7 ps at SS, hold +5.3 ps at FF against the partitions' final views | 925560b, `top-route-4`, `top-eco-1` | closed |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, the die-area goal and the levels check among them; open on slew (12 pins, up to 0.162 ns), shift hold at FF (-0.25 ps) and mutants, all pending; recorded | 4088e98, `top-signoff-5` (`runs/third_pass.rst`) | open |
-| Slew, top | 120 ps | 12 pins up to 162.0 ps at SS | `top-signoff-5` | open |
-| Static IR drop, top | 1.5% | 0.86% (6.0 mV at 62.5 mW), fed from 30 bumps | `top-signoff-5` | closed |
+| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +32.9 ps at SS, hold +1.0 ps at FF against the partitions' final views | f975802, `top-route-5`, `top-eco-3` (`runs/fourth_pass.rst`) | closed |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the die-area goal, the levels check, every slack item, LVS, DRC and IR drop among them; open on slew (8 pins, up to 0.305 ns) and mutants, both pending; recorded | f975802, `top-signoff-8` (`runs/fourth_pass.rst`) | open |
+| Slew, top | 120 ps | 8 pins up to 304.9 ps at SS (4 at TT and FF) | f975802, `top-signoff-6` | open |
+| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | lane and fair-share SIGNOFF PASS; the top stopped in its post-route stage, fixed in f975802; not made | d234a80, `rel-1` (`runs/release_1_0.rst`) | open |
+| Static IR drop, top | 1.5% | 0.84% (5.8 mV at 62.6 mW), fed from 30 bumps | f975802, `top-signoff-8` | closed |
 | Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | `lane-signoff-7`, `fairshare-signoff-3` | closed |
-| Flat timing, both modes, SS and FF | met | func: +5.5 ps setup and +18.6 ps hold at SS, hold +3.3 ps at FF; shift: +9.6 ps hold at SS, -0.6 ps at FF (`scan_in[5]`) | 4088e98, `flat-3` | open |
-| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due | `flat-3` (`doc/specification.rst`, Port budgets) | open |
-| Idle standard-cell power | at most 15% of full load | 10.2% (5.14 of 50.58 mW at TT, extracted parasitics, activity of the final netlists) | `own-checks-4` | closed |
-| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | `own-checks-4` | closed |
-| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | `own-checks-4` (`runs/reset_x.rst`) | closed |
+| Flat timing, both modes, SS and FF | met | func: +10.0 ps setup and +18.6 ps hold at SS, hold +1.0 ps at FF; shift: +18.6 ps hold at SS, +1.0 ps at FF | f975802, `flat-4` (`runs/fourth_pass.rst`) | closed |
+| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due, which rebuilds both partitions and is not made | `flat-3` (`doc/specification.rst`, Port budgets), `flat-4` (`runs/port_budgets_flat4.txt`) | open |
+| Idle standard-cell power | at most 15% of full load | 10.2% (5.17 of 50.63 mW at TT, extracted parasitics, activity of the final netlists) | f975802, `own-checks-5` | closed |
+| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | f975802, `own-checks-5` | closed |
+| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | f975802, `own-checks-5` (`runs/reset_x.rst`) | closed |
 
 The size sets `NUM_CLASSES`, chosen after the first synthesis to bring the placed total nearest the plan's 117,000
 cells (`runs/classes_5.rst`). One class costs about 1,760 cells in each lane and 7,500 in the fair-share partition
@@ -113,7 +120,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 and GNU make, with the 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with coverage and mutants, the lane through placement, the early sign-off of all three levels, and the floorplan check with its planted fault. About 9 to 10 minutes on this machine (runs `ci-3` to `ci-5`). |
+| `make ci` | The test command: the bench with coverage and mutants, the lane through placement, the early sign-off of all three levels, and the floorplan check with its planted fault. About 9 to 10 minutes on this machine (runs `ci-3` to `ci-7`). |
 | `make bench` | The bench alone on the RTL, through `signoff run --only lock,design,bench`. |
 | `make cases` | Regenerates `tests/cases/` from the reference model. |
 | `make afd_lane-place`, `make afd_fairshare-place`, `make jabiru_afd-place` | One level through synthesis, floorplan, power grid and placement, a checkpoint per stage under `build/LEVEL/`. |
@@ -124,11 +131,12 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 and GNU make, with the 
 | `make own-checks` | The project's own checks on the final layouts: flat timing with the port-budget tables, flat clock tree and slew, utilization and channels, hold buffers, SLVT share, idle power, scan shift and the four-state reset simulation. |
 | `make check-floorplan-all` | The floorplan check on both partitions' placed databases. |
 | `make bump-sources` | Writes the top's bump sites from its grid as sign-off's power sources (`signoff/jabiru_afd.power.toml`). |
+| `make pin-table`, `make route-picture` | Write the top's pin table by edge for the integration notes (`doc/pin_table.inc`) and draw the routed top for this page (`doc/jabiru_afd_route.png`), both committed. |
 | `make signoff` | Every level to GDS, the full `signoff run --record` of each level, then the own checks. The partitions build side by side at 7 and 8 threads, each partition's sign-off starts once its views are written, and the top's sign-off runs beside the own checks; each level's stages keep the thread count its results were made with. |
 
 `build/` is empty in a fresh checkout, and every result is rebuilt from committed files. The top is built against the
 partitions' final views, so `make jabiru_afd-handoff` first routes both partitions. The top's DRC runs on a fifth of
-its 10 um windows (87 of 435 on the previous outline) by the sign-off command's own rule.
+its 10 um windows (87 of 435, `top-signoff-7`) by the sign-off command's own rule.
 
 ## Documents
 
