@@ -67,3 +67,7 @@ Run ``ci-7`` is ``.ci/run`` on a clean clone of commit f975802, after the fourth
 build's thread counts (the lane now places at its pinned 7 threads here too). It took 9 minutes 45 seconds and ended
 with exit 0: the bench and coverage passed, the mutants stood OPEN at 25 of 30 on their pending row, the early
 sign-off of all three levels passed, and the floorplan check passed with its planted fault failing.
+
+Run ``ci-8`` is ``.ci/run`` on a clean clone of commit 2a708b6, which adds the records of the fourth pass and of the
+release rebuild and the new pending rows. It took 7 minutes 59 seconds and ended with exit 0, with the same verdicts
+as ``ci-7``.
