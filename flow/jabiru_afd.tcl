@@ -142,6 +142,15 @@ set settle_hold_margin 14
 set settle_setup_margin 15
 set settle_slew_margin 35
 set settle_rounds 3
+# A net whose global route runs this far beyond its pins' half-perimeter, in um and as a share of it, and whose pins
+# lie on both sides of a band, is guided straight across the band on M7 (the five nets that held every slew miss of
+# run top-route-5 ran 36 to 232 um and 53 to 300% beyond; the next longest, 28 um and 24%, held none). Its trunk
+# takes a routing-cell column with at least this many M7 tracks whose centres stand this far in um from a strap
+# (half the wire width and the spacing).
+set detour_min_um 20
+set detour_min_share 0.3
+set detour_min_free_tracks 4
+set detour_track_clearance 0.048
 # Delay cells for a shortfall, with their delay at FF into a light load in ps
 set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
 # The tree is balanced on M7 wires, so its branches keep to M6 and M7.
