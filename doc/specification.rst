@@ -796,7 +796,8 @@ into the root gates' enable registers. The scan chain ends break because the top
 pads against the top's mean arrival, which leaves nothing for the route to the partition pin. A third setting of
 these budgets is still to be made. It changes the partitions' constraints, so both partitions are built and signed
 off again with it. The final layouts of the fourth pass (run ``flat-4``, the top of run ``top-route-5``) break the
-same budgets by similar amounts; their tables are in ``runs/port_budgets_flat4.txt``.
+same budgets by similar amounts, and so do those of the fifth pass (run ``flat-5``, the top of run ``top-route-6``,
+23 rows), whose tables are in ``runs/port_budgets_flat5.txt``.
 
 Power grid and routing
 ----------------------

@@ -482,7 +482,7 @@ Run ``own-checks-5`` is the own checks of commit f975802 on the final layouts of
        the lane tree 256.4 ps against 250 and the port budgets fail each session
      - FAIL (timing met)
    * - port budgets
-     - 23 rows broken or without a path, all on the top's side (``runs/port_budgets_flat4.txt``)
+     - 23 rows broken or without a path, all on the top's side (the tables of ``flat-4``; ``runs/port_budgets_flat5.txt`` has those of ``flat-5``, below)
      - FAIL
    * - starting utilization
      - lane 51.7%, fair-share 58.5%, top 12.3% of the area outside the partitions
@@ -501,6 +501,52 @@ Run ``own-checks-5`` is the own checks of commit f975802 on the final layouts of
      - PASS
    * - scan shift
      - 7 chains, 10,378 scan flops, 4,792 shift cycles, 210 s
+     - PASS
+   * - four-state reset simulation
+     - RTL and gate netlists: ``verdict_data`` known from cycle 4, APB outputs from ``pclk`` cycle 3
+     - PASS
+
+Fifth-pass top
+--------------
+
+Run ``own-checks-6`` is ``make own-checks`` at commit 6a7cc17 on the final layouts of runs ``lane-route-5``,
+``fairshare-route-3`` and ``top-route-6`` (its flat timing is run ``flat-5``), beside the release rebuild and the
+top's sign-off. It ended with make's error status, from the checks that fail below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measured
+     - Result
+   * - flat timing, both modes at SS and FF (``flat-5``)
+     - func: setup +10.0 ps, hold +18.6 ps at SS and +0.7 ps at FF; shift: hold +18.6 ps at SS and +0.7 ps at FF;
+       insertion 534.1 ps and skew 69.4 ps at SS, 315.6 ps and 47.6 ps at FF; the lane tree 256.3 to 256.4 ps
+       against 250 and the port budgets fail each session
+     - FAIL (timing met)
+   * - clock slew, flat at SS
+     - top 85.1 ps, fair-share 47.6 ps, lanes 63.0 ps, against 120
+     - PASS
+   * - port budgets
+     - 23 rows broken or without a path, all on the top's side (``runs/port_budgets_flat5.txt``)
+     - FAIL
+   * - starting utilization
+     - lane 51.7%, fair-share 58.5%, top 12.3% of the area outside the partitions
+     - FAIL on the top
+   * - outline and channels
+     - 140.40 x 280.80 um; four channels of 3.270 to 3.300 um
+     - PASS
+   * - hold buffers
+     - lane 4.09%, fair-share 1.62%, top 12.79% (1,185 cells, 120.8 of 944.1 um²), chip 3.73% of standard-cell area
+     - FAIL on the top
+   * - SLVT share
+     - lane 19.7%, fair-share 21.9%, top 7.2%, chip 20.0% of cells
+     - PASS
+   * - idle power
+     - 5.171 mW idle against 50.633 mW under full load (10.2%) at TT, with 99.27% of 139,973 drivers annotated
+     - PASS
+   * - scan shift
+     - 7 chains, 10,378 scan flops, 4,792 shift cycles, 328 s
      - PASS
    * - four-state reset simulation
      - RTL and gate netlists: ``verdict_data`` known from cycle 4, APB outputs from ``pclk`` cycle 3

@@ -77,3 +77,15 @@ Comparison with the README
 The whole flow from an empty ``build/`` therefore reached both partitions' sign-off with no manual step. It did not
 reach the top's sign-off or the own checks, and that part of ``make signoff`` from an empty ``build/`` is still to
 be shown, at a commit that holds the fixes.
+
+Second rebuild, ``rel-2``
+-------------------------
+
+Run ``rel-2`` is ``make signoff`` on a fresh clone of commit 7a3dcd4 with an empty ``build/``, started at 22:15:28
+UTC. At 00:07:25 UTC, while the fair-share partition was in its detailed route and before any stage of the top
+after synthesis had started, the clone's checkout was moved to commit 6a7cc17, the fifth pass of the top. The two
+commits differ only in the top's global-route script and settings (``flow/top_grt.tcl``, the global-route section of
+``flow/jabiru_afd.tcl``) and in the top's pending list; every input of both partitions is the same file, and make
+judges each stage by the content of its inputs, so the rebuild is that of commit 6a7cc17 from an empty ``build/``,
+with the lane's sign-off (SIGNOFF PASS, 27 checks) run before the move. It shares the machine with the fifth pass
+of the top in the main build (``fifth_pass.rst``).

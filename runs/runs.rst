@@ -1108,3 +1108,69 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``fourth_pass.rst``
+   * - ``top-grt-13``
+     - e5d3f11
+     - ``jabiru_afd``
+     - settling loop with detoured nets guided straight across the bands, round 3
+     - +26.3
+     - 0
+     - -
+     - 13
+     - -
+     - -
+     - ``fifth_pass.rst``
+   * - ``top-route-6``
+     - e5d3f11
+     - ``jabiru_afd``
+     - route and finish, 2,423 s at 11 threads
+     - +32.9
+     - 0
+     - +0.7
+     - -
+     - 0
+     - 944
+     - ``fifth_pass.rst``
+   * - ``top-eco-4``
+     - e5d3f11
+     - ``jabiru_afd``
+     - post-route repair: no slew, capacitance or hold miss, layout kept as routed
+     - +32.9
+     - 0
+     - +0.7
+     - -
+     - 0
+     - -
+     - ``fifth_pass.rst``
+   * - ``top-signoff-9``
+     - 6a7cc17
+     - ``jabiru_afd``
+     - full sign-off, recorded: SIGNOFF OPEN on mutants only
+     - +32.9
+     - 0
+     - +0.7
+     - -
+     - pass
+     - 944
+     - ``fifth_pass.rst``
+   * - ``flat-5``
+     - 6a7cc17
+     - all
+     - flat timing, final layouts of the fifth pass
+     - +10.0
+     - 0
+     - +0.7 (func and shift)
+     - -
+     - -
+     - -
+     - ``fifth_pass.rst``
+   * - ``own-checks-6``
+     - 6a7cc17
+     - all
+     - own checks on the fifth-pass top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``own_checks.rst``

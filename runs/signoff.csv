@@ -47,11 +47,11 @@ jabiru_afd,decisions_per_ns,4.80192
 jabiru_afd,die_area_um2,39424.3
 jabiru_afd,excepted_endpoints,546
 jabiru_afd,exceptions,16
-jabiru_afd,hold_slack_ns,0.000964
+jabiru_afd,hold_slack_ns,0.000672
 jabiru_afd,max_delays_ns,0.833
 jabiru_afd,period_ns,0.833
-jabiru_afd,power_mw,62.5678
-jabiru_afd,setup_slack_ns,0.032876
+jabiru_afd,power_mw,62.5681
+jabiru_afd,setup_slack_ns,0.032859
 jabiru_afd,synth_cells,2829
 jabiru_afd,timed_endpoints,6188
-jabiru_afd,wire_length_um,84672.4
+jabiru_afd,wire_length_um,84096.3

@@ -25,40 +25,40 @@ The routed fair-share partition of run `fairshare-route-3` (commit ce6f584), fil
 
 ![Routed top level](doc/jabiru_afd_route.png)
 
-The routed top of run `top-route-5` (commit f975802, drawn by `make route-picture`), with the partitions as their
+The routed top of run `top-route-6` (commit e5d3f11, drawn by `make route-picture`), with the partitions as their
 abstracts under the M7 to M9 supply grid.
 
 **Status: not signed off, and release 1.0 is not made.** `NUM_CLASSES` is 5 and the die is 140.40 x 280.80 um
 (39,424 um², against the outline's goal of 39,500). Every level is routed to GDS with no DRC violation, and the top's
 GDS holds the partitions' layouts. Both partitions sign off: the lane's and the fair-share partition's full runs end
 SIGNOFF PASS (`lane-signoff-7`, `fairshare-signoff-3`), and did so again from an empty `build/` (`rel-1`). The top of
-the fourth pass (`top-route-5`, commit f975802) meets every slack item of sign-off in both modes at SS, TT and FF
-(`top-signoff-6`, `top-signoff-8`) and flat timing across the hierarchy in both modes at SS and FF (`flat-4`); its sign-off stands open
-on 8 pins over the slew limit (up to 304.9 ps, two nets that the last global route sends round a band) and on the
-general mutant draw (25 of 30 against 26, with a `tool:` reason). Every open item stands in `signoff/pending` with
-its figure.
+the fifth pass (`top-route-6`, commit e5d3f11) passes every slack and electrical item of sign-off in both modes at
+SS, TT and FF, and flat timing across the hierarchy in both modes at SS and FF (`flat-5`). Its full sign-off
+(`top-signoff-9`, commit 6a7cc17) stands open only on the general mutant draw (25 of 30 against 26), whose pending
+row gives a `tool:` reason. Every open item stands in `signoff/pending` with its figure.
 
-Release 1.0 was tried as `make signoff` on a clean clone of commit d234a80 (`rel-1`, `runs/release_1_0.rst`). It
-signed off both partitions and routed the top, and then stopped in the top's post-route repair, whose route broke on
-nets that extraction in the same session had cut. That stage is fixed in commit f975802, and a clean rebuild from a
-commit that holds the fix is still to be run, so no commit is named as release 1.0.
+Release 1.0 was first tried as `make signoff` on a clean clone of commit d234a80 (`rel-1`, `runs/release_1_0.rst`).
+It signed off both partitions and routed the top, and then stopped in the top's post-route repair, whose route broke
+on nets that extraction in the same session had cut. That stage is fixed in commit f975802. A second clean rebuild
+(`rel-2`) is recorded in the same file; no commit is named as release 1.0 until a rebuild ends with SIGNOFF PASS at
+every level.
 
 ## Targets and measured results
 
 Figures before routing use estimated wire parasitics, and timing that rests on the SRAM's typical-only view is an
 estimate. Runs are listed in `runs/runs.rst`, and the third pass, which built the outline of the RTL freeze, is
-recorded in `runs/third_pass.rst`, the fourth pass of the top in `runs/fourth_pass.rst` and the release rebuild in
-`runs/release_1_0.rst`.
+recorded in `runs/third_pass.rst`, the fourth and fifth passes of the top in `runs/fourth_pass.rst` and
+`runs/fifth_pass.rst`, and the release rebuilds in `runs/release_1_0.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Bench, all ten runs | BENCH PASS | 10 of 10 pass | f975802, `top-signoff-8` | closed |
-| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | f975802, `top-signoff-8` (`+case=workload`) | closed |
+| Bench, all ten runs | BENCH PASS | 10 of 10 pass | 6a7cc17, `top-signoff-9` | closed |
+| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | 6a7cc17, `top-signoff-9` (`+case=workload`) | closed |
 | Descriptor to verdict | at most 14 cycles | 10 cycles | specification, every bench run | closed |
 | Fair-share visibility | at most 10 cycles | 10 cycles | `+case=isolated` | closed |
-| Coverage of lines and branches, top | 90% | pass | f975802, `top-signoff-8` | closed |
-| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same with sign-off 1.6d | f975802, `top-signoff-8`; 3b58c93, `mutants-8` (`runs/mutants.rst`) | open |
-| Mutants, control logic, top | 14 of 20 | 20 of 20 | f975802, `top-signoff-8` | closed |
+| Coverage of lines and branches, top | 90% | pass | 6a7cc17, `top-signoff-9` | closed |
+| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d, run again in `top-signoff-9` | 6a7cc17, `top-signoff-9`; 3b58c93, `mutants-8` (`runs/mutants.rst`) | open |
+| Mutants, control logic, top | 14 of 20 | 20 of 20 | 6a7cc17, `top-signoff-9` | closed |
 | Mutants, partitions' own draws | 26 of 30 | lane pass; fair-share pass | `lane-signoff-7`, `fairshare-signoff-3` | closed |
 | Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | f975802, `ci-7` (`runs/ci.rst`) | closed |
 | Cells, whole block | about 117,000 placed | 4 x 18,307 + 50,719 + 4,466 = 128,413 placed, taps and macros left out (4 x 17,480 + 40,585 + 2,829 after synthesis) | `lane-place-6`, `fairshare-place-7`, `top-place-5` | closed |
@@ -69,29 +69,29 @@ recorded in `runs/third_pass.rst`, the fourth pass of the top in `runs/fourth_pa
 | Outline | twice as tall as wide | 140.40 x 280.80 um | `top-place-5`, `own-checks-4` | closed |
 | Channels between partitions | at least 3.24 um, at most 12 um | 3.27 to 3.30 um | `own-checks-4` | closed |
 | Placed utilization, floorplan check | at most 70% | lane 53.2%; fair-share 70.4% | `make check-floorplan-all` on `lane-place-6`, `fairshare-place-7` | open |
-| SLVT share | at most 35% of cells | lane 19.7%, fair-share 21.9%, top 7.2%, chip 20.0%, final layouts | f975802, `own-checks-5` | closed |
-| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 4.09%, fair-share 1.62%, chip 3.73% | f975802, `own-checks-5` (`runs/own_checks.rst`) | closed |
-| Hold buffers, top | under 10% of standard-cell area | 12.79% (1,185 cells, 120.8 of 944.1 um²; two attempts made) | f975802, `own-checks-5` | open |
-| Lane tree, pin to sinks | at most 250 ps | 256.4 ps at SS, flat | f975802, `flat-4` (`runs/clock_report.txt`) | open |
-| Fair-share tree | within 25 ps of the lane's | 279.9 ps against 256.4 at SS (23.5 ps), 173.8 against 154.1 at FF | `flat-4` | closed |
-| Flat insertion and skew | at most 595 ps and 100 ps | 533.7 ps and 69.2 ps at SS, 315.6 ps and 47.7 ps at FF, over 10,328 sinks | `flat-4` | closed |
-| Skew inside a partition, top's own | 40 ps, 30 ps | lane 50.9 ps at SS and 34.6 ps at FF (the macro write clocks early on purpose), fair-share 36.0 and 24.0 ps, top 26.0 and 31.6 ps, flat; no split of 100 ps holds at both corners, since the largest parts (50.9 ps inside the lane at SS, 18.3 ps between the partitions' mean arrivals at SS, 31.6 ps at the top's sinks at FF) add up to 100.8 ps | `flat-4` | open |
-| Clock slew where the SDC limits it | 120 ps | at most 85.1 ps (top), 63.0 ps (lanes), 47.6 ps (fair-share), flat at SS | `flat-4` | closed |
+| SLVT share | at most 35% of cells | lane 19.7%, fair-share 21.9%, top 7.2%, chip 20.0%, final layouts | 6a7cc17, `own-checks-6` | closed |
+| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 4.09%, fair-share 1.62%, chip 3.73% | 6a7cc17, `own-checks-6` (`runs/own_checks.rst`) | closed |
+| Hold buffers, top | under 10% of standard-cell area | 12.79% (1,185 cells, 120.8 of 944.1 um²; two attempts made) | 6a7cc17, `own-checks-6` | open |
+| Lane tree, pin to sinks | at most 250 ps | 256.4 ps at SS, flat | 6a7cc17, `flat-5` (`runs/clock_report.txt`) | open |
+| Fair-share tree | within 25 ps of the lane's | 279.9 ps against 256.4 at SS (23.5 ps), 173.8 against 154.1 at FF | `flat-5` | closed |
+| Flat insertion and skew | at most 595 ps and 100 ps | 534.1 ps and 69.4 ps at SS, 315.6 ps and 47.6 ps at FF, over 10,328 sinks | `flat-5` | closed |
+| Skew inside a partition, top's own | 40 ps, 30 ps | lane 50.9 ps at SS and 34.6 ps at FF (the macro write clocks early on purpose), fair-share 36.0 and 24.0 ps, top 25.7 and 31.6 ps, flat; no split of 100 ps holds at both corners, since the largest parts (50.9 ps inside the lane at SS, 18.6 ps between the partitions' mean arrivals at SS, 31.6 ps at the top's sinks at FF) add up to 101.1 ps | `flat-5` | open |
+| Clock slew where the SDC limits it | 120 ps | at most 85.1 ps (top), 63.0 ps (lanes), 47.6 ps (fair-share), flat at SS | `flat-5` | closed |
 | Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +32.5 ps at SS, hold +6.4 ps at FF | d1e2c83, `lane-route-5` (`runs/third_pass.rst`) | closed |
 | Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; recorded | d1e2c83, `lane-signoff-7` | closed |
 | Fair-share routed, extracted | setup and hold met, 0 DRC | 0 DRC, +10.0 ps at SS, hold +5.5 ps at FF | ce6f584, `fairshare-route-3` | closed |
 | Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; recorded | ce6f584, `fairshare-signoff-3` | closed |
-| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +32.9 ps at SS, hold +1.0 ps at FF against the partitions' final views | f975802, `top-route-5`, `top-eco-3` (`runs/fourth_pass.rst`) | closed |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the die-area goal, the levels check, every slack item, LVS, DRC and IR drop among them; open on slew (8 pins, up to 0.305 ns) and mutants, both pending; recorded | f975802, `top-signoff-8` (`runs/fourth_pass.rst`) | open |
-| Slew, top | 120 ps | 8 pins up to 304.9 ps at SS (4 at TT and FF) | f975802, `top-signoff-6` | open |
+| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +32.9 ps at SS, hold +0.7 ps at FF against the partitions' final views | e5d3f11, `top-route-6`, `top-eco-4` (`runs/fifth_pass.rst`) | closed |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal, the levels check, every slack and electrical item, LVS, DRC and IR drop among them; open only on the mutant draw, pending with a `tool:` reason; recorded | 6a7cc17, `top-signoff-9` (`runs/fifth_pass.rst`) | open |
+| Slew, top | 120 ps | no pin over; worst 108.5 ps at SS, after five nets that the global route sent round the bands were guided straight across them (8 pins up to 304.9 ps before, `top-signoff-8`) | 6a7cc17, `top-signoff-9` | closed |
 | Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | lane and fair-share SIGNOFF PASS; the top stopped in its post-route stage, fixed in f975802; not made | d234a80, `rel-1` (`runs/release_1_0.rst`) | open |
-| Static IR drop, top | 1.5% | 0.84% (5.8 mV at 62.6 mW), fed from 30 bumps | f975802, `top-signoff-8` | closed |
+| Static IR drop, top | 1.5% | 0.84% (5.85 mV at 62.6 mW), fed from 30 bumps | 6a7cc17, `top-signoff-9` | closed |
 | Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | `lane-signoff-7`, `fairshare-signoff-3` | closed |
-| Flat timing, both modes, SS and FF | met | func: +10.0 ps setup and +18.6 ps hold at SS, hold +1.0 ps at FF; shift: +18.6 ps hold at SS, +1.0 ps at FF | f975802, `flat-4` (`runs/fourth_pass.rst`) | closed |
-| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due, which rebuilds both partitions and is not made | `flat-3` (`doc/specification.rst`, Port budgets), `flat-4` (`runs/port_budgets_flat4.txt`) | open |
-| Idle standard-cell power | at most 15% of full load | 10.2% (5.17 of 50.63 mW at TT, extracted parasitics, activity of the final netlists) | f975802, `own-checks-5` | closed |
-| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | f975802, `own-checks-5` | closed |
-| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | f975802, `own-checks-5` (`runs/reset_x.rst`) | closed |
+| Flat timing, both modes, SS and FF | met | func: +10.0 ps setup and +18.6 ps hold at SS, hold +0.7 ps at FF; shift: +18.6 ps hold at SS, +0.7 ps at FF | 6a7cc17, `flat-5` (`runs/fifth_pass.rst`) | closed |
+| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due, which rebuilds both partitions and is not made | `flat-3` (`doc/specification.rst`, Port budgets), `flat-5` (`runs/port_budgets_flat5.txt`) | open |
+| Idle standard-cell power | at most 15% of full load | 10.2% (5.17 of 50.63 mW at TT, extracted parasitics, activity of the final netlists) | 6a7cc17, `own-checks-6` | closed |
+| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | 6a7cc17, `own-checks-6` | closed |
+| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | 6a7cc17, `own-checks-6` (`runs/reset_x.rst`) | closed |
 
 The size sets `NUM_CLASSES`, chosen after the first synthesis to bring the placed total nearest the plan's 117,000
 cells (`runs/classes_5.rst`). One class costs about 1,760 cells in each lane and 7,500 in the fair-share partition
