@@ -71,3 +71,7 @@ sign-off of all three levels passed, and the floorplan check passed with its pla
 Run ``ci-8`` is ``.ci/run`` on a clean clone of commit 2a708b6, which adds the records of the fourth pass and of the
 release rebuild and the new pending rows. It took 7 minutes 59 seconds and ended with exit 0, with the same verdicts
 as ``ci-7``.
+
+Run ``ci-9`` is ``.ci/run`` on a clean clone of commit 6e487cb, which adds the fifth pass of the top (its global-route
+script changes) and its records. It took 10 minutes 58 seconds beside the release rebuild and ended with exit 0, with
+the same verdicts as ``ci-7``.
