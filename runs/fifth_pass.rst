@@ -148,3 +148,17 @@ clock checks but the lane tree (256.4 ps against 250, unchanged), clock slew, SL
 top's utilization (12.3%), the top's hold buffers (12.79%) and 23 port-budget rows on the top's side, all in
 ``signoff/pending``. Its port-budget tables are in ``port_budgets_flat5.txt`` and its clock tables in
 ``clock_report.txt``.
+
+What the clean rebuild showed
+-----------------------------
+
+The clean rebuild of commit 6a7cc17 (run ``rel-2``, ``release_1_0.rst``) built its own top against a lane that
+differs slightly from ``lane-route-5``, since the lane's tree builder names a few delay buffers differently from run
+to run. Its last global route guided one net straight, and its extracted top has 5 pins over the slew limit at SS,
+worst 128.0 ps at ``place1911/A``, on three nets of 52 to 62 um that cross a band on M7 from drivers of drive 2
+(an AO22x2, an INVx2 and a BUFx2), none of them a detour. Both tops have 45 band-crossing nets with a driver of
+drive 2 among 592 with a standard-cell driver; the 35% slew margin of the settling repair on the global route's
+estimate leaves a few of them just over the limit after extraction, and which ones depends on the routes. The
+detour fix of this pass therefore holds, and the slew of band-crossing nets from weak drivers stays open: a least
+drive for such a driver, set at the global route, is the next step (``signoff/pending``, row
+``jabiru_afd_top_slew_rebuild``).

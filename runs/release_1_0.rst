@@ -89,3 +89,55 @@ commits differ only in the top's global-route script and settings (``flow/top_gr
 judges each stage by the content of its inputs, so the rebuild is that of commit 6a7cc17 from an empty ``build/``,
 with the lane's sign-off (SIGNOFF PASS, 27 checks) run before the move. It shares the machine with the fifth pass
 of the top in the main build (``fifth_pass.rst``).
+
+``rel-2`` ended at 02:13:22 UTC, after 3 h 57 min 54 s, with make's error status from the top's sign-off and the
+own checks that fail. ``make signoff`` reached every level's sign-off and every own check with no manual step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built
+     - Verdict
+     - Main figures (the run's ``runs/signoff.csv``)
+   * - ``afd_lane``
+     - lane detailed route 3,257 s
+     - SIGNOFF PASS, 27 checks
+     - setup +36.8 ps at SS, hold +6.2 ps at FF, 110,200 um of wire, 13.98 mW
+   * - ``afd_fairshare``
+     - views at about 00:50 (clock tree 1,873 s, global route 1,214 s, detailed route 5,062 s)
+     - SIGNOFF PASS, 26 checks
+     - the same figures as ``fairshare-route-3`` and ``rel-1``: setup +10.0 ps, hold +5.5 ps
+   * - ``jabiru_afd``
+     - global route rounds -3.4, -6.9 and +20.8 ps with no miss left (one net guided straight in the last);
+       detailed route 2,208 s with 0 violations; the post-route stage found no hold miss and kept the layout
+     - SIGNOFF FAIL: 27 checks pass (every slack item, LVS, DRC, IR drop, the levels check and the die-area goal
+       among them); the electrical check fails on slew at SS in both modes (5 pins, worst 128.0 ps at
+       ``place1911/A``); the mutant draw stays open on its ``tool:`` row (25 of 30, the same five survivors)
+     - setup +5.7 ps at SS, hold +3.5 ps at FF, 84,571 um of wire, 62.6 mW, IR drop 0.84%
+   * - own checks
+     - after the top's views
+     - flat timing met in both modes at SS and FF (func setup +1.7 ps, hold +18.6 ps at SS and +3.5 ps at FF;
+       shift hold +18.6 and +3.5 ps), scan shift, four-state reset simulation, SLVT share (chip 19.9%), idle power
+       (10.2%), outline and channels pass; the top's utilization (12.3%), the top's hold buffers (12.83%), the lane
+       tree (256.7 ps) and 23 port-budget rows fail, as in the main build
+     - flat insertion 540.3 ps and skew 72.9 ps at SS
+
+Comparison with the README
+--------------------------
+
+- Both partitions sign off as the README says. The fair-share partition repeats its figures exactly. The lane
+  differs slightly again (setup +36.8 ps against +32.5 ps in ``lane-route-5``, hold +6.2 ps against +6.4 ps), since
+  its tree builder names a few delay buffers differently from run to run; the top is built against that lane.
+- The top differs from the main build's ``top-route-6`` at the same commit: setup +5.7 ps against +32.9 ps, hold
+  +3.5 ps against +0.7 ps, and 5 slew pins over 120 ps at SS where the main build has none. The five pins sit on
+  three nets of 52 to 62 um that cross a band on M7 from drivers of drive 2 (an AO22x2, an INVx2 and a BUFx2).
+  Each build has 45 band-crossing nets with such a driver, and the settling repair's 35% margin on the global
+  route's estimate leaves the worst few just over the limit after extraction; which ones depends on the routes.
+  The README's slew row names both results, and the project's own pending row
+  ``jabiru_afd_top_slew_rebuild`` lists the fix still to be made: a least drive for a driver whose net crosses a
+  band, set at the global route.
+- The own checks agree with ``own-checks-6`` within a few tenths of a percent and a few ps.
+
+Release 1.0 is therefore not made: the top's sign-off of the clean rebuild is SIGNOFF FAIL, so no level was run
+with ``--release``.

@@ -1174,3 +1174,15 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``own_checks.rst``
+   * - ``rel-2``
+     - 6a7cc17
+     - all
+     - make signoff from an empty build/ (checkout moved from 7a3dcd4 before the top's stages): lane and fair-share
+       SIGNOFF PASS, top SIGNOFF FAIL on slew (5 pins), every own check run
+     - +36.8 (lane), +10.0 (fair-share), +5.7 (top)
+     - 0
+     - +6.2 (lane), +5.5 (fair-share), +3.5 (top)
+     - 12 (top)
+     - 0
+     - 948 (top)
+     - ``release_1_0.rst``

@@ -37,11 +37,14 @@ SS, TT and FF, and flat timing across the hierarchy in both modes at SS and FF (
 (`top-signoff-9`, commit 6a7cc17) stands open only on the general mutant draw (25 of 30 against 26), whose pending
 row gives a `tool:` reason. Every open item stands in `signoff/pending` with its figure.
 
-Release 1.0 was first tried as `make signoff` on a clean clone of commit d234a80 (`rel-1`, `runs/release_1_0.rst`).
-It signed off both partitions and routed the top, and then stopped in the top's post-route repair, whose route broke
-on nets that extraction in the same session had cut. That stage is fixed in commit f975802. A second clean rebuild
-(`rel-2`) is recorded in the same file; no commit is named as release 1.0 until a rebuild ends with SIGNOFF PASS at
-every level.
+Release 1.0 is not made. `make signoff` on a clean clone with an empty `build/` ran twice (`runs/release_1_0.rst`).
+The first (`rel-1`, commit d234a80) stopped in the top's post-route repair, fixed in commit f975802. The second
+(`rel-2`, commit 6a7cc17, whose checkout moved from 7a3dcd4 before any top stage after synthesis) reached every
+level's sign-off and every own check with no manual step in 3 h 58 min: both partitions SIGNOFF PASS, and the top
+SIGNOFF FAIL on 5 slew pins up to 128.0 ps at SS, with the mutant draw open on its `tool:` row. The main build's top
+of the same commit has no slew pin over the limit; the lane's tree names a few buffers differently from run to run,
+so the two tops differ, and a few band-crossing nets from weak drivers land just over the limit in one and not in
+the other. That weakness is listed in `signoff/pending` with the fix still to be made.
 
 ## Targets and measured results
 
@@ -83,8 +86,8 @@ recorded in `runs/third_pass.rst`, the fourth and fifth passes of the top in `ru
 | Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; recorded | ce6f584, `fairshare-signoff-3` | closed |
 | Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +32.9 ps at SS, hold +0.7 ps at FF against the partitions' final views | e5d3f11, `top-route-6`, `top-eco-4` (`runs/fifth_pass.rst`) | closed |
 | Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal, the levels check, every slack and electrical item, LVS, DRC and IR drop among them; open only on the mutant draw, pending with a `tool:` reason; recorded | 6a7cc17, `top-signoff-9` (`runs/fifth_pass.rst`) | open |
-| Slew, top | 120 ps | no pin over; worst 108.5 ps at SS, after five nets that the global route sent round the bands were guided straight across them (8 pins up to 304.9 ps before, `top-signoff-8`) | 6a7cc17, `top-signoff-9` | closed |
-| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | lane and fair-share SIGNOFF PASS; the top stopped in its post-route stage, fixed in f975802; not made | d234a80, `rel-1` (`runs/release_1_0.rst`) | open |
+| Slew, top | 120 ps | main build: no pin over, worst 108.5 ps at SS, after five nets that the global route sent round the bands were guided straight across them (8 pins up to 304.9 ps before, `top-signoff-8`); clean rebuild of the same commit: 5 pins up to 128.0 ps at SS, on nets that cross a band from drivers of drive 2 | 6a7cc17, `top-signoff-9`; 6a7cc17, `rel-2` | open |
+| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-2`: lane and fair-share SIGNOFF PASS, top SIGNOFF FAIL (5 slew pins up to 128.0 ps; mutants open), every own check run; `rel-1` stopped in the top's post-route stage; not made | 6a7cc17, `rel-2`; d234a80, `rel-1` (`runs/release_1_0.rst`) | open |
 | Static IR drop, top | 1.5% | 0.84% (5.85 mV at 62.6 mW), fed from 30 bumps | 6a7cc17, `top-signoff-9` | closed |
 | Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | `lane-signoff-7`, `fairshare-signoff-3` | closed |
 | Flat timing, both modes, SS and FF | met | func: +10.0 ps setup and +18.6 ps hold at SS, hold +0.7 ps at FF; shift: +18.6 ps hold at SS, +0.7 ps at FF | 6a7cc17, `flat-5` (`runs/fifth_pass.rst`) | closed |
