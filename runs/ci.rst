@@ -75,3 +75,7 @@ as ``ci-7``.
 Run ``ci-9`` is ``.ci/run`` on a clean clone of commit 6e487cb, which adds the fifth pass of the top (its global-route
 script changes) and its records. It took 10 minutes 58 seconds beside the release rebuild and ended with exit 0, with
 the same verdicts as ``ci-7``.
+
+Run ``ci-10`` is ``.ci/run`` on a clean clone of commit 4d0b6cf, which adds the record of the second release
+rebuild and the project's own pending row for the top's slew. It took 8 minutes 1 second and ended with exit 0,
+with the same verdicts as ``ci-7``.
