@@ -135,12 +135,16 @@ set settle_hold_margin 14
 # The settling pass repairs with margins, because the final route moves the long nets again, and runs again while
 # the final route shows a setup, slew or capacitance miss (the final route of run top-grt-9 moved one enable path by
 # 54 ps and left 12 pins up to 306 ps of slew).
-# The slew margin covers what extraction adds on M7 where a net runs beside the crowded crossings of a band: the 12
-# pins over the limit on the extracted top read 87 to 95 ps on the global routes and 122 to 162 ps extracted (runs
-# top-route-4, top-signoff-5), since such a 53 um net carries 0.27 fF/um against the 0.15 fF/um that the layer's
-# estimate and the top's mean M7 net take. A margin of 35% repairs every net estimated above 78 ps.
+# Extraction adds capacitance on M7 where a net runs beside the crowded crossings of a band: the 12 pins over the
+# limit on the extracted top read 87 to 95 ps on the global routes and 122 to 162 ps extracted (runs top-route-4,
+# top-signoff-5), since such a 53 um net carries 0.27 fF/um against the 0.147 fF/um of the layer's estimate. A 35%
+# slew margin on that estimate still left 5 pins up to 128.0 ps in a second build (rel-2, nets at 0.270 to
+# 0.272 fF/um). Slew and capacitance are therefore repaired and judged with M7 at the fully coupled figure below,
+# a little above the largest measured (0.270 fF/um in top-route-6, 0.272 in rel-2), and the slew margin covers only
+# the change of routes between the settling pass and the final one, as in the partitions.
+set m7_coupled_capacitance 0.28
 set settle_setup_margin 15
-set settle_slew_margin 35
+set settle_slew_margin 20
 set settle_rounds 3
 # A net whose global route runs this far beyond its pins' half-perimeter, in um and as a share of it, and whose pins
 # lie on both sides of a band, is guided straight across the band on M7 (the five nets that held every slew miss of

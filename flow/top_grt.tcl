@@ -173,13 +173,33 @@ proc route_globally {stage} {
 route_globally grt_$pass
 estimate_parasitics -global_routing
 
+# Estimate M7 with full coupling while slew and capacitance are repaired or judged
+# The platform's M7 takes 0.147 fF/um. On the extracted tops of runs top-route-6 and rel-2, the nets over 30 um
+# that run mostly on M7 (624 and 625 of them) carry 0.129 fF/um at the median and up to 0.270 and 0.272 fF/um
+# where they cross a band beside other crossings, and every pin over the slew limit in rel-2 sat on such a net
+# (0.270 to 0.272 fF/um). Slew and capacitance are therefore repaired and judged with M7 at the fully coupled
+# figure, and timing is repaired and reported on the platform's figure, since a larger capacitance would make hold
+# look easier than it is and would move the estimated clock trunks.
+proc estimate_coupled {} {
+  global m7_coupled_capacitance
+  set_layer_rc -layer M7 -capacitance $m7_coupled_capacitance
+  estimate_parasitics -global_routing
+}
+proc estimate_nominal {} {
+  global platform
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
+}
+
 # Repair on the global routes
 # The delay cells are freed for hold repair, as in the clock tree stage.
 if {$pass eq "repair"} {
   report_stage_timing grt_routed
   # repair_design leaves a constant net alone, so the case analysis on the scan enable is lifted while it runs.
   unset_case_analysis [get_ports $scan_enable]
+  estimate_coupled
   repair_design
+  estimate_nominal
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -repair_tns $clock_repair_tns_percent -max_passes 10 -verbose
   unset_dont_use $hold_delay_cells
@@ -199,7 +219,9 @@ if {$pass eq "repair"} {
 if {$pass eq "settle"} {
   report_stage_timing grt_settle_routed_$round
   unset_case_analysis [get_ports $scan_enable]
+  estimate_coupled
   repair_design -slew_margin $settle_slew_margin
+  estimate_nominal
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -setup_margin $settle_setup_margin -repair_tns $clock_repair_tns_percent -max_passes 10 -verbose
   unset_dont_use $hold_delay_cells
@@ -415,9 +437,14 @@ set straightened [straighten_detours]
 # slew or capacitance misses remain and rounds are left, it exits with status 3 and the settling pass runs again on
 # its own output.
 report_stage_timing grt_final_$round
+estimate_coupled
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [sta::redirect_string_end]
+estimate_nominal
+set stream [open $out/reports/grt_final_${round}_coupled_electrical.txt w]
+puts $stream $electrical
+close $stream
 set electrical_misses 0
 foreach line [split $electrical \n] {
   if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
