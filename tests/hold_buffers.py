@@ -12,8 +12,9 @@ from layout_check import Checks, read_block  # noqa: E402
 # Limit from the specification, as a share of the standard-cell area
 HOLD_LIMIT = 0.10
 
-# repair_timing names every buffer it inserts for hold with this prefix
-HOLD_PREFIX = "hold"
+# Hold cells by name: repair_timing's, and the top's own delay cells on scan inputs, on paths from partition
+# pins and on the routed layout
+HOLD_PREFIXES = ("hold", "shift_hold_", "boundary_hold_", "eco_hold_")
 BUFFER_PREFIXES = ("BUF", "HB", "DLY")
 
 # Taps, fill and decap cells carry no logic and are left out of the cell area
@@ -38,7 +39,7 @@ def measure(block):
             continue
         area = master.getWidth() / unit * master.getHeight() / unit
         cells += area
-        if inst.getName().startswith(HOLD_PREFIX):
+        if inst.getName().startswith(HOLD_PREFIXES):
             if not master.getName().startswith(BUFFER_PREFIXES):
                 odd.append(f"{inst.getName()} ({master.getName()})")
             hold += area

@@ -19,13 +19,16 @@ def widen_channel(block):
 
 
 # Rename every other buffer as a hold buffer
+# The names take each of the flow's hold prefixes in turn, so that the check must count every one of them.
 def add_hold_buffers(block):
+    prefixes = ("hold_planted_", "shift_hold_planted_", "boundary_hold_planted_", "eco_hold_planted_")
     count = 0
     for inst in list(block.getInsts()):
-        if inst.getMaster().getName().startswith("BUF") and not inst.getName().startswith("hold"):
-            inst.rename(f"hold_planted_{count}")
+        name = inst.getName()
+        if inst.getMaster().getName().startswith("BUF") and "hold" not in name:
+            inst.rename(f"{prefixes[count % len(prefixes)]}{count}")
             count += 1
-    return f"{count} buffers renamed as hold buffers"
+    return f"{count} buffers renamed as hold buffers, a quarter with each of {', '.join(prefixes)}"
 
 
 # Swap every LVT cell for its SLVT twin
