@@ -103,11 +103,15 @@ set clock_trunk_spacing_um 1.08
 set clock_insertion_target 500.0
 set clock_insertion_limit 595.0
 set clock_leaf_tolerance 10.0
-# The descriptor station's column branches can take the clock ahead of the other top sinks, inside the window that
-# the clock check allows registers on port paths. A lead of 25 ps at SS left 1,166 hold cells against 1,186 (run
-# top-cts-9), because the station holds half of the top's registers and the mean arrival follows it, so none is set.
-set port_clock_lead 0.0
-set port_clock_groups {west_*}
+# The descriptor station's column branches take the clock ahead of the other top sinks, inside the window that the
+# clock check allows registers on port paths, so that each descriptor input needs one delay cell rather than two.
+# A descriptor input's budget counts from the register nearest the mean arrival, with no common-path credit, so
+# it needs about 40 ps at FF even at the mean. A lead of 25 ps on every column branch saved only 20 of 1,186 cells
+# (run top-cts-9), because the station holds half of the top's registers and the register nearest the mean then
+# fell among the led ones. The lead is therefore kept on the three segments whose trunks are short, and the
+# farthest segment (west_4), whose wire-heavy trunk runs about 10 ps later at FF once routed, keeps a small one, so
+# that the mean stays among registers that are not led.
+set port_clock_leads {west_0 40.0 west_1 40.0 west_3 40.0 west_4 10.0}
 set clock_view_pin_limit_ff 50.0
 set clock_repair_tns_percent 100
 # Hold fell from +3.4 ps after global route to -3.9 ps at FF on the extracted top (runs top-grt-1, top-route-1),
@@ -163,6 +167,8 @@ set clock_route_layers M6-M7
 # Detailed route
 set route_iterations 64
 set antenna_iterations 3
+# Rounds of clearing the nets that a failed route leaves in violation and routing them again
+set route_clear_rounds 2
 
 # Finish
 # Hold repair on the routed layout

@@ -456,11 +456,9 @@ dict for {branch times} $natural {
 }
 # The descriptor station's branches aim the port clock lead ahead of the other top branches.
 proc branch_lead {name} {
-  global port_clock_groups port_clock_lead
-  foreach pattern $port_clock_groups {
-    if {[string match $pattern $name]} {
-      return $port_clock_lead
-    }
+  global port_clock_leads
+  if {[dict exists $port_clock_leads $name]} {
+    return [dict get $port_clock_leads $name]
   }
   return 0.0
 }
