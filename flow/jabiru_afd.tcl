@@ -144,11 +144,13 @@ set settle_hold_margin 14
 # top-signoff-5), since such a 53 um net carries 0.27 fF/um against the 0.147 fF/um of the layer's estimate. A 35%
 # slew margin on that estimate still left 5 pins up to 128.0 ps in a second build (rel-2, nets at 0.270 to
 # 0.272 fF/um). Slew and capacitance are therefore repaired and judged with M7 at the fully coupled figure below,
-# a little above the largest measured (0.270 fF/um in top-route-6, 0.272 in rel-2), and the slew margin covers only
-# the change of routes between the settling pass and the final one, as in the partitions.
+# a little above the largest measured (0.270 fF/um in top-route-6, 0.272 in rel-2). With that figure and a 20%
+# margin the extracted top still read up to 22% more slew than its final global route (93.6 against 114.3 ps at
+# _2760_/B, top-route-7), since the detailed route runs longer than the guides and a net in a crowded column
+# couples on M4 to M6 as well (29% more wire capacitance on lane_desc_data[394]), so the margin is 25%.
 set m7_coupled_capacitance 0.28
 set settle_setup_margin 15
-set settle_slew_margin 20
+set settle_slew_margin 25
 set settle_rounds 3
 # A net whose global route runs this far beyond its pins' half-perimeter, in um and as a share of it, and whose pins
 # lie on both sides of a band, is guided straight across the band on M7 (the five nets that held every slew miss of
