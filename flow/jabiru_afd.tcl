@@ -115,9 +115,10 @@ set port_clock_leads {west_0 40.0 west_1 40.0 west_3 40.0 west_4 10.0}
 set clock_view_pin_limit_ff 50.0
 set clock_repair_tns_percent 100
 # Hold fell from +3.4 ps after global route to -3.9 ps at FF on the extracted top (runs top-grt-1, top-route-1),
-# and from +8.1 to -0.6 ps with the descriptor station's lead (runs top-grt-15, top-route-8, on a scan hop from a
-# led register to one that is not), so the repair aims 12 ps above the limit.
-set hold_margin 12
+# so the repair aims 8 ps above the limit. A margin of 12 ps gave the descriptor station 801 delay cells at the
+# clock tree against 645 (run top-cts-11), and the few endpoints that the routed top still leaves under the limit
+# are taken by the post-route repair instead.
+set hold_margin 8
 # The descriptor inputs need two delay cells each at FF, some 1,100 cells or 13% of the instances.
 set hold_buffer_percent 20
 # Only the two longest delay cells are freed, since they give the most delay for their area (at FF about 290 and

@@ -82,7 +82,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
       continue
     }
     if {!$eco_reroute} {
-      puts [format "eco: %s misses the hold margin by %.1f ps from %s, left as routed" $name \
+      puts [format "eco: %s misses the hold margin by %.1f ps from %s, no delay cell without a second route" $name \
         [expr {$eco_hold_margin - $slack}] $start]
       continue
     }
@@ -99,6 +99,88 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   if {$count == 0} break
 }
 puts "eco: [llength $added] delay cells in the $pass pass, $skipped endpoints left for setup"
+
+# Slow the paths of the remaining misses by threshold flavour
+# Without a second route, a functional miss is taken by swapping one cell on its path for its twin of the next
+# slower flavour (SL to L, L to R), which has the same footprint and pins, so every routed wire stays as it is.
+# Walking back from the endpoint along the least hold slack, the first cell is taken whose worst setup slack
+# covers the reserve, one a miss a round.
+proc slower_twin {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      set twin [string range $master 0 end-[string length $from]]$to
+      if {[get_lib_cells -quiet */$twin] ne {}} {
+        return $twin
+      }
+      return {}
+    }
+  }
+  return {}
+}
+proc slower_cell_on_path {pin} {
+  global eco_setup_reserve partitions
+  set current $pin
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $current] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return {}
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {$master in $partitions} {
+      return {}
+    }
+    set twin [slower_twin $master]
+    if {$twin ne {} && [get_property $driver slack_max] > $eco_setup_reserve} {
+      return [list $cell $twin]
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+      return {}
+    }
+    # Follow the input with the least hold slack
+    set current {}
+    set least 1e30
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set slack [get_property $input slack_min]
+      if {$slack < $least} {
+        set least $slack
+        set current $input
+      }
+    }
+    if {$current eq {}} {
+      return {}
+    }
+  }
+  return {}
+}
+set swapped {}
+if {$pass eq "func" && !$eco_reroute} {
+  for {set round 0} {$round < $eco_rounds} {incr round} {
+    set count 0
+    dict for {name miss} [hold_misses $eco_hold_margin] {
+      lassign $miss pin slack start
+      set choice [slower_cell_on_path $pin]
+      if {$choice eq {}} {
+        puts [format "eco: %s misses the hold margin by %.1f ps and has no cell left to slow" $name \
+          [expr {$eco_hold_margin - $slack}]]
+        continue
+      }
+      lassign $choice cell twin
+      set from [get_property $cell ref_name]
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      lappend swapped [list [get_full_name $cell] $from $twin]
+      puts [format "eco: %s misses the hold margin by %.1f ps, %s swapped from %s to %s" $name \
+        [expr {$eco_hold_margin - $slack}] [get_full_name $cell] $from $twin]
+      incr count
+    }
+    puts "eco: swap round $round, $count cells slowed"
+    if {$count == 0} break
+  }
+  report_corner_slack $out/reports/eco_func_swapped_corners.txt
+  if {[llength $swapped] > 0 && [sta::worst_slack -max -corner ss] < 0} {
+    error "eco: the flavour swaps leave setup at [sta::worst_slack -max -corner ss] ps"
+  }
+}
 
 # Repair the slew that extraction shows
 # Global route estimates some long M7 nets well below their extracted slew, so the functional pass repairs slew on
@@ -148,6 +230,10 @@ global_connect
 set stream [open $out/reports/eco_$pass.txt w]
 puts $stream "delay_cells [llength $added]"
 puts $stream "slew_cells [llength $slew_cells]"
+puts $stream "swapped_cells [llength $swapped]"
+foreach item $swapped {
+  puts $stream "swap [join $item { }]"
+}
 puts $stream "left_for_setup $skipped"
 foreach name $changed {
   puts $stream "cell $name [[[$block findInst $name] getMaster] getName]"
@@ -173,12 +259,18 @@ set shift_report [open $out/reports/eco_shift.txt]
 regexp {delay_cells (\d+)} [read $shift_report] -> shift_count
 close $shift_report
 if {$shift_count == 0 && [llength $changed] == 0} {
-  puts "eco: no hold miss on the routed layout, so it is kept as routed"
   set stream [open $out/reports/eco.txt w]
   puts $stream "nets_touched 0"
   puts $stream "drc_violations 0"
   puts $stream "antenna_nets 0"
+  puts $stream "swapped_cells [llength $swapped]"
   close $stream
+  if {[llength $swapped] > 0} {
+    puts "eco: [llength $swapped] cells slowed in place, no wire touched"
+    write_db $out/7_eco.odb
+    exit
+  }
+  puts "eco: no hold miss on the routed layout, so it is kept as routed"
   file copy -force $out/7_route.odb $out/7_eco.odb
   file mtime $out/7_eco.odb [clock seconds]
   exit
