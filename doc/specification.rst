@@ -438,6 +438,15 @@ sinks to the same total insertion delay.
 Hold is closed at the fast corner with 5% OCV on every boundary. Every boundary signal is registered on both sides,
 and hold buffers stay under 10% of the standard-cell area at every level.
 
+The west descriptor stations take the clock ahead of the top's other sinks on purpose. A descriptor input's budget
+counts from the register nearest the mean clock arrival, with no common-path credit, so at FF a station register
+needs about 40 ps of delay on each of its 516 inputs even at the mean arrival. The column segments ``west_0``,
+``west_1`` and ``west_3`` are therefore led by 40 ps at SS and the farthest segment, ``west_4``, whose trunk is
+mostly wire and runs later once routed, by 10 ps, so that each input needs one delay cell rather than two. Every
+register on a port path stays within sign-off's window of 5% of the period (41.7 ps) around the mean. The top's
+30 ps share of the skew counts its sinks against their own scheduled arrival, and the flat skew over every sink,
+the lead included, must stay within 100 ps at every corner.
+
 Port budgets
 ------------
 
@@ -797,7 +806,8 @@ pads against the top's mean arrival, which leaves nothing for the route to the p
 these budgets is still to be made. It changes the partitions' constraints, so both partitions are built and signed
 off again with it. The final layouts of the fourth pass (run ``flat-4``, the top of run ``top-route-5``) break the
 same budgets by similar amounts, and so do those of the fifth pass (run ``flat-5``, the top of run ``top-route-6``,
-23 rows), whose tables are in ``runs/port_budgets_flat5.txt``.
+23 rows, ``runs/port_budgets_flat5.txt``) and the sixth (run ``flat-6``, the top of run ``top-route-9``, 25 rows),
+whose tables are in ``runs/port_budgets_flat6.txt``.
 
 Power grid and routing
 ----------------------

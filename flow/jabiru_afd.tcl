@@ -171,8 +171,6 @@ set clock_route_layers M6-M7
 # Detailed route
 set route_iterations 64
 set antenna_iterations 3
-# Rounds of clearing the nets that a failed route leaves in violation and routing them again
-set route_clear_rounds 2
 
 # Finish
 # Hold repair on the routed layout

@@ -551,3 +551,51 @@ top's sign-off. It ended with make's error status, from the checks that fail bel
    * - four-state reset simulation
      - RTL and gate netlists: ``verdict_data`` known from cycle 4, APB outputs from ``pclk`` cycle 3
      - PASS
+
+Sixth-pass top
+--------------
+
+Run ``own-checks-7`` is ``make own-checks`` at commit d5218cd on the final layouts of runs ``lane-route-5``,
+``fairshare-route-3`` and ``top-route-9`` (its flat timing is run ``flat-6``), beside the top's sign-off and the
+third release rebuild. From this run on, the hold-buffer check counts every delay cell that the flow adds for hold
+(``hold``, ``shift_hold_``, ``boundary_hold_`` and ``eco_hold_``); its planted fault renames buffers with each
+prefix in turn and fails (15.38% on the lane). It ended with make's error status, from the checks that fail below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measured
+     - Result
+   * - flat timing, both modes at SS and FF (``flat-6``)
+     - func: setup +2.3 ps, hold +18.6 ps at SS and +0.1 ps at FF; shift: hold +18.6 ps at SS and +0.1 ps at FF;
+       insertion 536.4 ps and skew 81.8 ps at SS, 316.2 ps and 49.8 ps at FF; the lane tree 256.3 to 256.4 ps
+       against 250 and the port budgets fail each session
+     - FAIL (timing met)
+   * - clock slew, flat at SS
+     - top 85.9 ps, fair-share 47.6 ps, lanes 63.0 ps, against 120
+     - PASS
+   * - port budgets
+     - 25 rows broken or without a path, all on the top's side (``runs/port_budgets_flat6.txt``)
+     - FAIL
+   * - starting utilization
+     - lane 51.7%, fair-share 58.5%, top 12.3% of the area outside the partitions
+     - FAIL on the top
+   * - outline and channels
+     - 140.40 x 280.80 um; four channels of 3.270 to 3.300 um
+     - PASS
+   * - hold buffers
+     - lane 4.09%, fair-share 1.62%, top 9.02% (814 cells, 82.0 of 909.3 um²), chip 3.50% of standard-cell area
+     - PASS
+   * - SLVT share
+     - lane 19.7%, fair-share 21.9%, top 7.9%, chip 20.0% of cells
+     - PASS
+   * - idle power
+     - 5.219 mW idle against 50.598 mW under full load (10.3%) at TT, with 99.27% of 139,587 drivers annotated
+     - PASS
+   * - scan shift
+     - 7 chains, 10,378 scan flops, 4,792 shift cycles, 408 s
+     - PASS
+   * - four-state reset simulation
+     - RTL and gate netlists: ``verdict_data`` known from cycle 4, APB outputs from ``pclk`` cycle 3
+     - PASS

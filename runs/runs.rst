@@ -1186,3 +1186,150 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 0
      - 948 (top)
      - ``release_1_0.rst``
+   * - ``top-grt-14``
+     - 7508805
+     - ``jabiru_afd``
+     - settling loop with slew and capacitance judged on M7 fully coupled, round 2
+     - +15.9
+     - 0
+     - +8.3
+     - 19
+     - -
+     - 949
+     - ``sixth_pass.rst``
+   * - ``top-route-7``
+     - 7508805
+     - ``jabiru_afd``
+     - detailed route and extraction, read in a session of its own (no pin over 120 ps, worst 114.3 ps); stopped
+       before the post-route repair
+     - +22.2
+     - 0
+     - +4.4
+     - -
+     - 0
+     - 949
+     - ``sixth_pass.rst``
+   * - ``top-cts-10``
+     - d0fb8ff
+     - ``jabiru_afd``
+     - tree with the descriptor station's lead by segment (783 hold cells, 8.72%)
+     - -7.0
+     - -11.7
+     - +8.2
+     - -
+     - -
+     - 917
+     - ``sixth_pass.rst``
+   * - ``top-grt-15``
+     - 94f38db
+     - ``jabiru_afd``
+     - settling loop with a 25% slew margin, round 1 (hold cells 9.02%)
+     - +23.4
+     - 0
+     - +8.1
+     - 21
+     - -
+     - 909
+     - ``sixth_pass.rst``
+   * - ``top-route-8``
+     - 94f38db
+     - ``jabiru_afd``
+     - detailed route and extraction (no pin over 120 ps, worst 107.1 ps); three endpoints under the repair's
+       margin left as routed
+     - +6.5
+     - 0
+     - -0.6
+     - -
+     - 0
+     - 909
+     - ``sixth_pass.rst``
+   * - ``top-cts-11``
+     - 603dd9b
+     - ``jabiru_afd``
+     - tree with a 12 ps hold margin, trial (959 hold cells, 10.47%)
+     - -6.8
+     - -
+     - +12.0
+     - -
+     - -
+     - 935
+     - ``sixth_pass.rst``
+   * - ``top-grt-16``
+     - 603dd9b
+     - ``jabiru_afd``
+     - settling loop on the 12 ps margin, three rounds without settling setup (-19.6, -64.0, -6.6 ps); stopped
+     - -6.6
+     - -6.6
+     - +12.0
+     - 21
+     - -
+     - -
+     - ``sixth_pass.rst``
+   * - ``top-eco-5``
+     - d5218cd
+     - ``jabiru_afd``
+     - post-route repair by threshold-flavour swaps on a copy of ``top-route-8`` (three cells)
+     - +6.5
+     - 0
+     - +0.1
+     - -
+     - 0
+     - 909
+     - ``sixth_pass.rst``
+   * - ``top-route-9``
+     - d5218cd
+     - ``jabiru_afd``
+     - the top from its tree again (``top-cts-12`` and ``top-grt-17`` repeat ``top-cts-10`` and ``top-grt-15``),
+       detailed route with 0 violations
+     - +6.5
+     - 0
+     - -0.6
+     - -
+     - 0
+     - 909
+     - ``sixth_pass.rst``
+   * - ``top-eco-6``
+     - d5218cd
+     - ``jabiru_afd``
+     - post-route repair: three cells swapped for slower threshold twins in place, no wire touched
+     - +6.5
+     - 0
+     - +0.1
+     - -
+     - 0
+     - 909
+     - ``sixth_pass.rst``
+   * - ``top-signoff-10``
+     - d5218cd
+     - ``jabiru_afd``
+     - full sign-off, recorded: SIGNOFF OPEN on the mutant draw alone (25 of 30, ``tool:``), 28 checks pass, worst
+       slew 107.1 ps, IR drop 0.86%
+     - +6.5
+     - 0
+     - +0.1
+     - -
+     - pass
+     - 909
+     - ``sixth_pass.rst``
+   * - ``flat-6``
+     - d5218cd
+     - all
+     - flat timing, final layouts of the sixth pass
+     - +2.3
+     - 0
+     - +0.1 (func and shift)
+     - -
+     - -
+     - -
+     - ``sixth_pass.rst``
+   * - ``own-checks-7``
+     - d5218cd
+     - all
+     - own checks on the sixth-pass top: hold buffers 9.02% at the top pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``own_checks.rst``

@@ -55,13 +55,13 @@ recorded in `runs/third_pass.rst`, the fourth and fifth passes of the top in `ru
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Bench, all ten runs | BENCH PASS | 10 of 10 pass | 6a7cc17, `top-signoff-9` | closed |
-| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | 6a7cc17, `top-signoff-9` (`+case=workload`) | closed |
+| Bench, all ten runs | BENCH PASS | 10 of 10 pass | d5218cd, `top-signoff-10` | closed |
+| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | d5218cd, `top-signoff-10` (`+case=workload`) | closed |
 | Descriptor to verdict | at most 14 cycles | 10 cycles | specification, every bench run | closed |
 | Fair-share visibility | at most 10 cycles | 10 cycles | `+case=isolated` | closed |
-| Coverage of lines and branches, top | 90% | pass | 6a7cc17, `top-signoff-9` | closed |
-| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d, run again in `top-signoff-9` | 6a7cc17, `top-signoff-9`; 3b58c93, `mutants-8` (`runs/mutants.rst`) | open |
-| Mutants, control logic, top | 14 of 20 | 20 of 20 | 6a7cc17, `top-signoff-9` | closed |
+| Coverage of lines and branches, top | 90% | pass | d5218cd, `top-signoff-10` | closed |
+| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d, run again in `top-signoff-10` | d5218cd, `top-signoff-10`; 3b58c93, `mutants-8` (`runs/mutants.rst`) | open |
+| Mutants, control logic, top | 14 of 20 | 20 of 20 | d5218cd, `top-signoff-10` | closed |
 | Mutants, partitions' own draws | 26 of 30 | lane pass; fair-share pass | `lane-signoff-7`, `fairshare-signoff-3` | closed |
 | Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | 4d0b6cf, `ci-10` (`runs/ci.rst`) | closed |
 | Cells, whole block | about 117,000 placed | 4 x 18,307 + 50,719 + 4,466 = 128,413 placed, taps and macros left out (4 x 17,480 + 40,585 + 2,829 after synthesis) | `lane-place-6`, `fairshare-place-7`, `top-place-5` | closed |
@@ -72,29 +72,29 @@ recorded in `runs/third_pass.rst`, the fourth and fifth passes of the top in `ru
 | Outline | twice as tall as wide | 140.40 x 280.80 um | `top-place-5`, `own-checks-4` | closed |
 | Channels between partitions | at least 3.24 um, at most 12 um | 3.27 to 3.30 um | `own-checks-4` | closed |
 | Placed utilization, floorplan check | at most 70% | lane 53.2%; fair-share 70.4% | `make check-floorplan-all` on `lane-place-6`, `fairshare-place-7` | open |
-| SLVT share | at most 35% of cells | lane 19.7%, fair-share 21.9%, top 7.2%, chip 20.0%, final layouts | 6a7cc17, `own-checks-6` | closed |
-| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 4.09%, fair-share 1.62%, chip 3.73% | 6a7cc17, `own-checks-6` (`runs/own_checks.rst`) | closed |
-| Hold buffers, top | under 10% of standard-cell area | 12.79% (1,185 cells, 120.8 of 944.1 um²; two attempts made) | 6a7cc17, `own-checks-6` | open |
-| Lane tree, pin to sinks | at most 250 ps | 256.4 ps at SS, flat | 6a7cc17, `flat-5` (`runs/clock_report.txt`) | open |
-| Fair-share tree | within 25 ps of the lane's | 279.9 ps against 256.4 at SS (23.5 ps), 173.8 against 154.1 at FF | `flat-5` | closed |
-| Flat insertion and skew | at most 595 ps and 100 ps | 534.1 ps and 69.4 ps at SS, 315.6 ps and 47.6 ps at FF, over 10,328 sinks | `flat-5` | closed |
-| Skew inside a partition, top's own | 40 ps, 30 ps | lane 50.9 ps at SS and 34.6 ps at FF (the macro write clocks early on purpose), fair-share 36.0 and 24.0 ps, top 25.7 and 31.6 ps, flat; no split of 100 ps holds at both corners, since the largest parts (50.9 ps inside the lane at SS, 18.6 ps between the partitions' mean arrivals at SS, 31.6 ps at the top's sinks at FF) add up to 101.1 ps | `flat-5` | open |
-| Clock slew where the SDC limits it | 120 ps | at most 85.1 ps (top), 63.0 ps (lanes), 47.6 ps (fair-share), flat at SS | `flat-5` | closed |
+| SLVT share | at most 35% of cells | lane 19.7%, fair-share 21.9%, top 7.9%, chip 20.0%, final layouts | d5218cd, `own-checks-7` | closed |
+| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 4.09%, fair-share 1.62%, chip 3.50%, counting every delay cell that the flow adds for hold | d5218cd, `own-checks-7` (`runs/own_checks.rst`) | closed |
+| Hold buffers, top | under 10% of standard-cell area | 9.02% (814 cells, 82.0 of 909.3 um²), with the descriptor station's clock led inside the clock check's window; 13.08% before on the corrected count (`rel-2`) | d5218cd, `own-checks-7` (`runs/sixth_pass.rst`) | closed |
+| Lane tree, pin to sinks | at most 250 ps | 256.4 ps at SS, flat | d5218cd, `flat-6` (`runs/clock_report.txt`) | open |
+| Fair-share tree | within 25 ps of the lane's | 279.9 ps against 256.4 at SS (23.5 ps), 173.8 against 154.1 at FF | `flat-6` | closed |
+| Flat insertion and skew | at most 595 ps and 100 ps | 536.4 ps and 81.8 ps at SS, 316.2 ps and 49.8 ps at FF, over 10,328 sinks, the descriptor station's lead included | `flat-6` | closed |
+| Skew inside a partition, top's own | 40 ps, 30 ps | lane 50.9 ps at SS and 34.6 ps at FF (the macro write clocks early on purpose), fair-share 36.0 and 24.0 ps, top 69.2 and 49.8 ps, flat, of which up to 40 ps is the descriptor station's lead by design (`doc/specification.rst`, Clock tree); the lane's share is missed | `flat-6` | open |
+| Clock slew where the SDC limits it | 120 ps | at most 85.9 ps (top), 63.0 ps (lanes), 47.6 ps (fair-share), flat at SS | `flat-6` | closed |
 | Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +32.5 ps at SS, hold +6.4 ps at FF | d1e2c83, `lane-route-5` (`runs/third_pass.rst`) | closed |
 | Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; recorded | d1e2c83, `lane-signoff-7` | closed |
 | Fair-share routed, extracted | setup and hold met, 0 DRC | 0 DRC, +10.0 ps at SS, hold +5.5 ps at FF | ce6f584, `fairshare-route-3` | closed |
 | Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; recorded | ce6f584, `fairshare-signoff-3` | closed |
-| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +32.9 ps at SS, hold +0.7 ps at FF against the partitions' final views | e5d3f11, `top-route-6`, `top-eco-4` (`runs/fifth_pass.rst`) | closed |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal, the levels check, every slack and electrical item, LVS, DRC and IR drop among them; open only on the mutant draw, pending with a `tool:` reason; recorded | 6a7cc17, `top-signoff-9` (`runs/fifth_pass.rst`) | open |
-| Slew, top | 120 ps | main build: no pin over, worst 108.5 ps at SS, after five nets that the global route sent round the bands were guided straight across them (8 pins up to 304.9 ps before, `top-signoff-8`); clean rebuild of the same commit: 5 pins up to 128.0 ps at SS, on nets that cross a band from drivers of drive 2 | 6a7cc17, `top-signoff-9`; 6a7cc17, `rel-2` | open |
+| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +6.5 ps at SS, hold +0.1 ps at FF against the partitions' final views, after three cells on hold paths were swapped for slower threshold twins in place | d5218cd, `top-route-9`, `top-eco-6` (`runs/sixth_pass.rst`) | closed |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal, the levels check, every slack and electrical item, LVS, DRC and IR drop among them; open only on the mutant draw, pending with a `tool:` reason; recorded | d5218cd, `top-signoff-10` (`runs/sixth_pass.rst`) | open |
+| Slew, top | 120 ps | no pin over, worst 107.1 ps at SS, with slew judged on M7 fully coupled at global route (5 pins up to 128.0 ps before in the clean rebuild `rel-2`) | d5218cd, `top-signoff-10` | closed |
 | Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-2`: lane and fair-share SIGNOFF PASS, top SIGNOFF FAIL (5 slew pins up to 128.0 ps; mutants open), every own check run; `rel-1` stopped in the top's post-route stage; not made | 6a7cc17, `rel-2`; d234a80, `rel-1` (`runs/release_1_0.rst`) | open |
-| Static IR drop, top | 1.5% | 0.84% (5.85 mV at 62.6 mW), fed from 30 bumps | 6a7cc17, `top-signoff-9` | closed |
+| Static IR drop, top | 1.5% | 0.86% (6.03 mV at 62.6 mW), fed from 30 bumps | d5218cd, `top-signoff-10` | closed |
 | Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | `lane-signoff-7`, `fairshare-signoff-3` | closed |
-| Flat timing, both modes, SS and FF | met | func: +10.0 ps setup and +18.6 ps hold at SS, hold +0.7 ps at FF; shift: +18.6 ps hold at SS, +0.7 ps at FF | 6a7cc17, `flat-5` (`runs/fifth_pass.rst`) | closed |
-| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due, which rebuilds both partitions and is not made | `flat-3` (`doc/specification.rst`, Port budgets), `flat-5` (`runs/port_budgets_flat5.txt`) | open |
-| Idle standard-cell power | at most 15% of full load | 10.2% (5.17 of 50.63 mW at TT, extracted parasitics, activity of the final netlists) | 6a7cc17, `own-checks-6` | closed |
-| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | 6a7cc17, `own-checks-6` | closed |
-| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | 6a7cc17, `own-checks-6` (`runs/reset_x.rst`) | closed |
+| Flat timing, both modes, SS and FF | met | func: +2.3 ps setup and +18.6 ps hold at SS, hold +0.1 ps at FF; shift: +18.6 ps hold at SS, +0.1 ps at FF | d5218cd, `flat-6` (`runs/sixth_pass.rst`) | closed |
+| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due, which rebuilds both partitions and is not made | `flat-3` (`doc/specification.rst`, Port budgets), `flat-6` (`runs/port_budgets_flat6.txt`) | open |
+| Idle standard-cell power | at most 15% of full load | 10.3% (5.22 of 50.60 mW at TT, extracted parasitics, activity of the final netlists) | d5218cd, `own-checks-7` | closed |
+| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | d5218cd, `own-checks-7` | closed |
+| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | d5218cd, `own-checks-7` (`runs/reset_x.rst`) | closed |
 
 The size sets `NUM_CLASSES`, chosen after the first synthesis to bring the placed total nearest the plan's 117,000
 cells (`runs/classes_5.rst`). One class costs about 1,760 cells in each lane and 7,500 in the fair-share partition
