@@ -79,3 +79,9 @@ the same verdicts as ``ci-7``.
 Run ``ci-10`` is ``.ci/run`` on a clean clone of commit 4d0b6cf, which adds the record of the second release
 rebuild and the project's own pending row for the top's slew. It took 8 minutes 1 second and ended with exit 0,
 with the same verdicts as ``ci-7``.
+
+Run ``ci-11`` is ``.ci/run`` on a clean clone of commit 591e521, which adds the sixth pass of the top (its
+clock-tree, global-route and post-route scripts and settings change, and the own hold-buffer check counts every
+hold prefix) and its records. It ran with an empty ``HOME`` beside the third release rebuild, took 12 minutes
+10 seconds, and ended with no error from make (its exit status was not captured by the wrapper that timed it), with
+the same verdicts as ``ci-7``.

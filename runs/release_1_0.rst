@@ -141,3 +141,62 @@ Comparison with the README
 
 Release 1.0 is therefore not made: the top's sign-off of the clean rebuild is SIGNOFF FAIL, so no level was run
 with ``--release``.
+
+Third rebuild, ``rel-3``
+------------------------
+
+Run ``rel-3`` is ``make signoff`` on a fresh clone of commit 7508805 (the coupled slew estimate) with an empty
+``build/``, started at 03:49:39 UTC beside the sixth pass of the top in the main build. Its checkout was moved twice
+while the fair-share partition was in its detailed route and before any stage of the top after synthesis had
+started: at 05:36:35 UTC to commit 603dd9b and at 05:52:16 UTC to commit d5218cd, the code of the sixth pass. The
+commits differ from 7508805 only in the top's clock-tree, global-route and post-route scripts and settings
+(``flow/top_cts.tcl``, ``flow/top_eco.tcl``, ``flow/jabiru_afd.tcl``) and in the own hold-buffer check and its
+planted fault; every input of both partitions is the same file. The final commit of this record also drops one
+setting of the top's detailed-route section that no script read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built
+     - Verdict
+     - Main figures
+   * - ``afd_lane``
+     - detailed route 3,557 s
+     - SIGNOFF PASS, 27 checks
+     - setup +37.3 ps at SS, hold +5.7 ps at FF, 110,157 um of wire, 13.98 mW
+   * - ``afd_fairshare``
+     - clock tree 1,799 s, global route 1,651 s, detailed route 5,897 s
+     - SIGNOFF PASS, 26 checks
+     - the same figures as ``fairshare-route-3``, ``rel-1`` and ``rel-2``
+   * - ``jabiru_afd``
+     - hold cells 8.56% at the tree; global route rounds -22.1, -115.8 and -100.5 ps at SS, the last two on
+       ``net5263``, which the final pass then guided straight (311.8 um of guides for 70.5 um of half-perimeter);
+       hold +8.1 ps at FF and 820 hold cells (9.00% of 912.7 um²) at global route; detailed route 4,004 s at
+       11 threads, ending with one violation
+     - not reached: the detailed route stopped the top's stages
+     - -
+   * - own checks
+     - not reached, since they read the top's final layout
+     - -
+     - -
+
+The top's detailed route went from 1,082 violations to 11 in six iterations and to one in the eighth, and kept that
+one through its last iteration:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: inst:u_lane3 net:lane_desc_data\[385\]
+           bbox = (4.7520, 24.0000) - (4.8430, 24.0320) on Layer M6
+
+The wire of ``lane_desc_data[385]`` reaches 91 nm into ``u_lane3``'s M6 obstruction, which covers the lane from its
+west edge at x = 4.752 um, beside the lane's ``desc_data`` pins on M4 at that edge (``desc_data[81]`` at y = 24.10
+um). A trial route on a copy of ``rel-2``'s build kept a spacing violation on M2 at the same edge (at y = 28.26 um)
+through 64 iterations as well, and ``rel-2`` itself kept one violation for 27 iterations before clearing it. The
+west column is 4.32 um wide and carries the descriptor nets to these pins, and the global route's cells (0.57 um)
+let M5 and M6 guides reach into the partition by up to one cell. make's second phase then started the same route
+again, and since a route repeats exactly at a fixed thread count, the run was stopped at 08:23:46 UTC, after
+4 h 34 min. The top's sign-off and the own checks did not run, so this rebuild does not show the coupled slew
+estimate on a second build. Release 1.0 is therefore not made, and the weakness is listed in ``signoff/pending``
+as the project's own row ``jabiru_afd_top_route_partition_edge``.

@@ -1333,3 +1333,15 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``own_checks.rst``
+   * - ``rel-3``
+     - d5218cd
+     - all
+     - make signoff from an empty build/ (checkout moved from 7508805 before the top's stages): lane and fair-share
+       SIGNOFF PASS; the top's detailed route kept one violation and stopped the top; stopped after 4 h 34 min
+     - +37.3 (lane), +10.0 (fair-share)
+     - 0
+     - +5.7 (lane), +5.5 (fair-share), +8.1 (top, global route)
+     - -
+     - 1 (top)
+     - 913 (top)
+     - ``release_1_0.rst``

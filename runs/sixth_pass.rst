@@ -218,3 +218,7 @@ nets that it then guides straight across a band, so a detour that the guides rem
 loop round again. In the third release rebuild (``rel-3``) that cost two settling rounds that read -115.8 and
 -100.5 ps on one such net (``net5263``, 311.8 um of guides for 70.5 um of half-perimeter) before the route was
 accepted. That is listed as a weakness of the loop.
+
+The third release rebuild (``rel-3``, ``release_1_0.rst``) ran this code from an empty ``build/``. Both partitions
+signed off again, but the top's detailed route kept one short at ``u_lane3``'s west edge and stopped the top before
+extraction, so the coupled slew estimate and the lead are shown on the main build only.

@@ -25,26 +25,29 @@ The routed fair-share partition of run `fairshare-route-3` (commit ce6f584), fil
 
 ![Routed top level](doc/jabiru_afd_route.png)
 
-The routed top of run `top-route-6` (commit e5d3f11, drawn by `make route-picture`), with the partitions as their
-abstracts under the M7 to M9 supply grid.
+The routed top of run `top-route-9` (commit d5218cd, drawn by `flow/image.py` as `make route-picture` does), with the
+partitions as their abstracts under the M7 to M9 supply grid.
 
 **Status: not signed off, and release 1.0 is not made.** `NUM_CLASSES` is 5 and the die is 140.40 x 280.80 um
 (39,424 um², against the outline's goal of 39,500). Every level is routed to GDS with no DRC violation, and the top's
 GDS holds the partitions' layouts. Both partitions sign off: the lane's and the fair-share partition's full runs end
-SIGNOFF PASS (`lane-signoff-7`, `fairshare-signoff-3`), and did so again from an empty `build/` (`rel-1`). The top of
-the fifth pass (`top-route-6`, commit e5d3f11) passes every slack and electrical item of sign-off in both modes at
-SS, TT and FF, and flat timing across the hierarchy in both modes at SS and FF (`flat-5`). Its full sign-off
-(`top-signoff-9`, commit 6a7cc17) stands open only on the general mutant draw (25 of 30 against 26), whose pending
-row gives a `tool:` reason. Every open item stands in `signoff/pending` with its figure.
+SIGNOFF PASS (`lane-signoff-7`, `fairshare-signoff-3`), and did so again from an empty `build/` (`rel-1`, `rel-2`, `rel-3`).
+The top of the sixth pass (`top-route-9`, commit d5218cd) passes every slack and electrical item of sign-off in both
+modes at SS, TT and FF, and flat timing across the hierarchy in both modes at SS and FF (`flat-6`), with its hold
+buffers at 9.02% of its cell area. Its full sign-off (`top-signoff-10`) stands open only on the general mutant draw
+(25 of 30 against 26), whose pending row gives a `tool:` reason. Its hold slack at FF is +0.1 ps on one scan hop,
+a thin margin. Every open item stands in `signoff/pending` with its figure.
 
-Release 1.0 is not made. `make signoff` on a clean clone with an empty `build/` ran twice (`runs/release_1_0.rst`).
-The first (`rel-1`, commit d234a80) stopped in the top's post-route repair, fixed in commit f975802. The second
-(`rel-2`, commit 6a7cc17, whose checkout moved from 7a3dcd4 before any top stage after synthesis) reached every
-level's sign-off and every own check with no manual step in 3 h 58 min: both partitions SIGNOFF PASS, and the top
-SIGNOFF FAIL on 5 slew pins up to 128.0 ps at SS, with the mutant draw open on its `tool:` row. The main build's top
-of the same commit has no slew pin over the limit; the lane's tree names a few buffers differently from run to run,
-so the two tops differ, and a few band-crossing nets from weak drivers land just over the limit in one and not in
-the other. That weakness is listed in `signoff/pending` with the fix still to be made.
+Release 1.0 is not made. `make signoff` on a clean clone with an empty `build/` ran three times
+(`runs/release_1_0.rst`). The first (`rel-1`, commit d234a80) stopped in the top's post-route repair, fixed in
+commit f975802. The second (`rel-2`, commit 6a7cc17) reached every level's sign-off and every own check with no
+manual step: both partitions SIGNOFF PASS, and the top SIGNOFF FAIL on 5 slew pins up to 128.0 ps at SS, on band
+crossings that extraction reads at nearly twice the capacitance that global route estimated. The top now repairs
+and judges slew with M7 at its fully coupled capacitance (`runs/sixth_pass.rst`). The third (`rel-3`,
+commit d5218cd, whose checkout moved from 7508805 before any top stage after synthesis) signed off both partitions
+again, but the top's detailed route kept one short at `u_lane3`'s west edge and stopped the top, so neither its
+sign-off nor the own checks ran there. The main build's top routed clean; the route's weakness at the partition edge is listed in `signoff/pending`
+with its likely fix.
 
 ## Targets and measured results
 
@@ -63,7 +66,7 @@ recorded in `runs/third_pass.rst`, the fourth and fifth passes of the top in `ru
 | Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d, run again in `top-signoff-10` | d5218cd, `top-signoff-10`; 3b58c93, `mutants-8` (`runs/mutants.rst`) | open |
 | Mutants, control logic, top | 14 of 20 | 20 of 20 | d5218cd, `top-signoff-10` | closed |
 | Mutants, partitions' own draws | 26 of 30 | lane pass; fair-share pass | `lane-signoff-7`, `fairshare-signoff-3` | closed |
-| Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | 4d0b6cf, `ci-10` (`runs/ci.rst`) | closed |
+| Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | 591e521, `ci-11` (`runs/ci.rst`) | closed |
 | Cells, whole block | about 117,000 placed | 4 x 18,307 + 50,719 + 4,466 = 128,413 placed, taps and macros left out (4 x 17,480 + 40,585 + 2,829 after synthesis) | `lane-place-6`, `fairshare-place-7`, `top-place-5` | closed |
 | Die area, RTL-freeze outline | at most 39,500 um² | 140.40 x 280.80 um, 39,424 um² | ce6f584, `top-place-5` (`doc/floorplan.rst`) | closed |
 | Utilization at floorplan, lane | 52% within half a point | 51.7% on 182 rows | `own-checks-4` (`runs/own_checks.rst`) | closed |
@@ -86,8 +89,8 @@ recorded in `runs/third_pass.rst`, the fourth and fifth passes of the top in `ru
 | Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; recorded | ce6f584, `fairshare-signoff-3` | closed |
 | Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +6.5 ps at SS, hold +0.1 ps at FF against the partitions' final views, after three cells on hold paths were swapped for slower threshold twins in place | d5218cd, `top-route-9`, `top-eco-6` (`runs/sixth_pass.rst`) | closed |
 | Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal, the levels check, every slack and electrical item, LVS, DRC and IR drop among them; open only on the mutant draw, pending with a `tool:` reason; recorded | d5218cd, `top-signoff-10` (`runs/sixth_pass.rst`) | open |
-| Slew, top | 120 ps | no pin over, worst 107.1 ps at SS, with slew judged on M7 fully coupled at global route (5 pins up to 128.0 ps before in the clean rebuild `rel-2`) | d5218cd, `top-signoff-10` | closed |
-| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-2`: lane and fair-share SIGNOFF PASS, top SIGNOFF FAIL (5 slew pins up to 128.0 ps; mutants open), every own check run; `rel-1` stopped in the top's post-route stage; not made | 6a7cc17, `rel-2`; d234a80, `rel-1` (`runs/release_1_0.rst`) | open |
+| Slew, top | 120 ps | no pin over in the main build, worst 107.1 ps at SS, with slew judged on M7 fully coupled at global route; 5 pins up to 128.0 ps in the clean rebuild `rel-2`, and `rel-3` stopped before extraction, so the fix is shown on one build only | d5218cd, `top-signoff-10`; 6a7cc17, `rel-2` | open |
+| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-3`: lane and fair-share SIGNOFF PASS, the top stopped in its detailed route on one short at a partition edge; `rel-2`: top SIGNOFF FAIL on 5 slew pins; `rel-1` stopped in the top's post-route stage; not made | d5218cd, `rel-3`; 6a7cc17, `rel-2`; d234a80, `rel-1` (`runs/release_1_0.rst`) | open |
 | Static IR drop, top | 1.5% | 0.86% (6.03 mV at 62.6 mW), fed from 30 bumps | d5218cd, `top-signoff-10` | closed |
 | Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | `lane-signoff-7`, `fairshare-signoff-3` | closed |
 | Flat timing, both modes, SS and FF | met | func: +2.3 ps setup and +18.6 ps hold at SS, hold +0.1 ps at FF; shift: +18.6 ps hold at SS, +0.1 ps at FF | d5218cd, `flat-6` (`runs/sixth_pass.rst`) | closed |
@@ -123,7 +126,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 and GNU make, with the 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with coverage and mutants, the lane through placement, the early sign-off of all three levels, and the floorplan check with its planted fault. About 8 to 11 minutes on this machine (runs `ci-3` to `ci-10`). |
+| `make ci` | The test command: the bench with coverage and mutants, the lane through placement, the early sign-off of all three levels, and the floorplan check with its planted fault. About 8 to 12 minutes on this machine (runs `ci-3` to `ci-11`). |
 | `make bench` | The bench alone on the RTL, through `signoff run --only lock,design,bench`. |
 | `make cases` | Regenerates `tests/cases/` from the reference model. |
 | `make afd_lane-place`, `make afd_fairshare-place`, `make jabiru_afd-place` | One level through synthesis, floorplan, power grid and placement, a checkpoint per stage under `build/LEVEL/`. |
