@@ -237,7 +237,8 @@ With ``u_lane0`` moved 10 um north in a copy of the top (``tests/plant_layout_fa
 Hold buffers
 ------------
 
-``tests/hold_buffers.py`` counts the cells whose names begin with ``hold``, as ``repair_timing`` names them,
+``tests/hold_buffers.py`` counts the cells whose names begin with ``hold``, as ``repair_timing`` names them (and,
+from run ``own-checks-7`` on, the top's own delay cells named ``shift_hold_``, ``boundary_hold_`` and ``eco_hold_``),
 and judges their area against 10% of the level's standard-cell area (taps, fill and decap left out). Given
 every level, it also adds up the chip with four lanes::
 
