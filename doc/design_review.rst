@@ -183,3 +183,90 @@ width on the site grid, the placed databases were measured, and the channel cont
      - minor
      - The floorplan document, the specification, the integration notes and the README give the new figures.
      - This change
+
+Clock lead review
+-----------------
+
+The descriptor station's clock lead and the post-route flavour swaps of the sixth pass were read against the
+requirements by a reviewer who had not made the change, with the specification, the scripts and the reports of
+runs ``top-signoff-10`` and ``flat-6``. No tool was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The led station changes ``desc_*`` into the lanes 11.2 ps before the lanes' mean arrival, against a budget
+       minimum of 0, and the pending row described every broken budget row as setup.
+     - serious
+     - Open. The specification's clock tree section and the pending row now name the break; flat hold on these
+       paths passes (+7.9 ps at FF to ``u_lane2``).
+     - ``flat-6`` (``runs/port_budgets_flat6.txt``)
+   * - L2
+     - The clock check's window for port registers is 41.65 ps, and the lead uses 36.0 ps of it at SS (26.3 ps at
+       FF), against the model's 25 and 16 ps.
+     - moderate
+     - Open, recorded with the measured figures. A later segment or a larger lead fails the check.
+     - ``top-signoff-10`` (clocks, pass)
+   * - L3
+     - The lead is set at SS only; at FF the tree gives about 25, 21, 16 and 0 ps, and one descriptor input holds
+       by +3.7 ps with one cell. If a rebuild puts a led register nearest the mean, each input needs two cells again
+       and the share passes 10% (its margin is 0.98 point).
+     - moderate
+     - Open. Shown on one build only, since ``rel-3`` stopped before extraction.
+     - ``top-signoff-10``, ``own-checks-7``; a rebuild is not covered
+   * - L4
+     - The lead adds to the flat skew (81.8 ps at SS), which leaves about 9 ps beside the lane's 50.9 ps spread and
+       the 40 ps lead for trunk and partition differences that move from run to run.
+     - moderate
+     - Open.
+     - ``flat-6``, ``runs/clock_report.txt``
+   * - L5
+     - Scan hops from a led register to one that is not need more delay, and the chains are stitched by location.
+       Two such hops ended at -0.6 and +0.1 ps after route.
+     - moderate
+     - Partly fixed by the post-route flavour swaps; the +0.1 ps hop has no cell left to slow and is listed.
+     - ``top-eco-6``, ``flat-6``
+   * - L6
+     - A flavour swap is judged by the worst setup slack at the swapped cell's output only: a swapped flop's own D
+       and SI checks, the twin's input capacitance on side branches, shift mode and slew are not re-checked in the
+       stage.
+     - moderate
+     - Open in the stage; the top's sign-off judges all of them (setup +6.5 ps, worst slew 107.1 ps, pass).
+     - ``top-signoff-10``
+   * - L7
+     - Swaps go only to slower flavours, which lowers leakage and the SLVT share, and the stage has no guard of its
+       own on implant widths.
+     - minor
+     - Three cells; fillers are placed after the stage and sign-off's DRC passes.
+     - ``top-signoff-10`` (drc)
+   * - L8
+     - An integrator could read the clock report's mean of the top's sinks (487.5 ps at SS) as the reference of the
+       port budgets, which is the mean of the port registers (450.5 ps), and the notes did not give the minimum
+       delay of 0.
+     - moderate
+     - Fixed in the integration notes, Timing budgets.
+     - this change
+   * - L9
+     - Two comments still described two delay cells an input, and the repair's cap of a fifth of the instances can
+       pass 10% of the area without the flow noticing.
+     - minor
+     - The comments are corrected; the share is judged by the own check after the route.
+     - ``own-checks-7``
+   * - L10
+     - No check measures the top's own spread against the scheduled lead, or the lead each segment gets after the
+       route.
+     - minor
+     - Open; the clock-tree report prints the spread (69.2 ps at SS) without a check.
+     - not covered
+   * - L11
+     - Setup fell from +32.9 to +6.5 ps at the top and from +10.0 to +2.3 ps flat, and the worst flat path passes
+       through no led register, so the record's cause for it was not shown.
+     - minor
+     - The record now says the cause was not analysed.
+     - ``flat-6``

@@ -74,8 +74,11 @@ their outputs as unknown after capture. The shift was simulated through every ch
 Timing budgets
 --------------
 
-The block is timed with the following delays outside it, all against the mean clock arrival at its registers. Your
-logic must meet them at SS, 0.63 V, 100 C.
+The block is timed with the following delays outside it, all against the mean clock arrival at the block's
+registers on its port paths (the register nearest that mean is the reference at each corner), with a minimum delay
+of 0 on every input and output. This mean is not the mean of the top's sinks in the clock report: the west
+descriptor stations take the clock ahead of the top's other sinks on purpose, so the two differ by 20 to 37 ps
+(run ``top-signoff-10``). Your logic must meet the delays at SS, 0.63 V, 100 C.
 
 .. list-table::
    :header-rows: 1

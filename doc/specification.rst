@@ -445,7 +445,10 @@ needs about 40 ps of delay on each of its 516 inputs even at the mean arrival. T
 mostly wire and runs later once routed, by 10 ps, so that each input needs one delay cell rather than two. Every
 register on a port path stays within sign-off's window of 5% of the period (41.7 ps) around the mean. The top's
 30 ps share of the skew counts its sinks against their own scheduled arrival, and the flat skew over every sink,
-the lead included, must stay within 100 ps at every corner.
+the lead included, must stay within 100 ps at every corner. The lead is set at SS, and the tree gives about 25,
+21, 16 and 0 ps at FF on the four segments (run ``top-cts-12``). Because the led station changes ``desc_*`` into
+the lanes before the lanes' mean arrival, the lanes' ``desc_*`` hold budget is broken on the top's side, while flat
+hold on those paths passes.
 
 Port budgets
 ------------

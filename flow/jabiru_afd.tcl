@@ -119,7 +119,8 @@ set clock_repair_tns_percent 100
 # clock tree against 645 (run top-cts-11), and the few endpoints that the routed top still leaves under the limit
 # are taken by the post-route repair instead.
 set hold_margin 8
-# The descriptor inputs need two delay cells each at FF, some 1,100 cells or 13% of the instances.
+# The repair may add delay cells up to a fifth of the instances, about twice what the descriptor inputs need with the
+# station's lead (one cell each, some 650 cells); the own hold-buffer check judges the share of the cell area.
 set hold_buffer_percent 20
 # Only the two longest delay cells are freed, since they give the most delay for their area (at FF about 290 and
 # 330 ps/um2, against 200 for HB1xp67 and 175 for BUFx2).

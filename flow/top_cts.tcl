@@ -566,9 +566,9 @@ repair_design
 repair_timing -setup -repair_tns $clock_repair_tns_percent -max_passes 10 -verbose
 
 # Free the delay cells for hold repair
-# Every descriptor input misses hold by some 50 ps at FF, because its budget counts from the mean register
-# arrival while the station register sees the late clock, and about 300 ps of unshared tree carry 5% OCV.
-# One delay cell an input costs far less area than the buffer chains that the platform's cells would need.
+# A descriptor input misses hold by about 40 ps at FF even at the mean arrival, because its budget counts from
+# the register nearest the mean, and about 300 ps of unshared tree carry 5% OCV; the station's lead takes most of
+# the rest. One delay cell an input costs far less area than the buffer chains that the platform's cells would need.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use $hold_delay_cells

@@ -206,10 +206,16 @@ repeated ``top-cts-10``, ``top-grt-15`` and ``top-route-8`` to the picosecond, a
      - 23
      - 25
 
-The lead costs setup margin and makes the port-budget check break two more rows: the lanes' ``desc_*`` inputs now
-read -11.2 ps of hold on the top's side in both modes (at ``u_lane2/desc_data[62]``), since the station launches
-earlier, and the lanes' ``busy`` output reads -14.9 ps of setup; the fair-share partition's ``rst`` input no longer
-breaks. Flat hold passes on every such path. Both hold figures of +0.1 ps are the endpoint
+Setup margin fell (+6.5 ps against +32.9 ps at the top, +2.3 ps against +10.0 ps flat), but the worst flat path
+(``u_lane2/reset_hold_reg`` through ``busy`` to ``u_clocks.gate_enable[2]_reg``) passes through no led register,
+and its cause was not analysed. The port-budget check breaks two more rows: the lanes' ``desc_*`` inputs now read
+-11.2 ps of hold on the top's side in both modes (at ``u_lane2/desc_data[62]``), since the led station changes the
+signal before the lane's mean arrival, where the budget allows none, and the lanes' ``busy`` output reads -14.9 ps
+of setup; the fair-share partition's ``rst`` input no longer breaks. Flat hold passes on every such path (station
+to ``u_lane2`` +7.9 ps at FF). Sign-off's clock check, which holds the registers on port paths within 41.65 ps of
+their mean arrival, reads 36.0 ps at SS, 30.1 ps at TT and 26.3 ps at FF (``u_east_station.verdict_data[8]_reg``
+against a mean of 450.5 ps at SS and 269.0 ps at FF), against the model's 25 and 16 ps, so the lead leaves 5.6 ps
+of that window at SS. Both hold figures of +0.1 ps are the endpoint
 ``u_reg_block.top_rdata[12]_reg/SI``, a scan hop from ``u_fs_station3.request_len[12]_reg`` whose path has no cell
 with a slower twin to spare; it is a thin margin, listed here as a weakness of this top.
 
