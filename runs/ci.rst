@@ -85,3 +85,7 @@ clock-tree, global-route and post-route scripts and settings change, and the own
 hold prefix) and its records. It ran with an empty ``HOME`` beside the third release rebuild, took 12 minutes
 10 seconds, and ended with no error from make (its exit status was not captured by the wrapper that timed it), with
 the same verdicts as ``ci-7``.
+
+Run ``ci-12`` is ``.ci/run`` on a clean clone of commit b926e54, which adds the review of the clock lead, corrected
+comments and records. It ran with an empty ``HOME``, took about 12 minutes and ended with exit 0, with the same
+verdicts as ``ci-7``.

@@ -66,7 +66,7 @@ recorded in `runs/third_pass.rst`, the fourth and fifth passes of the top in `ru
 | Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d, run again in `top-signoff-10` | d5218cd, `top-signoff-10`; 3b58c93, `mutants-8` (`runs/mutants.rst`) | open |
 | Mutants, control logic, top | 14 of 20 | 20 of 20 | d5218cd, `top-signoff-10` | closed |
 | Mutants, partitions' own draws | 26 of 30 | lane pass; fair-share pass | `lane-signoff-7`, `fairshare-signoff-3` | closed |
-| Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | 591e521, `ci-11` (`runs/ci.rst`) | closed |
+| Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | b926e54, `ci-12` (`runs/ci.rst`) | closed |
 | Cells, whole block | about 117,000 placed | 4 x 18,307 + 50,719 + 4,466 = 128,413 placed, taps and macros left out (4 x 17,480 + 40,585 + 2,829 after synthesis) | `lane-place-6`, `fairshare-place-7`, `top-place-5` | closed |
 | Die area, RTL-freeze outline | at most 39,500 um² | 140.40 x 280.80 um, 39,424 um² | ce6f584, `top-place-5` (`doc/floorplan.rst`) | closed |
 | Utilization at floorplan, lane | 52% within half a point | 51.7% on 182 rows | `own-checks-4` (`runs/own_checks.rst`) | closed |
@@ -126,7 +126,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 and GNU make, with the 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with coverage and mutants, the lane through placement, the early sign-off of all three levels, and the floorplan check with its planted fault. About 8 to 12 minutes on this machine (runs `ci-3` to `ci-11`). |
+| `make ci` | The test command: the bench with coverage and mutants, the lane through placement, the early sign-off of all three levels, and the floorplan check with its planted fault. About 8 to 12 minutes on this machine (runs `ci-3` to `ci-12`). |
 | `make bench` | The bench alone on the RTL, through `signoff run --only lock,design,bench`. |
 | `make cases` | Regenerates `tests/cases/` from the reference model. |
 | `make afd_lane-place`, `make afd_fairshare-place`, `make jabiru_afd-place` | One level through synthesis, floorplan, power grid and placement, a checkpoint per stage under `build/LEVEL/`. |
