@@ -31,7 +31,8 @@ partitions as their abstracts under the M7 to M9 supply grid.
 **Status: not signed off, and release 1.0 is not made.** `NUM_CLASSES` is 5 and the die is 140.40 x 280.80 um
 (39,424 um², against the outline's goal of 39,500). Every level is routed to GDS with no DRC violation, and the top's
 GDS holds the partitions' layouts. Both partitions sign off: the lane's and the fair-share partition's full runs end
-SIGNOFF PASS (`lane-signoff-7`, `fairshare-signoff-3`), and did so again from an empty `build/` (`rel-1`, `rel-2`, `rel-3`).
+SIGNOFF PASS (`lane-signoff-7`, `fairshare-signoff-3`), and did so again from an empty `build/` (`rel-1`, `rel-2`,
+`rel-3`).
 The top of the sixth pass (`top-route-9`, commit d5218cd) passes every slack and electrical item of sign-off in both
 modes at SS, TT and FF, and flat timing across the hierarchy in both modes at SS and FF (`flat-6`), with its hold
 buffers at 9.02% of its cell area. Its full sign-off (`top-signoff-10`) stands open only on the general mutant draw
@@ -46,8 +47,8 @@ crossings that extraction reads at nearly twice the capacitance that global rout
 and judges slew with M7 at its fully coupled capacitance (`runs/sixth_pass.rst`). The third (`rel-3`,
 commit d5218cd, whose checkout moved from 7508805 before any top stage after synthesis) signed off both partitions
 again, but the top's detailed route kept one short at `u_lane3`'s west edge and stopped the top, so neither its
-sign-off nor the own checks ran there. The main build's top routed clean; the route's weakness at the partition edge is listed in `signoff/pending`
-with its likely fix.
+sign-off nor the own checks ran there. The main build's top routed clean; the route's weakness at the partition
+edge is listed in `signoff/pending` with its likely fix.
 
 ## Targets and measured results
 
