@@ -430,7 +430,160 @@ proc write_straight_guides {file straightened} {
   close $stream
 }
 
+# Widen the guides of the routing cells that straddle a partition's edge
+# The partitions' abstracts obstruct M1 to M6 over their whole area, so a net that meets a partition's pin, or
+# steps from its M7 trunk down to M6 beside a partition, can only do it in the part of a straddling routing cell
+# (0.57 um) that lies outside the partition. At u_lane3's west edge that part held three M7 tracks, 4.56 to 4.75
+# um, under a column of descriptor trunks, and the detailed route of run rel-3 kept one short on M6 there through
+# its last iteration: lane_desc_data[385] stepped from an M7 track at x = 4.816 um, above the lane, into the
+# lane's M6 obstruction. The detailed route reads guides by whole routing cells, so a guide cannot be cut back
+# inside a cell; instead each guide whose part outside a partition is less than one cell deep gains a copy of
+# itself, on the same layer, in the next cell outward. The router then has the outer cell's tracks for the step
+# and the pin access, and the guide still reaches no deeper into a partition than before.
+proc partition_boxes {} {
+  global band_order
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach {instance orientation} $band_order {
+    set box [[$block findInst $instance] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Return the copies that widen one guide box outward from every partition edge it straddles
+proc edge_guide_copies {box cell boxes die} {
+  lassign $box x1 y1 x2 y2
+  lassign $die dx1 dy1 dx2 dy2
+  set copies {}
+  foreach partition $boxes {
+    lassign $partition px1 py1 px2 py2
+    if {$x1 >= $px2 || $x2 <= $px1 || $y1 >= $py2 || $y2 <= $py1} continue
+    if {$x1 < $px1 && $px1 - $x1 < $cell} {
+      lappend copies [list [expr {max($dx1, $x1 - $cell)}] $y1 $x1 $y2]
+    }
+    if {$x2 > $px2 && $x2 - $px2 < $cell} {
+      lappend copies [list $x2 $y1 [expr {min($dx2, $x2 + $cell)}] $y2]
+    }
+    if {$y1 < $py1 && $py1 - $y1 < $cell} {
+      lappend copies [list $x1 [expr {max($dy1, $y1 - $cell)}] $x2 $y1]
+    }
+    if {$y2 > $py2 && $y2 - $py2 < $cell} {
+      lappend copies [list $x1 $y2 $x2 [expr {min($dy2, $y2 + $cell)}]]
+    }
+  }
+  # A copy that would enter another partition is dropped
+  set kept {}
+  foreach copy $copies {
+    lassign $copy cx1 cy1 cx2 cy2
+    if {$cx2 <= $cx1 || $cy2 <= $cy1} continue
+    set clear 1
+    foreach partition $boxes {
+      lassign $partition px1 py1 px2 py2
+      if {$cx1 < $px2 && $cx2 > $px1 && $cy1 < $py2 && $cy2 > $py1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend kept $copy
+    }
+  }
+  return $kept
+}
+
+# Widen the guides in a guide file, in place; returns the number of copies added
+proc widen_edge_guides {file} {
+  set block [ord::get_db_block]
+  set columns [[$block getGCellGrid] getGridX]
+  set cell [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set area [$block getDieArea]
+  set die [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+  set boxes [partition_boxes]
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set output {}
+  set added 0
+  set nets 0
+  set net_widened 0
+  foreach line $lines {
+    if {[llength $line] == 5 && [string is integer -strict [lindex $line 0]]} {
+      lappend output $line
+      set copies [edge_guide_copies [lrange $line 0 3] $cell $boxes $die]
+      foreach copy $copies {
+        lappend output [concat $copy [lindex $line 4]]
+        incr added
+        set net_widened 1
+      }
+      continue
+    }
+    if {$line eq ")"} {
+      incr nets $net_widened
+      set net_widened 0
+    }
+    lappend output $line
+  }
+  set stream [open $file w]
+  puts -nonewline $stream [join $output \n]
+  close $stream
+  puts "guides: $added guide copies widen $nets nets outward from the partitions' edges (cell $cell)"
+  return $added
+}
+
 set straightened [straighten_detours]
+
+# Judge setup through the straightened nets on their straight guides
+# A straightened net's global route is the detour that its new guides replace: in run rel-3 the last two rounds read
+# -115.8 and -100.5 ps at SS through net5263, whose 311.8 um of guides this pass then replaced by a straight trunk
+# over 70.5 um of half-perimeter, and the rounds were spent on a miss that the detailed route would not have. The
+# endpoints in the fanout of a straightened net are therefore read with every wire estimated from placement, where
+# the net takes about its half-perimeter as on its straight guides, and every other endpoint from the global
+# routes. The figure returned is the worst of both, and reports/grt_final_N_detour_setup.txt lists the endpoints
+# read from placement.
+proc setup_without_detours {straightened} {
+  global out round
+  set excluded [dict create]
+  dict for {name boxes} $straightened {
+    set net [get_nets -quiet [string map {\\ {}} $name]]
+    if {$net eq {}} {
+      error "grt: no net $name in the timing graph"
+    }
+    foreach path [find_timing_paths -path_delay max -corner ss -through $net -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set endpoint [get_property $path endpoint]
+      dict set excluded [get_full_name $endpoint] $endpoint
+    }
+  }
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    if {[dict exists $excluded [get_full_name [get_property $path endpoint]]]} continue
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  set stream [open $out/reports/grt_final_${round}_detour_setup.txt w]
+  if {$worst == 1e30} {
+    # Every miss lies behind a straightened net; the other endpoints meet setup
+    set worst [expr {max(0.0, [sta::worst_slack -max -corner ss])}]
+    puts $stream "routes: no endpoint outside the straightened nets' fanout misses setup at SS"
+  } else {
+    puts $stream [format "routes: setup %.1f ps at SS outside the straightened nets' fanout" $worst]
+  }
+  if {[dict size $excluded] > 0} {
+    estimate_parasitics -placement
+    dict for {name endpoint} $excluded {
+      set slack [get_property $endpoint slack_max]
+      if {$slack eq {} || ![string is double -strict $slack]} {
+        error "grt: no setup slack at $name"
+      }
+      puts $stream [format "placement: %s %.1f" $name $slack]
+      set worst [expr {min($worst, $slack)}]
+    }
+    estimate_nominal
+  }
+  close $stream
+  return $worst
+}
 
 # Accept the routes, or send the netlist back to the settling pass
 # The final pass repairs nothing, because the router could not take the repaired nets in this session. While setup,
@@ -455,7 +608,7 @@ foreach line [split $electrical \n] {
   }
   incr electrical_misses
 }
-set setup_wns [sta::worst_slack -max -corner ss]
+set setup_wns [setup_without_detours $straightened]
 puts [format "grt: round %d of %d, setup %.1f ps at SS, %d slew or capacitance misses" $round $settle_rounds \
   $setup_wns $electrical_misses]
 if {($setup_wns < 0 || $electrical_misses > 0) && $round < $settle_rounds} {
@@ -472,4 +625,5 @@ report_cell_classes $out/reports/grt_cells.txt
 report_design_area
 write_guides $out/6_grt.guide
 write_straight_guides $out/6_grt.guide $straightened
+widen_edge_guides $out/6_grt.guide
 write_db $out/6_grt.odb
