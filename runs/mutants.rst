@@ -147,6 +147,17 @@ and 20) and the same notes, in 246 s. The row keeps its ``tool:`` reason.
    OPEN  mutants      1 of 2 items passed, 246 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
+Round 9 (run ``mutants-9``, commit 2325508, ``signoff run signoff/jabiru_afd.toml --only mutants``) tried the
+``tool:`` row again with the same version 1.6d. Its help now also sets aside a survivor that shows only when a
+clock gate's test pin rises where ``[[inserted]]`` holds that input at 0; survivor 13 instead inverts the wire into
+the gate's test pin, so the pin is high in every mode, and it was not set aside. The draw was 25 of 30 again, with
+one mutant proved equivalent and the same five survivors, in 302 s. The row keeps its ``tool:`` reason.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 302 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
 The fair-share partition's own draw
 -----------------------------------
 

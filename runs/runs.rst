@@ -987,6 +987,17 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``mutants.rst``
+   * - ``mutants-9``
+     - 2325508
+     - ``jabiru_afd``
+     - the general draw tried again (``tool:`` row), 25 of 30, the same five survivors
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``
    * - ``top-place-6``
      - f975802
      - ``jabiru_afd``
@@ -1345,3 +1356,27 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 1 (top)
      - 913 (top)
      - ``release_1_0.rst``
+   * - ``top-grt-18``
+     - 2325508
+     - ``jabiru_afd``
+     - the final global-route pass on ``rel-3``'s third-round netlist: the same database, guides widened by 1,697
+       boxes at the partitions' edges; setup through the straightened nets read on placement (+28.1 ps at worst)
+     - -100.5 (global routes, behind a straightened net)
+     - -100.5
+     - +8.1
+     - 27
+     - -
+     - -
+     - ``seventh_pass.rst``
+   * - ``top-route-10``
+     - 2325508
+     - ``jabiru_afd``
+     - detailed route of ``top-grt-18``: 0 violations after 20 iterations (``rel-3``'s M6 short gone), 4,588 s at
+       6 threads
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``seventh_pass.rst``

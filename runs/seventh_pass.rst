@@ -1,0 +1,75 @@
+Seventh pass: the top's detailed route at the partitions' edges
+===============================================================
+
+This pass changes only the top's global-route stage (commit 2325508). It follows the third release rebuild
+(``rel-3``), whose top stopped in its detailed route with one violation, and it was tried on a copy of that build's
+top: the partitions, the top's netlist and its global routes are ``rel-3``'s, and only the guide file differs.
+
+The short at u_lane3's west edge
+--------------------------------
+
+``rel-3``'s detailed route kept one short through its last iteration:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: inst:u_lane3 net:lane_desc_data\[385\]
+           bbox = (4.7520, 24.0000) - (4.8430, 24.0320) on Layer M6
+
+The wires of ``lane_desc_data[385]`` in ``rel-3``'s failed database (``7_route_failed.odb``) show the cause. The net
+runs from its driver in the west column on M6 at y = 24.016 um to x = 4.816 um, rises to an M7 track at x = 4.816
+um, runs north on M7 to y = 56.080 um, above the lane, and comes down to the lane's ``desc_data[1]`` pin on M4 at
+the lane's west edge. The lane starts at x = 4.752 um, so the M7 track at 4.816 um lies over the lane, and the via
+from it down to M6 at y = 24.016 um lands in the lane's M6 obstruction. The net's guides allowed nothing else: its
+M7 guide was the one routing-cell column from 4.56 to 5.13 um, which straddles the lane's edge, and only the part
+of that cell outside the lane, 4.56 to 4.752 um, can take a via down to M6. That part holds three M7 tracks (4.560,
+4.624 and 4.688 um, on the 64 nm grid), under a column that carries many descriptor trunks, and no power strap. The
+router had no legal place for the step inside the guides.
+
+The detailed route reads guides by whole routing cells, so cutting a guide back inside the straddling cell changes
+nothing. The final global-route pass now widens the guides instead: each guide whose part outside a partition is
+less than one routing cell (0.57 um) deep gains a copy of itself, on the same layer, in the next cell outward,
+unless that cell lies in another partition. The copy reaches no deeper into a partition than the guide did. On
+``rel-3``'s routes this added 1,697 guide boxes to 418 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - ``top-grt-18``
+     - the final global-route pass at 2325508 on ``rel-3``'s settled netlist (its third round), 4 threads
+     - the same database as ``rel-3``'s (byte for byte) and the same guide file with 1,697 boxes added, none
+       removed; overflow 27, 4 nets guided straight, hold +8.1 ps at FF
+   * - ``top-route-10``
+     - the top's detailed route (the partitions' route script, 64 iterations at most) on ``top-grt-18``, 6 threads
+       beside the release rebuild ``rel-4``
+     - 0 violations after 20 iterations, 4,588 s; 84,291 um of wire and 57,673 vias. Violations by iteration:
+       1,639, 294, 216, 26, 14, 13, 13, then one M3 spacing violation from the 7th to the 16th, two in the 17th
+       and 18th, none in the 19th
+
+``rel-3``'s own route of the same netlist and routes, with the guides unwidened, went from 1,082 violations to 11 in
+six iterations and kept the M6 short for the rest of its 64. The widened guides gave the router the outer cell's
+M7 tracks for the step, and that short did not occur. One stubborn violation still stood for ten iterations before
+it cleared, as one did in ``rel-2`` for 27 iterations, so a route that ends with a few violations at the top
+remains possible; the route stage then stops with the failed database kept, as before. A clearing round (rip up the
+nets of each remaining violation and route again on widened guides) is the next step if it recurs; it was not
+added, since it changes the route script that the partitions share.
+
+The final pass's setup through straightened nets
+------------------------------------------------
+
+``rel-3``'s settling loop read -22.1, -115.8 and -100.5 ps at SS in its three rounds, the last two on ``net5263``,
+whose 311.8 um of guides the final pass then replaced by a straight trunk over its 70.5 um of half-perimeter. Its
+last two rounds were spent on a miss that the guides then removed. The final pass now reads the setup of every
+endpoint in the fanout of a straightened net (the endpoints of paths through it) with every wire estimated from
+placement, where the net takes about its half-perimeter as on its straight guides, and every other endpoint from
+the global routes; the pass accepts on the worst of both. ``reports/grt_final_N_detour_setup.txt`` lists both
+readings.
+
+On ``rel-3``'s third-round netlist (``top-grt-18``) the global routes read -100.5 ps at SS as before, no endpoint
+outside the straightened nets' fanout misses setup, and the six endpoints behind them read from +28.1 ps
+(``u_handshake.ack_rdata[25]_reg/D``) to +583.3 ps, so the pass accepts in that round.
+In ``rel-3`` the same netlist was the last round and went to the detailed route anyway, so the change saves rounds,
+not a miss. A real setup miss behind a straightened net is still read, on placement estimates.
