@@ -180,6 +180,10 @@ set antenna_iterations 3
 set eco_hold_margin 3.0
 set eco_setup_reserve 20.0
 set eco_rounds 4
+# Setup misses on the routed layout are taken by faster threshold twins, each cell's hold slack at FF keeping this
+# reserve.
+set eco_hold_reserve 10.0
+set eco_setup_rounds 10
 # Slew that remains on the extracted layout is repaired in the same pass, to this margin in percent, and its new
 # and resized cells are routed with the delay cells.
 set eco_slew_margin 10

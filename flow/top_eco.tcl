@@ -105,8 +105,8 @@ puts "eco: [llength $added] delay cells in the $pass pass, $skipped endpoints le
 # slower flavour (SL to L, L to R), which has the same footprint and pins, so every routed wire stays as it is.
 # Walking back from the endpoint along the least hold slack, the first cell is taken whose worst setup slack
 # covers the reserve, one a miss a round.
-proc slower_twin {master} {
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+proc flavour_twin {master steps} {
+  foreach {from to} $steps {
     if {[string match *$from $master]} {
       set twin [string range $master 0 end-[string length $from]]$to
       if {[get_lib_cells -quiet */$twin] ne {}} {
@@ -117,8 +117,17 @@ proc slower_twin {master} {
   }
   return {}
 }
-proc slower_cell_on_path {pin} {
-  global eco_setup_reserve partitions
+# Walk back from an endpoint for the first cell with a twin in the given direction whose other check keeps its
+# reserve: slower twins on the least hold slack with setup kept, faster twins on the least setup slack with hold kept
+proc cell_on_path {pin direction} {
+  global eco_setup_reserve eco_hold_reserve partitions
+  if {$direction eq "slower"} {
+    lassign [list {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slack_max $eco_setup_reserve slack_min] \
+      steps kept reserve followed
+  } else {
+    lassign [list {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} slack_min $eco_hold_reserve slack_max] \
+      steps kept reserve followed
+  }
   set current $pin
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $current] -filter "direction == output"]
@@ -130,18 +139,18 @@ proc slower_cell_on_path {pin} {
     if {$master in $partitions} {
       return {}
     }
-    set twin [slower_twin $master]
-    if {$twin ne {} && [get_property $driver slack_max] > $eco_setup_reserve} {
+    set twin [flavour_twin $master $steps]
+    if {$twin ne {} && [get_property $driver $kept] > $reserve} {
       return [list $cell $twin]
     }
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
       return {}
     }
-    # Follow the input with the least hold slack
+    # Follow the input with the least slack of the check being repaired
     set current {}
     set least 1e30
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-      set slack [get_property $input slack_min]
+      set slack [get_property $input $followed]
       if {$slack < $least} {
         set least $slack
         set current $input
@@ -153,13 +162,55 @@ proc slower_cell_on_path {pin} {
   }
   return {}
 }
+
+# Speed the paths of setup misses by threshold flavour
+# A routed top can miss setup by a few ps where global route had met it: the top of run top-route-10 (run top-eco-7)
+# read -7.6 ps at SS on the path from u_lane2/busy through three long-wire buffers to
+# u_clocks.gate_enable[2]_reg, which flat timing had already shown as the top's most critical (+2.3 ps in run
+# flat-6). Such a miss is taken before the hold swaps by swapping one cell on its path for its twin of the next
+# faster flavour (R to L, L to SL), with the same footprint and pins, so no wire moves. Walking back from the
+# endpoint along the least setup slack, the first cell is taken whose worst hold slack at FF covers
+# eco_hold_reserve, one a miss a round.
+set sped {}
+if {$pass eq "func" && !$eco_reroute} {
+  for {set round 0} {$round < $eco_setup_rounds} {incr round} {
+    set count 0
+    foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max 0] {
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $pin slack_max]
+      if {$slack >= 0} continue
+      set choice [cell_on_path $pin faster]
+      if {$choice eq {}} {
+        puts [format "eco: %s misses setup by %.1f ps and has no cell left to speed" $name [expr {-$slack}]]
+        continue
+      }
+      lassign $choice cell twin
+      set from [get_property $cell ref_name]
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      lappend sped [list [get_full_name $cell] $from $twin]
+      puts [format "eco: %s misses setup by %.1f ps, %s swapped from %s to %s" $name [expr {-$slack}] \
+        [get_full_name $cell] $from $twin]
+      incr count
+    }
+    puts "eco: setup swap round $round, $count cells sped"
+    if {$count == 0} break
+  }
+  # The worst slack that the swaps leave is read after a full update: read incrementally after replace_cell it gave
+  # -4,254.7 ps on a layout whose worst path met setup (run top-eco-7).
+  sta::find_timing -full_update
+  report_corner_slack $out/reports/eco_func_sped_corners.txt
+}
+
 set swapped {}
+set setup_before_hold_swaps [sta::worst_slack -max -corner ss]
 if {$pass eq "func" && !$eco_reroute} {
   for {set round 0} {$round < $eco_rounds} {incr round} {
     set count 0
     dict for {name miss} [hold_misses $eco_hold_margin] {
       lassign $miss pin slack start
-      set choice [slower_cell_on_path $pin]
+      set choice [cell_on_path $pin slower]
       if {$choice eq {}} {
         puts [format "eco: %s misses the hold margin by %.1f ps and has no cell left to slow" $name \
           [expr {$eco_hold_margin - $slack}]]
@@ -176,9 +227,16 @@ if {$pass eq "func" && !$eco_reroute} {
     puts "eco: swap round $round, $count cells slowed"
     if {$count == 0} break
   }
+  sta::find_timing -full_update
   report_corner_slack $out/reports/eco_func_swapped_corners.txt
-  if {[llength $swapped] > 0 && [sta::worst_slack -max -corner ss] < 0} {
-    error "eco: the flavour swaps leave setup at [sta::worst_slack -max -corner ss] ps"
+  # The hold swaps must not make setup worse than they found it; a miss that the setup swaps left is reported
+  # and judged at sign-off.
+  set setup_after [sta::worst_slack -max -corner ss]
+  if {[llength $swapped] > 0 && $setup_after < 0 && $setup_after < $setup_before_hold_swaps} {
+    error "eco: the hold swaps take setup from $setup_before_hold_swaps to $setup_after ps"
+  }
+  if {$setup_after < 0} {
+    puts [format "eco: setup stays at %.1f ps at SS" $setup_after]
   }
 }
 
@@ -234,6 +292,10 @@ puts $stream "swapped_cells [llength $swapped]"
 foreach item $swapped {
   puts $stream "swap [join $item { }]"
 }
+puts $stream "sped_cells [llength $sped]"
+foreach item $sped {
+  puts $stream "speed [join $item { }]"
+}
 puts $stream "left_for_setup $skipped"
 foreach name $changed {
   puts $stream "cell $name [[[$block findInst $name] getMaster] getName]"
@@ -264,9 +326,10 @@ if {$shift_count == 0 && [llength $changed] == 0} {
   puts $stream "drc_violations 0"
   puts $stream "antenna_nets 0"
   puts $stream "swapped_cells [llength $swapped]"
+  puts $stream "sped_cells [llength $sped]"
   close $stream
-  if {[llength $swapped] > 0} {
-    puts "eco: [llength $swapped] cells slowed in place, no wire touched"
+  if {[llength $swapped] + [llength $sped] > 0} {
+    puts "eco: [llength $swapped] cells slowed and [llength $sped] sped in place, no wire touched"
     write_db $out/7_eco.odb
     exit
   }
