@@ -1380,3 +1380,15 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 0
      - -
      - ``seventh_pass.rst``
+   * - ``top-eco-7``
+     - 5f3ee1d
+     - ``jabiru_afd``
+     - post-route stage and finish on ``top-route-10``: two setup swaps (L to SL) and 128 hold swaps (L to R) in
+       place; no slew or capacitance pin over the limits on the flow's extraction
+     - +4.4
+     - 0
+     - +0.3
+     - -
+     - 0
+     - -
+     - ``seventh_pass.rst``

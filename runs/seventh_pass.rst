@@ -73,3 +73,42 @@ outside the straightened nets' fanout misses setup, and the six endpoints behind
 (``u_handshake.ack_rdata[25]_reg/D``) to +583.3 ps, so the pass accepts in that round.
 In ``rel-3`` the same netlist was the last round and went to the detailed route anyway, so the change saves rounds,
 not a miss. A real setup miss behind a straightened net is still read, on placement estimates.
+
+Setup on the routed top
+-----------------------
+
+The post-route stage, run on ``top-route-10`` (run ``top-eco-7``, beside ``rel-4``), stopped at first: the routed top
+read -7.6 ps at SS and -1.8 ps of hold at FF, and after its hold swaps setup was still -7.6 ps, which the stage took
+as a fault of the swaps. The setup path runs from ``u_lane2/busy`` (668.9 ps in the lane's SS view) through two OR
+gates and three long-wire buffers (``wire4046``, ``wire4045``, ``wire4044``, BUFx4f in L) to
+``u_clocks.gate_enable[2]_reg`` in the east strip. Flat timing of the sixth pass had already named it the top's most
+critical path (+2.3 ps, ``flat-6``), so a few ps of routing decide it from build to build.
+
+The stage now takes setup misses first, by the hold swaps' method in the other direction: walking back from the
+endpoint along the least setup slack, the first cell with a faster threshold twin (R to L, L to SL) whose worst hold
+slack at FF keeps 10 ps (``eco_hold_reserve``) is swapped in place, one a miss a round, for up to ten rounds. It
+stops only where the hold swaps make setup worse than they found it; a miss that is left is reported and judged at
+sign-off. The worst slack after the swaps is read after a full timing update, since read incrementally after
+``replace_cell`` it gave -4,254.7 ps on a layout whose worst path met setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of ``top-eco-7``
+     - Setup at SS
+     - Hold at FF
+   * - routed, extracted
+     - -7.6 ps
+     - -1.8 ps
+   * - ``wire4044`` and ``wire4045`` from L to SL
+     - +4.4 ps
+     - -1.8 ps
+   * - 128 hold swaps (the descriptor inputs' buffers from L to R)
+     - +4.4 ps
+     - +0.3 ps
+
+The finish stage on that database read the same slacks on its own extraction, no pin over the slew or capacitance
+limits, and the clock tree at SS with 523.5 ps of insertion and 76.6 ps of flat skew from the views (59.0 ps at
+FF). ``rel-3``'s top was built before the slew fix of the sixth pass had shown on a second build, so this is the
+first build besides the main one with no slew pin over the limit on the flow's extraction; sign-off's own
+extraction did not run on it.
