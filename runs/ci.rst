@@ -89,3 +89,7 @@ the same verdicts as ``ci-7``.
 Run ``ci-12`` is ``.ci/run`` on a clean clone of commit b926e54, which adds the review of the clock lead, corrected
 comments and records. It ran with an empty ``HOME``, took about 12 minutes and ended with exit 0, with the same
 verdicts as ``ci-7``.
+
+Run ``ci-13`` is ``.ci/run`` on a clean clone of commit 6331f3b, which adds the seventh pass of the top (its
+global-route and post-route scripts and one setting change) and its records. It ran with an empty ``HOME`` beside
+the fourth release rebuild, took 10 minutes 32 seconds, and ended with exit 0, with the same verdicts as ``ci-7``.
