@@ -180,9 +180,19 @@ estimate_parasitics -global_routing
 # (0.270 to 0.272 fF/um). Slew and capacitance are therefore repaired and judged with M7 at the fully coupled
 # figure, and timing is repaired and reported on the platform's figure, since a larger capacitance would make hold
 # look easier than it is and would move the estimated clock trunks.
+# set_layer_rc takes a resistance left out as zero, so M7 keeps the platform's resistance here: with only the
+# capacitance given, the coupled estimate timed M7 without resistance, and the top of run rel-4 kept two nets of
+# about 225 um on M7 from the channel under u_lane0 to the south strip unbuffered (2.8 kOhm each), with three pins
+# up to 199.8 ps after extraction that global route had read under the limit.
 proc estimate_coupled {} {
-  global m7_coupled_capacitance
-  set_layer_rc -layer M7 -capacitance $m7_coupled_capacitance
+  global m7_coupled_capacitance platform
+  set stream [open $platform/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  if {![regexp {set_layer_rc\s+-layer\s+M7\s+-resistance\s+(\S+)} $text -> resistance]} {
+    error "grt: no M7 resistance in $platform/setRC.tcl"
+  }
+  set_layer_rc -layer M7 -resistance $resistance -capacitance $m7_coupled_capacitance
   estimate_parasitics -global_routing
 }
 proc estimate_nominal {} {
