@@ -112,3 +112,30 @@ limits, and the clock tree at SS with 523.5 ps of insertion and 76.6 ps of flat 
 FF). ``rel-3``'s top was built before the slew fix of the sixth pass had shown on a second build, so this is the
 first build besides the main one with no slew pin over the limit on the flow's extraction; sign-off's own
 extraction did not run on it.
+
+M7's resistance in the coupled estimate
+---------------------------------------
+
+The fourth release rebuild's first top (``rel-4``, at 5f3ee1d; see ``release_1_0.rst``) routed with no violation and
+met setup (+0.1 ps at SS) and hold (+6.3 ps at FF) after its post-route stage, but its finish stage read three pins
+over the SDC's 120 ps at SS on the flow's own extraction:
+
+.. code-block:: text
+
+   Pin                                    Limit    Slew   Slack
+   u_clocks.gate_enable[0]_reg/D         120.00  199.82  -79.82 (VIOLATED)
+   u_clocks.g_lane[0].u_gate.u_cell/SE   120.00  155.34  -35.34 (VIOLATED)
+   u_clocks.gate_enable[0]_reg/SE        120.00  155.29  -35.29 (VIOLATED)
+
+Both nets run from a buffer in the channel under ``u_lane0`` (``wire4036``, BUFx12f, and ``load_slew4966``, BUFx16f,
+both at y = 227.6 um) to lane 0's root clock gate and its enable register in the south strip (y = 2.7 um), about
+225 um on M7 with no buffer between. Extraction gives ``net4033`` 37.2 fF and 3,502 Ohm, 2,812 Ohm of it in the one
+M7 segment (M7 is 12.5 Ohm/um). Global route had read neither net over the limit, in either round.
+
+The cause is the coupled estimate of the sixth pass. ``set_layer_rc`` takes a resistance that is left out as zero
+(its script sets ``res 0.0`` unless ``-resistance`` is given), and the estimate gave only ``-capacitance``. So while
+slew and capacitance were repaired and judged, M7 had its coupled capacitance and no resistance at all, and a long
+M7 net looked like a lumped load that a large buffer drives well. The main build's top of the sixth pass
+(``top-route-9``) and ``top-eco-7`` happened to have no such net over the limit. The estimate now sets the
+platform's M7 resistance, read from the platform's RC script, together with the coupled capacitance (commit
+4889aec), and the top of ``rel-4`` was rebuilt from its global route with it.
