@@ -163,6 +163,37 @@ proc cell_on_path {pin direction} {
   return {}
 }
 
+# Swap the capturing register for its slower twin where its data path has no cell left to slow
+# In run rel-4 two descriptor inputs kept -0.14 and -0.01 ps of hold at FF after their input buffers and delay
+# cells had all been swapped to R; their station registers in R instead of L hold them by +1.7 and +1.9 ps, with
+# setup from the register's outputs over 179 ps. The register is taken only where the setup slack of its outputs
+# keeps the reserve, and the swap is undone unless the endpoint's hold slack grows.
+proc slower_capture_register {pin slack} {
+  global eco_setup_reserve
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(DFF|SDF)} $master]} {
+    return {}
+  }
+  set twin [flavour_twin $master {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
+  if {$twin eq {}} {
+    return {}
+  }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set setup [get_property $output slack_max]
+    if {[string is double -strict $setup] && $setup <= $eco_setup_reserve} {
+      return {}
+    }
+  }
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  set after [get_property $pin slack_min]
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  if {$after <= $slack} {
+    return {}
+  }
+  return [list $cell $twin]
+}
+
 # Speed the paths of setup misses by threshold flavour
 # A routed top can miss setup by a few ps where global route had met it: the top of run top-route-10 (run top-eco-7)
 # read -7.6 ps at SS on the path from u_lane2/busy through three long-wire buffers to
@@ -211,6 +242,9 @@ if {$pass eq "func" && !$eco_reroute} {
     dict for {name miss} [hold_misses $eco_hold_margin] {
       lassign $miss pin slack start
       set choice [cell_on_path $pin slower]
+      if {$choice eq {}} {
+        set choice [slower_capture_register $pin $slack]
+      }
       if {$choice eq {}} {
         puts [format "eco: %s misses the hold margin by %.1f ps and has no cell left to slow" $name \
           [expr {$eco_hold_margin - $slack}]]

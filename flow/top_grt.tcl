@@ -276,7 +276,10 @@ if {$pass eq "settle"} {
 # straps' pairs stand over some of the channels' buffer columns. A net is taken where its guides run more than
 # detour_min_um and detour_min_share of its half-perimeter beyond it, and its pins lie on both sides of a band;
 # its global route and its slew estimate are then no longer the router's, so its pins are left out of the misses
-# below and listed in reports/grt_straightened.txt.
+# below and listed in reports/grt_straightened.txt. Clock nets are taken too: in run rel-4 the trunk net from
+# clock_channel_2_west_0 in the south strip to its buffer in channel 2 (56 um apart) was routed over about 200 um
+# (2.5 kOhm) and read 135.7 ps at the buffer's input after extraction, and the settling pass cannot repair a clock
+# net.
 proc m7_free_columns {} {
   global detour_track_clearance
   set block [ord::get_db_block]
@@ -336,7 +339,7 @@ proc straighten_detours {} {
   set straightened [dict create]
   set report [open $out/reports/grt_straightened.txt w]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getGuides]] == 0} continue
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getGuides]] == 0} continue
     # Guide length: each guide box counts its length beyond one routing cell
     set length 0
     foreach guide [$net getGuides] {
