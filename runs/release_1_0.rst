@@ -200,3 +200,76 @@ again, and since a route repeats exactly at a fixed thread count, the run was st
 4 h 34 min. The top's sign-off and the own checks did not run, so this rebuild does not show the coupled slew
 estimate on a second build. Release 1.0 is therefore not made, and the weakness is listed in ``signoff/pending``
 as the project's own row ``jabiru_afd_top_route_partition_edge``.
+
+Fourth rebuild, ``rel-4``
+-------------------------
+
+Run ``rel-4`` is ``make signoff`` on a fresh clone of commit 72cf4e2 with an empty ``build/``, started at 08:52:35
+UTC. While the partitions were being built, its checkout was moved twice, each time before any stage of the top
+after synthesis had started: at 10:28:00 UTC to commit 2325508 (the widened guides at the partitions' edges and the
+final pass's setup reading, ``seventh_pass.rst``) and at 10:56:16 UTC to commit 5f3ee1d (the setup swaps of the
+post-route stage). Those commits change only the top's global-route and post-route scripts and one setting of the
+top's finish section, so every input of both partitions is the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built
+     - Verdict
+     - Main figures
+   * - ``afd_lane``
+     - sign-off at 10:25:57 (detailed route 3,225 s)
+     - SIGNOFF PASS, 27 checks
+     - setup +35.1 ps at SS, hold +6.5 ps at FF, 110,178 um of wire, 13.98 mW, IR drop 0.18%
+   * - ``afd_fairshare``
+     - sign-off at 12:05:09 (clock tree 1,918 s, global route 1,460 s, detailed route 5,175 s)
+     - SIGNOFF PASS, 26 checks
+     - setup +10.0 ps at SS, hold +5.5 ps at FF, 235,384 um of wire, 1.83 mW, IR drop 0.04%
+   * - ``jabiru_afd``, first top (5f3ee1d)
+     - global route accepted in its second round; detailed route 1,816 s at 11 threads with 0 violations; the
+       post-route stage found nothing to swap
+     - not judged: stopped after the finish stage read three slew pins over the limit
+     - setup +0.1 ps at SS, hold +6.3 ps at FF; slew 199.8, 155.3 and 155.3 ps at SS on two 225 um M7 nets
+
+The lane differs a little from ``rel-3`` (+35.1 against +37.3 ps), since the lane's tree builder names a few delay
+buffers differently from run to run; the fair-share partition repeats its figures exactly.
+
+The first top's detailed route kept no violation at the partitions' edges, with the widened guides. Its three slew
+pins came from the coupled estimate's missing M7 resistance (``seventh_pass.rst``), so make's second phase (the
+top's sign-off and the own checks) was stopped at 12:40 UTC, the fix was committed (4889aec), the checkout was moved
+to it at 12:41:23 UTC, and the second phase, ``make -k -j 2 signoff-jabiru_afd own-checks``, was started again in the
+same build. That rebuilt the top from its global route (``rel-4b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of ``rel-4b``
+     - Result
+   * - global route
+     - three rounds: -13.2, +19.5 and +15.2 ps at SS, each with one miss left on the coupled estimate, the input of
+       ``clock_channel_2_west_13475`` (148.3 ps), a clock pin that the settling pass cannot repair
+   * - detailed route
+     - 0 violations, 2,000 s at 11 threads
+   * - post-route stage
+     - routed setup +17.7 ps at SS, hold -2.2 ps at FF; 68 hold swaps left -0.14 ps at FF on
+       ``u_west_station.station_data[129]_reg/D``, every cell on its path already in R
+   * - top sign-off (``--record``)
+     - SIGNOFF FAIL, 26 checks passed (slack with all 30 items, DRC, LVS and IR drop among them); electrical fails on
+       ``clock_channel_2_west_13475/A`` at 135.6 ps (SS) and clocks fails on the port-register window, where
+       ``u_west_station.station_valid[1]_reg/CLK`` arrives 59.1 ps after the port registers' mean (41.65 allowed);
+       the mutant draw stands open on its pending row
+   * - own checks
+     - the same passes and failures as ``own-checks-7``, and the flat clock slew fails on the same pin: hold
+       buffers 9.03% at the top and 3.51% for the chip, SLVT 20.0% of the chip's cells, idle power 10.4%, flat
+       setup and hold met in both modes at SS and FF, flat insertion 546.7 ps and skew 89.2 ps at SS; the lane
+       tree at 256.9 ps, the top's utilization and the port budgets fail as listed
+
+Both misses of the sign-off have one cause. The clock trunk net from ``clock_channel_2_west_0`` in the south strip to
+its buffer in channel 2 (56.6 um apart) was routed over 193.8 um of guides, 2.5 kOhm after extraction: that gives
+the slew pin, and every sink behind that branch, ``station_valid[1]_reg`` among them, arrives late. The final
+global-route pass guided signal nets straight across the bands but not clock nets, and the settling pass cannot
+repair a clock net. Commit fda0a74 guides detoured clock nets straight too, and takes a hold miss whose data path has
+no cell left to slow by the capturing register's slower twin (34 such swaps take ``rel-4b``'s routed top from -0.1 to
++2.0 ps at FF, with setup unchanged). The top was then built once more from its global route at fda0a74
+(``rel-4c``), in a copy of this build.
