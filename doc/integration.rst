@@ -17,7 +17,8 @@ off M2 to M7 over the block.
 The table gives every signal pin by edge, with its layer and its span along the edge, measured from the block's
 south-west corner (x along the south edge, y along the west and east edges). Port p's descriptor and verdict pins
 face lane p, with port 0 to the north. The pins are placed at the floorplan and do not move after it; the table
-comes from the final layout of run ``top-route-9``, and is the same as that of ``top-route-6``.
+comes from the final layout of run ``top-route-9``, and is the same as that of ``top-route-6`` and of the release
+rebuild's top (``rel-4c``).
 
 .. include:: pin_table.inc
 

@@ -809,8 +809,9 @@ pads against the top's mean arrival, which leaves nothing for the route to the p
 these budgets is still to be made. It changes the partitions' constraints, so both partitions are built and signed
 off again with it. The final layouts of the fourth pass (run ``flat-4``, the top of run ``top-route-5``) break the
 same budgets by similar amounts, and so do those of the fifth pass (run ``flat-5``, the top of run ``top-route-6``,
-23 rows, ``runs/port_budgets_flat5.txt``) and the sixth (run ``flat-6``, the top of run ``top-route-9``, 25 rows),
-whose tables are in ``runs/port_budgets_flat6.txt``.
+23 rows, ``runs/port_budgets_flat5.txt``), the sixth (run ``flat-6``, the top of run ``top-route-9``, 25 rows,
+``runs/port_budgets_flat6.txt``) and the release rebuild (run ``rel-4c``, 27 rows), whose tables are in
+``runs/port_budgets_rel4c.txt``.
 
 Power grid and routing
 ----------------------

@@ -600,3 +600,48 @@ prefix in turn and fails (15.38% on the lane). It ended with make's error status
    * - four-state reset simulation
      - RTL and gate netlists: ``verdict_data`` known from cycle 4, APB outputs from ``pclk`` cycle 3
      - PASS
+
+The release rebuild
+-------------------
+
+The own checks ran again on the final layouts of the release rebuild, with ``rel-4``'s partitions and the top of
+``rel-4c`` (commit fda0a74), beside that top's sign-off (``runs/release_1_0.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+     - Verdict
+   * - flat timing, func and shift at SS and FF
+     - func setup +1.7 ps at SS; hold +18.6 ps at SS and +5.5 ps at FF in both modes; flat insertion 533.6 ps and
+       skew 73.5 ps at SS, 316.1 ps and 48.3 ps at FF; the lane tree 256.9 to 257.2 ps against 250 and the port
+       budgets fail each session
+     - FAIL (timing met)
+   * - clock slew, flat at SS
+     - top 71.1 ps, fair-share 47.6 ps, lanes 62.6 ps, against 120
+     - PASS
+   * - port budgets
+     - 27 rows broken or without a path, all on the top's side (``runs/port_budgets_rel4c.txt``)
+     - FAIL
+   * - starting utilization
+     - lane 51.7%, fair-share 58.5%, top 12.3% of the area outside the partitions
+     - FAIL on the top
+   * - outline and channels
+     - 140.40 x 280.80 um; four channels of 3.270 to 3.300 um
+     - PASS
+   * - hold buffers
+     - lane 4.09%, fair-share 1.62%, top 9.05% (828 cells, 83.3 of 920.6 um²), chip 3.51% of standard-cell area
+     - PASS
+   * - SLVT share
+     - lane 19.7%, fair-share 21.9%, top 8.0%, chip 20.0% of cells
+     - PASS
+   * - idle power
+     - 5.229 mW idle against 50.612 mW under full load (10.3%) at TT, with 99.27% of 139,645 drivers annotated
+     - PASS
+   * - scan shift
+     - 7 chains, 10,378 scan flops
+     - PASS
+   * - four-state reset simulation
+     - RTL and gate netlists: ``verdict_data`` known from cycle 4, APB outputs from ``pclk`` cycle 3
+     - PASS

@@ -273,3 +273,43 @@ repair a clock net. Commit fda0a74 guides detoured clock nets straight too, and 
 no cell left to slow by the capturing register's slower twin (34 such swaps take ``rel-4b``'s routed top from -0.1 to
 +2.0 ps at FF, with setup unchanged). The top was then built once more from its global route at fda0a74
 (``rel-4c``), in a copy of this build.
+
+Run ``rel-4c`` is a fresh clone of commit fda0a74 whose ``build/`` holds ``rel-4``'s partitions (linked, not
+rebuilt: their inputs are the same files) and a copy of ``rel-4``'s top, with every file of the clone dated before
+the build so that make redid only what the changed scripts feed. ``make -k -j 2 signoff-jabiru_afd own-checks``
+started at 13:27 UTC, rebuilt the top from its global route, and ended at 14:49:41 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built
+     - Verdict
+     - Main figures
+   * - ``jabiru_afd`` (``rel-4c``)
+     - global route accepted in its second round; detailed route 2,505 s with 0 violations; 105 hold swaps in
+       place, 34 of them station registers (``seventh_pass.rst``)
+     - SIGNOFF OPEN, 28 checks passed (slack, electrical, clocks, DRC, LVS, IR drop, levels and goals among them);
+       open only on the general mutant draw (25 of 30, the pending row's ``tool:`` reason)
+     - setup +6.0 ps at SS (``u_fairshare/busy`` to ``u_clocks.gate_enable[4]_reg``), hold +2.1 ps at FF
+       (``desc_data[129]``); worst slew 112.6 ps at SS; port-register window 35.8 of 41.65 ps at SS; 84,624 um of
+       wire, 57,015 vias; IR drop 0.90% (6.27 mV); 62.6 mW
+   * - own checks (``rel-4c``)
+     - all ran
+     - pass: hold buffers (top 9.05%, 828 cells, 83.3 of 920.6 um²; chip 3.51%), SLVT (chip 20.0%, top 8.0%),
+       idle power 10.3%, scan shift (7 chains), reset simulation (RTL and gates), outline and channels, flat
+       timing in both modes at SS and FF (func setup +1.7 ps at SS; hold +18.6 ps at SS and +5.5 ps at FF), flat
+       insertion and skew (533.6 and 73.5 ps at SS, 316.1 and 48.3 ps at FF), clock slew (71.1 ps at the top);
+       fail: the top's utilization (12.3%), the lane tree (256.9 ps against 250) and 27 port-budget rows
+     - ``runs/clock_report.txt``, ``runs/port_budgets_rel4c.txt``
+
+The release candidate is therefore commit fda0a74: both partitions SIGNOFF PASS from an empty ``build/`` and the
+top SIGNOFF OPEN on one pending row, whose reason is the sign-off command's own (``tool:``). Its rebuild was not one
+uninterrupted ``make signoff``: the checkout moved twice before the top's stages, make's second phase was stopped
+and started again once for the missing M7 resistance (``rel-4b``), and the top was built once more from its global
+route for the clock trunk (``rel-4c``). No level was run with ``--release``, since the top has an open item; an
+uninterrupted ``make signoff`` of the final commit is still to be run.
+
+Compared with the README: the lane's setup slack is +35.1 ps here against +32.5 ps in ``lane-signoff-7`` (the
+tree builder's names, as above), the fair-share partition's figures are the same, and the README's top figures
+are those of ``rel-4c``.

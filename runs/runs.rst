@@ -1392,3 +1392,40 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 0
      - -
      - ``seventh_pass.rst``
+   * - ``rel-4``
+     - 72cf4e2 to 5f3ee1d
+     - all
+     - make signoff from an empty build/ (checkout moved twice before the top's stages): lane and fair-share
+       SIGNOFF PASS; the first top routed with 0 violations and stopped on three slew pins (the coupled estimate's
+       missing M7 resistance)
+     - +35.1 (lane), +10.0 (fair-share), +0.1 (top)
+     - 0
+     - +6.5 (lane), +5.5 (fair-share), +6.3 (top)
+     - -
+     - 0
+     - -
+     - ``release_1_0.rst``
+   * - ``rel-4b``
+     - 4889aec
+     - ``jabiru_afd``
+     - make's second phase again in ``rel-4``'s build, the top from its global route: SIGNOFF FAIL on one detoured
+       clock trunk (slew 135.6 ps and the port-register window)
+     - +17.7
+     - 0
+     - -0.1 (flow), met at sign-off
+     - -
+     - 0
+     - 922
+     - ``release_1_0.rst``
+   * - ``rel-4c``
+     - fda0a74
+     - ``jabiru_afd``
+     - the top from its global route again on ``rel-4``'s partitions, then its sign-off and the own checks: SIGNOFF
+       OPEN, 28 checks passed, open only on the mutant draw (``tool:``)
+     - +6.0
+     - 0
+     - +2.1
+     - -
+     - 0
+     - 921
+     - ``release_1_0.rst``

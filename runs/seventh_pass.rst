@@ -1,9 +1,11 @@
 Seventh pass: the top's detailed route at the partitions' edges
 ===============================================================
 
-This pass changes only the top's global-route stage (commit 2325508). It follows the third release rebuild
-(``rel-3``), whose top stopped in its detailed route with one violation, and it was tried on a copy of that build's
-top: the partitions, the top's netlist and its global routes are ``rel-3``'s, and only the guide file differs.
+This pass changes only the top's global-route and post-route stages (commits 2325508, 5f3ee1d, 4889aec and
+fda0a74). It follows the third release rebuild (``rel-3``), whose top stopped in its detailed route with one
+violation. The first changes were tried on a copy of that build's top, where the partitions, the top's netlist and
+its global routes are ``rel-3``'s and only the guide file differs; the later ones came from the tops of the fourth
+rebuild (``rel-4``, ``release_1_0.rst``), which ends with the top signed off but for the mutant draw.
 
 The short at u_lane3's west edge
 --------------------------------
@@ -139,3 +141,35 @@ M7 net looked like a lumped load that a large buffer drives well. The main build
 (``top-route-9``) and ``top-eco-7`` happened to have no such net over the limit. The estimate now sets the
 platform's M7 resistance, read from the platform's RC script, together with the coupled capacitance (commit
 4889aec), and the top of ``rel-4`` was rebuilt from its global route with it.
+
+Clock nets guided straight, and capture registers for the last hold misses
+--------------------------------------------------------------------------
+
+``rel-4b``'s top failed sign-off on one detoured clock trunk (``release_1_0.rst``). The final global-route pass
+now guides clock nets straight under the same rule as signal nets, and the post-route stage, where a hold miss's data
+path has no cell left to slow, swaps its capturing register for the slower twin if the register's outputs keep the
+setup reserve and the endpoint's hold slack grows (commit fda0a74). The top of ``rel-4`` was built once more from its
+global route with them (``rel-4c``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of ``rel-4c``
+     - Result
+   * - global route
+     - accepted in its second round (+19.5 ps at SS on the global routes, no slew or capacitance miss on the coupled
+       estimate, hold +8.2 ps at FF); three nets guided straight, ``clock_channel_2_west_03473`` among them
+       (193.8 um of guides for 56.6 um of half-perimeter)
+   * - detailed route
+     - 0 violations, 2,505 s at 11 threads
+   * - post-route stage
+     - routed setup +6.0 ps at SS and hold -2.3 ps at FF; 105 hold swaps, 34 of them station registers from L to
+       R, took hold to +1.8 ps with setup unchanged; no setup swap was needed
+   * - finish
+     - the same slacks on the flow's extraction, and no pin over the slew or capacitance limits
+
+Its sign-off (``--record``) is SIGNOFF OPEN with 28 checks passed and only the mutant draw open on its pending row:
+setup +6.0 ps at SS, hold +2.1 ps at FF, the worst slew 112.6 ps at SS, and the port-register window at 35.8 of
+41.65 ps. Four detailed routes on the widened guides (``top-route-10`` and the three tops of ``rel-4``) ended with no
+violation, the longest stubborn stretch being ten iterations with one M3 spacing violation; a route that ends with a
+few violations stays possible, and the route stage then stops with the failed database kept.

@@ -25,49 +25,50 @@ The routed fair-share partition of run `fairshare-route-3` (commit ce6f584), fil
 
 ![Routed top level](doc/jabiru_afd_route.png)
 
-The routed top of run `top-route-9` (commit d5218cd, drawn by `flow/image.py` as `make route-picture` does), with the
-partitions as their abstracts under the M7 to M9 supply grid.
+The routed top of run `rel-4c` (commit fda0a74, the release rebuild's top, drawn by `flow/image.py` as
+`make route-picture` does), with the partitions as their abstracts under the M7 to M9 supply grid.
 
-**Status: not signed off, and release 1.0 is not made.** `NUM_CLASSES` is 5 and the die is 140.40 x 280.80 um
-(39,424 um², against the outline's goal of 39,500). Every level is routed to GDS with no DRC violation, and the top's
-GDS holds the partitions' layouts. Both partitions sign off: the lane's and the fair-share partition's full runs end
-SIGNOFF PASS (`lane-signoff-7`, `fairshare-signoff-3`), and did so again from an empty `build/` (`rel-1`, `rel-2`,
-`rel-3`).
-The top of the sixth pass (`top-route-9`, commit d5218cd) passes every slack and electrical item of sign-off in both
-modes at SS, TT and FF, and flat timing across the hierarchy in both modes at SS and FF (`flat-6`), with its hold
-buffers at 9.02% of its cell area. Its full sign-off (`top-signoff-10`) stands open only on the general mutant draw
-(25 of 30 against 26), whose pending row gives a `tool:` reason. Its hold slack at FF is +0.1 ps on one scan hop,
-a thin margin. Every open item stands in `signoff/pending` with its figure.
+**Status: release 1.0 candidate at commit fda0a74, not signed off.** `NUM_CLASSES` is 5 and the die is
+140.40 x 280.80 um (39,424 um², against the outline's goal of 39,500). Every level is routed to GDS with no DRC
+violation, and the top's GDS holds the partitions' layouts. In the fourth rebuild (`rel-4`, `runs/release_1_0.rst`)
+both partitions were built from an empty `build/` and end SIGNOFF PASS, as in `rel-1` to `rel-3`. Its top, built
+at fda0a74 (`rel-4c`), passes 28 checks of sign-off, among them every slack and electrical item in both modes at
+SS, TT and FF, the clocks check, DRC, LVS and IR drop, and stands SIGNOFF OPEN only on the general mutant draw (25 of
+30 against 26), whose pending row gives a `tool:` reason. Flat timing across the hierarchy meets setup and hold in
+both modes at SS and FF, and the top's hold buffers are 9.05% of its cell area. Its thinnest margins are setup
++6.0 ps at SS against the partitions' views (+1.7 ps flat) and hold +2.1 ps at FF. Every open item stands in
+`signoff/pending` with its figure: the mutant draw, the top's utilization, the lane's tree and split, the port
+budgets, the fair-share partition's placed utilization and the reset simulation's RTL form.
 
-Release 1.0 is not made. `make signoff` on a clean clone with an empty `build/` ran three times
-(`runs/release_1_0.rst`). The first (`rel-1`, commit d234a80) stopped in the top's post-route repair, fixed in
-commit f975802. The second (`rel-2`, commit 6a7cc17) reached every level's sign-off and every own check with no
-manual step: both partitions SIGNOFF PASS, and the top SIGNOFF FAIL on 5 slew pins up to 128.0 ps at SS, on band
-crossings that extraction reads at nearly twice the capacitance that global route estimated. The top now repairs
-and judges slew with M7 at its fully coupled capacitance (`runs/sixth_pass.rst`). The third (`rel-3`,
-commit d5218cd, whose checkout moved from 7508805 before any top stage after synthesis) signed off both partitions
-again, but the top's detailed route kept one short at `u_lane3`'s west edge and stopped the top, so neither its
-sign-off nor the own checks ran there. The main build's top routed clean; the route's weakness at the partition
-edge is listed in `signoff/pending` with its likely fix.
+The rebuild behind the candidate was not one uninterrupted `make signoff`. `rel-4` started from an empty `build/`
+at 72cf4e2; its checkout moved to 2325508 and 5f3ee1d before any stage of the top after synthesis (the partitions'
+inputs are the same files). Its first top routed clean on the widened guides at the partitions' edges, but showed
+that the coupled slew estimate had left out M7's resistance; with that fixed (4889aec, `rel-4b`) the top failed
+sign-off on one detoured clock trunk; with detoured clock nets guided straight and the last hold misses taken by the
+capturing registers (fda0a74, `rel-4c`) the top was built once more from its global route and signed off as above.
+No level was run with `--release`, since the top has an open item, and an uninterrupted `make signoff` of the
+final commit is still to be run. The earlier rebuilds: `rel-1` (d234a80) stopped in the top's post-route stage,
+`rel-2` (6a7cc17) ended with the top SIGNOFF FAIL on 5 slew pins, and `rel-3` (d5218cd) stopped in the top's
+detailed route on one short at a partition's edge, which the widened guides removed (`runs/seventh_pass.rst`).
 
 ## Targets and measured results
 
 Figures before routing use estimated wire parasitics, and timing that rests on the SRAM's typical-only view is an
 estimate. Runs are listed in `runs/runs.rst`, and the third pass, which built the outline of the RTL freeze, is
-recorded in `runs/third_pass.rst`, the fourth and fifth passes of the top in `runs/fourth_pass.rst` and
-`runs/fifth_pass.rst`, and the release rebuilds in `runs/release_1_0.rst`.
+recorded in `runs/third_pass.rst`, the fourth to seventh passes of the top in `runs/fourth_pass.rst` to
+`runs/seventh_pass.rst`, and the release rebuilds in `runs/release_1_0.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Bench, all ten runs | BENCH PASS | 10 of 10 pass | d5218cd, `top-signoff-10` | closed |
-| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | d5218cd, `top-signoff-10` (`+case=workload`) | closed |
+| Bench, all ten runs | BENCH PASS | 10 of 10 pass | fda0a74, `rel-4c` | closed |
+| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | fda0a74, `rel-4c` (`+case=workload`) | closed |
 | Descriptor to verdict | at most 14 cycles | 10 cycles | specification, every bench run | closed |
 | Fair-share visibility | at most 10 cycles | 10 cycles | `+case=isolated` | closed |
-| Coverage of lines and branches, top | 90% | pass | d5218cd, `top-signoff-10` | closed |
-| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d, run again in `top-signoff-10` | d5218cd, `top-signoff-10`; 3b58c93, `mutants-8` (`runs/mutants.rst`) | open |
-| Mutants, control logic, top | 14 of 20 | 20 of 20 | d5218cd, `top-signoff-10` | closed |
-| Mutants, partitions' own draws | 26 of 30 | lane pass; fair-share pass | `lane-signoff-7`, `fairshare-signoff-3` | closed |
-| Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | b926e54, `ci-12` (`runs/ci.rst`) | closed |
+| Coverage of lines and branches, top | 90% | pass (lines 100%, branches 99.2%) | fda0a74, `rel-4c` | closed |
+| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d in `top-signoff-10`, `mutants-9` and `rel-4c` | fda0a74, `rel-4c`; 2325508, `mutants-9` (`runs/mutants.rst`) | open |
+| Mutants, control logic, top | 14 of 20 | 20 of 20 | fda0a74, `rel-4c` | closed |
+| Mutants, partitions' own draws | 26 of 30 | lane pass; fair-share pass | `lane-signoff-7`, `fairshare-signoff-3`, `rel-4` | closed |
+| Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | 6331f3b, `ci-13` (`runs/ci.rst`) | closed |
 | Cells, whole block | about 117,000 placed | 4 x 18,307 + 50,719 + 4,466 = 128,413 placed, taps and macros left out (4 x 17,480 + 40,585 + 2,829 after synthesis) | `lane-place-6`, `fairshare-place-7`, `top-place-5` | closed |
 | Die area, RTL-freeze outline | at most 39,500 um² | 140.40 x 280.80 um, 39,424 um² | ce6f584, `top-place-5` (`doc/floorplan.rst`) | closed |
 | Utilization at floorplan, lane | 52% within half a point | 51.7% on 182 rows | `own-checks-4` (`runs/own_checks.rst`) | closed |
@@ -76,29 +77,29 @@ recorded in `runs/third_pass.rst`, the fourth and fifth passes of the top in `ru
 | Outline | twice as tall as wide | 140.40 x 280.80 um | `top-place-5`, `own-checks-4` | closed |
 | Channels between partitions | at least 3.24 um, at most 12 um | 3.27 to 3.30 um | `own-checks-4` | closed |
 | Placed utilization, floorplan check | at most 70% | lane 53.2%; fair-share 70.4% | `make check-floorplan-all` on `lane-place-6`, `fairshare-place-7` | open |
-| SLVT share | at most 35% of cells | lane 19.7%, fair-share 21.9%, top 7.9%, chip 20.0%, final layouts | d5218cd, `own-checks-7` | closed |
-| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 4.09%, fair-share 1.62%, chip 3.50%, counting every delay cell that the flow adds for hold | d5218cd, `own-checks-7` (`runs/own_checks.rst`) | closed |
-| Hold buffers, top | under 10% of standard-cell area | 9.02% (814 cells, 82.0 of 909.3 um²), with the descriptor station's clock led inside the clock check's window; 13.08% before on the corrected count (`rel-2`) | d5218cd, `own-checks-7` (`runs/sixth_pass.rst`) | closed |
-| Lane tree, pin to sinks | at most 250 ps | 256.4 ps at SS, flat | d5218cd, `flat-6` (`runs/clock_report.txt`) | open |
-| Fair-share tree | within 25 ps of the lane's | 279.9 ps against 256.4 at SS (23.5 ps), 173.8 against 154.1 at FF | `flat-6` | closed |
-| Flat insertion and skew | at most 595 ps and 100 ps | 536.4 ps and 81.8 ps at SS, 316.2 ps and 49.8 ps at FF, over 10,328 sinks, the descriptor station's lead included | `flat-6` | closed |
-| Skew inside a partition, top's own | 40 ps, 30 ps | lane 50.9 ps at SS and 34.6 ps at FF (the macro write clocks early on purpose), fair-share 36.0 and 24.0 ps, top 69.2 and 49.8 ps, flat, of which up to 40 ps is the descriptor station's lead by design (`doc/specification.rst`, Clock tree); the lane's share is missed | `flat-6` | open |
-| Clock slew where the SDC limits it | 120 ps | at most 85.9 ps (top), 63.0 ps (lanes), 47.6 ps (fair-share), flat at SS | `flat-6` | closed |
-| Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +32.5 ps at SS, hold +6.4 ps at FF | d1e2c83, `lane-route-5` (`runs/third_pass.rst`) | closed |
-| Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; recorded | d1e2c83, `lane-signoff-7` | closed |
-| Fair-share routed, extracted | setup and hold met, 0 DRC | 0 DRC, +10.0 ps at SS, hold +5.5 ps at FF | ce6f584, `fairshare-route-3` | closed |
-| Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; recorded | ce6f584, `fairshare-signoff-3` | closed |
-| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +6.5 ps at SS, hold +0.1 ps at FF against the partitions' final views, after three cells on hold paths were swapped for slower threshold twins in place | d5218cd, `top-route-9`, `top-eco-6` (`runs/sixth_pass.rst`) | closed |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal, the levels check, every slack and electrical item, LVS, DRC and IR drop among them; open only on the mutant draw, pending with a `tool:` reason; recorded | d5218cd, `top-signoff-10` (`runs/sixth_pass.rst`) | open |
-| Slew, top | 120 ps | no pin over in the main build, worst 107.1 ps at SS, with slew judged on M7 fully coupled at global route; 5 pins up to 128.0 ps in the clean rebuild `rel-2`, and `rel-3` stopped before extraction, so the fix is shown on one build only | d5218cd, `top-signoff-10`; 6a7cc17, `rel-2` | open |
-| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-3`: lane and fair-share SIGNOFF PASS, the top stopped in its detailed route on one short at a partition edge; `rel-2`: top SIGNOFF FAIL on 5 slew pins; `rel-1` stopped in the top's post-route stage; not made | d5218cd, `rel-3`; 6a7cc17, `rel-2`; d234a80, `rel-1` (`runs/release_1_0.rst`) | open |
-| Static IR drop, top | 1.5% | 0.86% (6.03 mV at 62.6 mW), fed from 30 bumps | d5218cd, `top-signoff-10` | closed |
-| Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | `lane-signoff-7`, `fairshare-signoff-3` | closed |
-| Flat timing, both modes, SS and FF | met | func: +2.3 ps setup and +18.6 ps hold at SS, hold +0.1 ps at FF; shift: +18.6 ps hold at SS, +0.1 ps at FF | d5218cd, `flat-6` (`runs/sixth_pass.rst`) | closed |
-| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due, which rebuilds both partitions and is not made | `flat-3` (`doc/specification.rst`, Port budgets), `flat-6` (`runs/port_budgets_flat6.txt`) | open |
-| Idle standard-cell power | at most 15% of full load | 10.3% (5.22 of 50.60 mW at TT, extracted parasitics, activity of the final netlists) | d5218cd, `own-checks-7` | closed |
-| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | d5218cd, `own-checks-7` | closed |
-| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | d5218cd, `own-checks-7` (`runs/reset_x.rst`) | closed |
+| SLVT share | at most 35% of cells | lane 19.7%, fair-share 21.9%, top 8.0%, chip 20.0%, final layouts | fda0a74, `rel-4c` | closed |
+| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 4.09%, fair-share 1.62%, chip 3.51%, counting every delay cell that the flow adds for hold | fda0a74, `rel-4c` (`runs/release_1_0.rst`) | closed |
+| Hold buffers, top | under 10% of standard-cell area | 9.05% (828 cells, 83.3 of 920.6 um²), with the descriptor station's clock led inside the clock check's window; 13.08% before the lead on the corrected count (`rel-2`) | fda0a74, `rel-4c` (`runs/sixth_pass.rst`, `runs/release_1_0.rst`) | closed |
+| Lane tree, pin to sinks | at most 250 ps | 256.9 ps at SS, flat | fda0a74, `rel-4c` (`runs/clock_report.txt`) | open |
+| Fair-share tree | within 25 ps of the lane's | 279.9 ps against 256.9 at SS (23.0 ps), 173.8 against 154.5 at FF | `rel-4c` | closed |
+| Flat insertion and skew | at most 595 ps and 100 ps | 533.6 ps and 73.5 ps at SS, 316.1 ps and 48.3 ps at FF, over 10,328 sinks, the descriptor station's lead included | `rel-4c` | closed |
+| Skew inside a partition, top's own | 40 ps, 30 ps | lane 51.0 ps at SS and 34.5 ps at FF (the macro write clocks early on purpose), fair-share 36.0 and 24.0 ps, top 61.8 and 48.3 ps, flat, of which up to 40 ps is the descriptor station's lead by design (`doc/specification.rst`, Clock tree); the lane's share is missed | `rel-4c` | open |
+| Clock slew where the SDC limits it | 120 ps | at most 71.1 ps (top), 62.6 ps (lanes), 47.6 ps (fair-share), flat at SS | `rel-4c` | closed |
+| Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +35.1 ps at SS, hold +6.5 ps at FF (+32.5 and +6.4 ps in `lane-route-5`) | 72cf4e2, `rel-4` | closed |
+| Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from an empty `build/`; recorded | 72cf4e2, `rel-4`; d1e2c83, `lane-signoff-7` | closed |
+| Fair-share routed, extracted | setup and hold met, 0 DRC | 0 DRC, +10.0 ps at SS, hold +5.5 ps at FF | 72cf4e2, `rel-4`; ce6f584, `fairshare-route-3` | closed |
+| Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, from an empty `build/`; recorded | 72cf4e2, `rel-4`; ce6f584, `fairshare-signoff-3` | closed |
+| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +6.0 ps at SS, hold +2.1 ps at FF against the partitions' final views, after 105 cells on hold paths (34 of them station registers) were swapped for slower threshold twins in place | fda0a74, `rel-4c` (`runs/seventh_pass.rst`) | closed |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal, the levels check, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; open only on the mutant draw, pending with a `tool:` reason; recorded | fda0a74, `rel-4c` (`runs/release_1_0.rst`) | open |
+| Slew, top | 120 ps | no pin over, worst 112.6 ps at SS, with slew judged on M7 fully coupled, with its resistance, at global route; the rebuild's earlier tops had 3 pins (no M7 resistance in the estimate) and 1 pin (a detoured clock trunk) over | fda0a74, `rel-4c`; 4889aec, `rel-4b` | closed |
+| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | candidate fda0a74: lane and fair-share SIGNOFF PASS from an empty `build/`, top SIGNOFF OPEN on the `tool:` row; the rebuild was restarted twice for the top (`rel-4b`, `rel-4c`), so an uninterrupted run of the final commit is still due; not signed off, no `--release` run | fda0a74, `rel-4`, `rel-4c`; earlier `rel-1` to `rel-3` (`runs/release_1_0.rst`) | open |
+| Static IR drop, top | 1.5% | 0.90% (6.27 mV at 62.6 mW), fed from 30 bumps | fda0a74, `rel-4c` | closed |
+| Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | `rel-4`, `lane-signoff-7`, `fairshare-signoff-3` | closed |
+| Flat timing, both modes, SS and FF | met | func: +1.7 ps setup and +18.6 ps hold at SS, hold +5.5 ps at FF; shift: +18.6 ps hold at SS, +5.5 ps at FF | fda0a74, `rel-4c` (`runs/release_1_0.rst`) | closed |
+| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due, which rebuilds both partitions and is not made (27 rows in `rel-4c`) | `flat-3` (`doc/specification.rst`, Port budgets), `rel-4c` (`runs/port_budgets_rel4c.txt`) | open |
+| Idle standard-cell power | at most 15% of full load | 10.3% (5.23 of 50.61 mW at TT, extracted parasitics, activity of the final netlists) | fda0a74, `rel-4c` | closed |
+| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | fda0a74, `rel-4c` | closed |
+| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | fda0a74, `rel-4c` (`runs/reset_x.rst`) | closed |
 
 The size sets `NUM_CLASSES`, chosen after the first synthesis to bring the placed total nearest the plan's 117,000
 cells (`runs/classes_5.rst`). One class costs about 1,760 cells in each lane and 7,500 in the fair-share partition
@@ -127,7 +128,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 and GNU make, with the 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with coverage and mutants, the lane through placement, the early sign-off of all three levels, and the floorplan check with its planted fault. About 8 to 12 minutes on this machine (runs `ci-3` to `ci-12`). |
+| `make ci` | The test command: the bench with coverage and mutants, the lane through placement, the early sign-off of all three levels, and the floorplan check with its planted fault. About 8 to 12 minutes on this machine (runs `ci-3` to `ci-13`). |
 | `make bench` | The bench alone on the RTL, through `signoff run --only lock,design,bench`. |
 | `make cases` | Regenerates `tests/cases/` from the reference model. |
 | `make afd_lane-place`, `make afd_fairshare-place`, `make jabiru_afd-place` | One level through synthesis, floorplan, power grid and placement, a checkpoint per stage under `build/LEVEL/`. |
