@@ -93,3 +93,7 @@ verdicts as ``ci-7``.
 Run ``ci-13`` is ``.ci/run`` on a clean clone of commit 6331f3b, which adds the seventh pass of the top (its
 global-route and post-route scripts and one setting change) and its records. It ran with an empty ``HOME`` beside
 the fourth release rebuild, took 10 minutes 32 seconds, and ended with exit 0, with the same verdicts as ``ci-7``.
+
+Run ``ci-14`` is ``.ci/run`` on a clean clone of commit c45e1ed, which adds the records of the fourth release
+rebuild and the top scripts of fda0a74. It ran with an empty ``HOME``, took 12 minutes 10 seconds, and ended with
+exit 0, with the same verdicts as ``ci-7``.
