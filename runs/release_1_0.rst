@@ -313,3 +313,46 @@ uninterrupted ``make signoff`` of the final commit is still to be run.
 Compared with the README: the lane's setup slack is +35.1 ps here against +32.5 ps in ``lane-signoff-7`` (the
 tree builder's names, as above), the fair-share partition's figures are the same, and the README's top figures
 are those of ``rel-4c``.
+
+Fifth rebuild, ``rel-5``
+------------------------
+
+Run ``rel-5`` is ``make signoff`` on a fresh clone of commit 0438115 (the head of the branch, whose flow is that of
+fda0a74) with an empty ``build/``, started at 15:19:17 UTC and left alone: no checkout move, no restart. It was
+stopped at 19:20:07 UTC, in the top's detailed route, so that the session could land its records before its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built
+     - Verdict
+     - Main figures
+   * - ``afd_lane``
+     - sign-off at 16:49:36 (detailed route 3,337 s)
+     - SIGNOFF PASS, 27 checks
+     - setup +32.5 ps at SS, hold +6.4 ps at FF, 110,178 um of wire, 13.98 mW, IR drop 0.18%
+   * - ``afd_fairshare``
+     - sign-off at 18:27:02 (clock tree 1,517 s, global route 1,182 s, detailed route 5,845 s)
+     - SIGNOFF PASS, 26 checks
+     - setup +10.0 ps at SS, hold +5.5 ps at FF, 235,384 um of wire, 1.83 mW, IR drop 0.04%
+   * - ``jabiru_afd``
+     - global route accepted in its second round at 18:13:32 (overflow 28, five nets guided straight); detailed
+       route from then on at 11 threads
+     - not reached: the detailed route did not converge. After 25 iterations (66 minutes) 65 violations were
+       left, 43 of them shorts and 6 end-of-line keep-outs on M6, 11 cut-spacing errors on V6, and a few on M4 and
+       M5. The count had stood between 65 and 84 since the tenth iteration. The router's limit is 64 iterations,
+       which at about 4 minutes each would have ended near 22:00 UTC.
+     - the top's sign-off and the own checks did not run
+
+Both partitions repeat ``rel-4``: the fair-share partition exactly, the lane to within the tree builder's naming of a
+few delay buffers (+32.5 against +35.1 ps of setup, as in ``lane-signoff-7``). Their views therefore differ a little
+from ``rel-4``'s, and the top's placement and routes follow them. ``rel-4c``'s top, on ``rel-4``'s partitions,
+routed with 0 violations in 27 iterations from 1,810 at the first; ``rel-5``'s started from 1,859 but stayed near 65.
+The flow has no clearing step between the router's last iteration and the stage's end, so such a route stops the
+whole rebuild, as ``rel-3``'s did for one short. This is the weakness that the seventh pass noted and did not
+remove, and it now stands in ``signoff/pending`` as ``jabiru_afd_top_route_convergence``.
+
+The release candidate stays commit fda0a74, built as ``rel-4`` and ``rel-4c``. It is not signed off: the top is
+SIGNOFF OPEN on the mutant draw's ``tool:`` row, and no uninterrupted ``make signoff`` has yet reached every level's
+sign-off. No level was run with ``--release``.

@@ -1429,3 +1429,50 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 0
      - 921
      - ``release_1_0.rst``
+   * - ``rel-5``
+     - 0438115
+     - all
+     - make signoff from an empty build/, uninterrupted until stopped in the top's detailed route: lane and
+       fair-share SIGNOFF PASS; the top's route stood at 65 violations after 25 iterations
+     - +32.5 (lane), +10.0 (fair-share), -61.1 (top, global route, every miss behind the five straightened nets;
+       the final pass reads them on placement estimates, where they meet setup)
+     - 0
+     - +6.4 (lane), +5.5 (fair-share), +8.1 (top, global route)
+     - 28 (top)
+     - 65 (top, stopped)
+     - -
+     - ``release_1_0.rst``
+   * - ``lane-cts-8``
+     - 0438115, with trial settings
+     - ``afd_lane``
+     - clock tree and global route on ``rel-4``'s placement, SLVT clock cells and delayed bank 3 gates (``v2``):
+       latest sink 266.6 ps and spread 27.9 ps at the clock-tree stage (``rel-4``: 310.3 and 50.0)
+     - +16.0
+     - 0
+     - +8.0
+     - 0
+     - -
+     - -
+     - ``eighth_pass.rst``
+   * - ``lane-tree-8``
+     - 0438115, with trial settings
+     - ``afd_lane``
+     - ``v2`` routed, filled, extracted: latest sink 252.8 ps and spread 25.7 ps alone (``rel-4``: 294.7 and 51.0)
+     - +36.3
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - -
+     - ``eighth_pass.rst``
+   * - ``budgets-3``
+     - 0438115, with trial constraints
+     - ``afd_lane``, ``afd_fairshare``
+     - third setting of the port budgets checked on ``rel-4c``'s flat sessions: 6 rows broken instead of 27
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eighth_pass.rst``

@@ -38,7 +38,8 @@ SS, TT and FF, the clocks check, DRC, LVS and IR drop, and stands SIGNOFF OPEN o
 both modes at SS and FF, and the top's hold buffers are 9.05% of its cell area. Its thinnest margins are setup
 +6.0 ps at SS against the partitions' views (+1.7 ps flat) and hold +2.1 ps at FF. Every open item stands in
 `signoff/pending` with its figure: the mutant draw, the top's utilization, the lane's tree and split, the port
-budgets, the fair-share partition's placed utilization and the reset simulation's RTL form.
+budgets, the fair-share partition's placed utilization, the reset simulation's RTL form and the top's detailed
+route, which does not always converge.
 
 The rebuild behind the candidate was not one uninterrupted `make signoff`. `rel-4` started from an empty `build/`
 at 72cf4e2; its checkout moved to 2325508 and 5f3ee1d before any stage of the top after synthesis (the partitions'
@@ -46,8 +47,11 @@ inputs are the same files). Its first top routed clean on the widened guides at 
 that the coupled slew estimate had left out M7's resistance; with that fixed (4889aec, `rel-4b`) the top failed
 sign-off on one detoured clock trunk; with detoured clock nets guided straight and the last hold misses taken by the
 capturing registers (fda0a74, `rel-4c`) the top was built once more from its global route and signed off as above.
-No level was run with `--release`, since the top has an open item, and an uninterrupted `make signoff` of the
-final commit is still to be run. The earlier rebuilds: `rel-1` (d234a80) stopped in the top's post-route stage,
+No level was run with `--release`, since the top has an open item. The uninterrupted `make signoff` of the same
+flow at commit 0438115 (`rel-5`) signed off both partitions again, but the top's detailed route stood at 65 to 84
+violations from its tenth iteration on and was stopped after 25, so that rebuild did not reach the top's sign-off
+(`runs/release_1_0.rst`). The top's route is listed as pending, and no uninterrupted rebuild has yet reached every
+level's sign-off. The earlier rebuilds: `rel-1` (d234a80) stopped in the top's post-route stage,
 `rel-2` (6a7cc17) ended with the top SIGNOFF FAIL on 5 slew pins, and `rel-3` (d5218cd) stopped in the top's
 detailed route on one short at a partition's edge, which the widened guides removed (`runs/seventh_pass.rst`).
 
@@ -56,7 +60,8 @@ detailed route on one short at a partition's edge, which the widened guides remo
 Figures before routing use estimated wire parasitics, and timing that rests on the SRAM's typical-only view is an
 estimate. Runs are listed in `runs/runs.rst`, and the third pass, which built the outline of the RTL freeze, is
 recorded in `runs/third_pass.rst`, the fourth to seventh passes of the top in `runs/fourth_pass.rst` to
-`runs/seventh_pass.rst`, and the release rebuilds in `runs/release_1_0.rst`.
+`runs/seventh_pass.rst`, the release rebuilds in `runs/release_1_0.rst`, and the trials prepared for the
+partitions' next rebuild (the lane's tree and the third setting of the port budgets) in `runs/eighth_pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -80,23 +85,23 @@ recorded in `runs/third_pass.rst`, the fourth to seventh passes of the top in `r
 | SLVT share | at most 35% of cells | lane 19.7%, fair-share 21.9%, top 8.0%, chip 20.0%, final layouts | fda0a74, `rel-4c` | closed |
 | Hold buffers, partitions and chip | under 10% of standard-cell area | lane 4.09%, fair-share 1.62%, chip 3.51%, counting every delay cell that the flow adds for hold | fda0a74, `rel-4c` (`runs/release_1_0.rst`) | closed |
 | Hold buffers, top | under 10% of standard-cell area | 9.05% (828 cells, 83.3 of 920.6 um²), with the descriptor station's clock led inside the clock check's window; 13.08% before the lead on the corrected count (`rel-2`) | fda0a74, `rel-4c` (`runs/sixth_pass.rst`, `runs/release_1_0.rst`) | closed |
-| Lane tree, pin to sinks | at most 250 ps | 256.9 ps at SS, flat | fda0a74, `rel-4c` (`runs/clock_report.txt`) | open |
+| Lane tree, pin to sinks | at most 250 ps | 256.9 ps at SS, flat; a trial tree with SLVT clock cells, not yet adopted, gives 252.8 ps for the lane alone against 294.7 ps for the built lane read the same way, near 215 ps flat | fda0a74, `rel-4c` (`runs/clock_report.txt`); trial `lane-tree-8` (`runs/eighth_pass.rst`) | open |
 | Fair-share tree | within 25 ps of the lane's | 279.9 ps against 256.9 at SS (23.0 ps), 173.8 against 154.5 at FF | `rel-4c` | closed |
 | Flat insertion and skew | at most 595 ps and 100 ps | 533.6 ps and 73.5 ps at SS, 316.1 ps and 48.3 ps at FF, over 10,328 sinks, the descriptor station's lead included | `rel-4c` | closed |
-| Skew inside a partition, top's own | 40 ps, 30 ps | lane 51.0 ps at SS and 34.5 ps at FF (the macro write clocks early on purpose), fair-share 36.0 and 24.0 ps, top 61.8 and 48.3 ps, flat, of which up to 40 ps is the descriptor station's lead by design (`doc/specification.rst`, Clock tree); the lane's share is missed | `rel-4c` | open |
+| Skew inside a partition, top's own | 40 ps, 30 ps | lane 51.0 ps at SS and 34.5 ps at FF (the macro write clocks early on purpose), fair-share 36.0 and 24.0 ps, top 61.8 and 48.3 ps, flat, of which up to 40 ps is the descriptor station's lead by design (`doc/specification.rst`, Clock tree); the lane's share is missed; the trial tree with the bank 3 gates delayed spreads 25.7 ps at SS alone, not yet adopted | `rel-4c`; trial `lane-tree-8` | open |
 | Clock slew where the SDC limits it | 120 ps | at most 71.1 ps (top), 62.6 ps (lanes), 47.6 ps (fair-share), flat at SS | `rel-4c` | closed |
 | Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +35.1 ps at SS, hold +6.5 ps at FF (+32.5 and +6.4 ps in `lane-route-5`) | 72cf4e2, `rel-4` | closed |
-| Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from an empty `build/`; recorded | 72cf4e2, `rel-4`; d1e2c83, `lane-signoff-7` | closed |
+| Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from an empty `build/`; recorded; again in `rel-5` (+32.5 ps, +6.4 ps) | 72cf4e2, `rel-4`; 0438115, `rel-5`; d1e2c83, `lane-signoff-7` | closed |
 | Fair-share routed, extracted | setup and hold met, 0 DRC | 0 DRC, +10.0 ps at SS, hold +5.5 ps at FF | 72cf4e2, `rel-4`; ce6f584, `fairshare-route-3` | closed |
-| Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, from an empty `build/`; recorded | 72cf4e2, `rel-4`; ce6f584, `fairshare-signoff-3` | closed |
+| Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, from an empty `build/`; recorded; again in `rel-5` with the same figures | 72cf4e2, `rel-4`; 0438115, `rel-5`; ce6f584, `fairshare-signoff-3` | closed |
 | Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +6.0 ps at SS, hold +2.1 ps at FF against the partitions' final views, after 105 cells on hold paths (34 of them station registers) were swapped for slower threshold twins in place | fda0a74, `rel-4c` (`runs/seventh_pass.rst`) | closed |
 | Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal, the levels check, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; open only on the mutant draw, pending with a `tool:` reason; recorded | fda0a74, `rel-4c` (`runs/release_1_0.rst`) | open |
 | Slew, top | 120 ps | no pin over, worst 112.6 ps at SS, with slew judged on M7 fully coupled, with its resistance, at global route; the rebuild's earlier tops had 3 pins (no M7 resistance in the estimate) and 1 pin (a detoured clock trunk) over | fda0a74, `rel-4c`; 4889aec, `rel-4b` | closed |
-| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | candidate fda0a74: lane and fair-share SIGNOFF PASS from an empty `build/`, top SIGNOFF OPEN on the `tool:` row; the rebuild was restarted twice for the top (`rel-4b`, `rel-4c`), so an uninterrupted run of the final commit is still due; not signed off, no `--release` run | fda0a74, `rel-4`, `rel-4c`; earlier `rel-1` to `rel-3` (`runs/release_1_0.rst`) | open |
+| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | candidate fda0a74: lane and fair-share SIGNOFF PASS from an empty `build/`, top SIGNOFF OPEN on the `tool:` row; the rebuild was restarted twice for the top (`rel-4b`, `rel-4c`); the uninterrupted rebuild `rel-5` of the same flow signed off both partitions and was stopped in the top's detailed route, which did not converge (65 violations after 25 iterations); not signed off, no `--release` run | fda0a74, `rel-4`, `rel-4c`; 0438115, `rel-5`; earlier `rel-1` to `rel-3` (`runs/release_1_0.rst`) | open |
 | Static IR drop, top | 1.5% | 0.90% (6.27 mV at 62.6 mW), fed from 30 bumps | fda0a74, `rel-4c` | closed |
 | Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | `rel-4`, `lane-signoff-7`, `fairshare-signoff-3` | closed |
 | Flat timing, both modes, SS and FF | met | func: +1.7 ps setup and +18.6 ps hold at SS, hold +5.5 ps at FF; shift: +18.6 ps hold at SS, +5.5 ps at FF | fda0a74, `rel-4c` (`runs/release_1_0.rst`) | closed |
-| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due, which rebuilds both partitions and is not made (27 rows in `rel-4c`) | `flat-3` (`doc/specification.rst`, Port budgets), `rel-4c` (`runs/port_budgets_rel4c.txt`) | open |
+| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due, which rebuilds both partitions and is not made (27 rows in `rel-4c`); the drafted third setting leaves 6 rows on the same sessions, four interfaces that no split holds, and showed that the check reads outputs from the other side of the reference than the partitions' constraints | `flat-3` (`doc/specification.rst`, Port budgets), `rel-4c` (`runs/port_budgets_rel4c.txt`), `budgets-3` (`runs/eighth_pass.rst`) | open |
 | Idle standard-cell power | at most 15% of full load | 10.3% (5.23 of 50.61 mW at TT, extracted parasitics, activity of the final netlists) | fda0a74, `rel-4c` | closed |
 | Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | fda0a74, `rel-4c` | closed |
 | Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | fda0a74, `rel-4c` (`runs/reset_x.rst`) | closed |
