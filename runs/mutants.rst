@@ -158,6 +158,16 @@ one mutant proved equivalent and the same five survivors, in 302 s. The row keep
    OPEN  mutants      1 of 2 items passed, 302 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
+Round 10 (run ``mutants-10``, commit 0438115, ``signoff run signoff/jabiru_afd.toml --only mutants -j 4``) tried
+the ``tool:`` row once more, since the release rebuild ``rel-5`` did not reach the top's sign-off. With the same
+version 1.6d it gave the same result in 424 s: 25 of 30, one mutant proved equivalent, and survivors 9, 10, 13, 18
+and 20 with the same notes.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 424 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
 The fair-share partition's own draw
 -----------------------------------
 

@@ -1476,3 +1476,15 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``eighth_pass.rst``
+   * - ``mutants-10``
+     - 0438115
+     - ``jabiru_afd``
+     - the top's mutant draw alone, the ``tool:`` row tried again with sign-off 1.6d: 25 of 30, the same five
+       survivors
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``

@@ -70,7 +70,7 @@ partitions' next rebuild (the lane's tree and the third setting of the port budg
 | Descriptor to verdict | at most 14 cycles | 10 cycles | specification, every bench run | closed |
 | Fair-share visibility | at most 10 cycles | 10 cycles | `+case=isolated` | closed |
 | Coverage of lines and branches, top | 90% | pass (lines 100%, branches 99.2%) | fda0a74, `rel-4c` | closed |
-| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d in `top-signoff-10`, `mutants-9` and `rel-4c` | fda0a74, `rel-4c`; 2325508, `mutants-9` (`runs/mutants.rst`) | open |
+| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d in `top-signoff-10`, `mutants-9`, `rel-4c` and `mutants-10` | fda0a74, `rel-4c`; 2325508, `mutants-9`; 0438115, `mutants-10` (`runs/mutants.rst`) | open |
 | Mutants, control logic, top | 14 of 20 | 20 of 20 | fda0a74, `rel-4c` | closed |
 | Mutants, partitions' own draws | 26 of 30 | lane pass; fair-share pass | `lane-signoff-7`, `fairshare-signoff-3`, `rel-4` | closed |
 | Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | 6331f3b, `ci-13` (`runs/ci.rst`) | closed |
