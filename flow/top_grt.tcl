@@ -102,7 +102,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # Only R0, MX, MY and R180 occur in the band stack. A guide on a lower layer may reach into a partition's
 # obstruction of that layer by less than a routing cell, since guides follow the cells; any deeper reach is a
 # fault.
-proc guides_over_partitions {} {
+proc partition_obstructions {} {
   global band_order
   set block [ord::get_db_block]
   set obstructions [dict create]
@@ -126,23 +126,59 @@ proc guides_over_partitions {} {
         [expr {[$bounds xMin] + $x2}] [expr {[$bounds yMin] + $y2}]]
     }
   }
-  set margin [expr {[$block getDbUnitsPerMicron]}]
+  return $obstructions
+}
+proc guide_over_partition {obstructions layer x1 y1 x2 y2} {
+  if {![dict exists $obstructions $layer]} {
+    return 0
+  }
+  set margin [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach rect [dict get $obstructions $layer] {
+    lassign $rect ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 - $margin && $x2 > $ox1 + $margin && $y1 < $oy2 - $margin && $y2 > $oy1 + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+proc guides_over_partitions {} {
+  set obstructions [partition_obstructions]
   set faults 0
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     foreach guide [$net getGuides] {
-      set layer [[$guide getLayer] getName]
-      if {![dict exists $obstructions $layer]} continue
       set box [$guide getBox]
-      foreach rect [dict get $obstructions $layer] {
-        lassign $rect x1 y1 x2 y2
-        if {[$box xMin] < $x2 - $margin && [$box xMax] > $x1 + $margin \
-            && [$box yMin] < $y2 - $margin && [$box yMax] > $y1 + $margin} {
-          incr faults
-          if {$faults <= 10} {
-            puts "grt: [$net getName] runs on $layer above a partition"
-          }
+      if {[guide_over_partition $obstructions [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] \
+          [$box yMax]]} {
+        incr faults
+        if {$faults <= 10} {
+          puts "grt: [$net getName] runs on [[$guide getLayer] getName] above a partition"
         }
       }
+    }
+  }
+  return $faults
+}
+
+# Check the guide file that the detailed route reads in the same way
+# The straightened nets' guides are written into the file after the global route, so the check above never sees
+# them: in run rel-5 one of them ran on M6 through u_lane3.
+proc file_guides_over_partitions {file} {
+  set obstructions [partition_obstructions]
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set faults 0
+  set net ""
+  foreach line $lines {
+    if {[llength $line] == 5 && [string is integer -strict [lindex $line 0]]} {
+      if {[guide_over_partition $obstructions [lindex $line 4] {*}[lrange $line 0 3]]} {
+        incr faults
+        if {$faults <= 10} {
+          puts "grt: $net runs on [lindex $line 4] above a partition in $file"
+        }
+      }
+    } elseif {$line ni {( )} && $line ne ""} {
+      set net $line
     }
   }
   return $faults
@@ -271,8 +307,9 @@ if {$pass eq "settle"} {
 # 232 um longer than their pins' half-perimeter (net2031: about 300 um round a band through the west column on M4
 # to M6, for 77 um), while M7 above the bands holds at most 11 crossings in 2 um against 31 tracks. Such a net's
 # guides are replaced in the guide file that the detailed route reads: a stack from M1 to M7 at each pin's routing
-# cell, a jog on M6 along each pin's row to a trunk column, and a trunk on M7 in that column from the lowest pin's
-# row to the highest. The trunk takes the column nearest the driver whose M7 tracks clear the straps, since the
+# cell, a jog on M6 along each pin's row to a trunk column, and a trunk on M7 in that column from the lowest jog's
+# row to the highest. A pin beside a band first takes an M7 leg in its own column to the nearest row clear of the
+# bands. The trunk takes the column nearest the driver whose M7 tracks clear the straps, since the
 # straps' pairs stand over some of the channels' buffer columns. A net is taken where its guides run more than
 # detour_min_um and detour_min_share of its half-perimeter beyond it, and its pins lie on both sides of a band;
 # its global route and its slew estimate are then no longer the router's, so its pins are left out of the misses
@@ -329,6 +366,31 @@ proc band_between {y1 y2} {
   }
   return 0
 }
+# Return the row nearest to a pin's row whose jog between two x positions crosses no band on M6
+# A pin in the west or east column sits beside a band, and a jog along its own row would run on M6 through the
+# band's obstruction: in run rel-5 net4061's jog from the west column crossed u_lane3 and the detailed route kept
+# 65 violations on it. Rows that overlap a band by less than its whole height keep the jog, as before.
+proc clear_row {row x1 x2 pitch rows bands} {
+  for {set step 0} {$step < $rows} {incr step} {
+    foreach candidate [list [expr {$row - $step}] [expr {$row + $step}]] {
+      if {$candidate < 0 || $candidate >= $rows} continue
+      set y1 [expr {$candidate * $pitch}]
+      set y2 [expr {$y1 + $pitch}]
+      set clear 1
+      foreach band $bands {
+        lassign $band bx1 by1 bx2 by2
+        if {$x1 < $bx2 - $pitch && $x2 > $bx1 + $pitch && $y1 >= $by1 && $y2 <= $by2} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "grt: no row clear of the bands for a jog from row $row"
+}
 proc straighten_detours {} {
   global out detour_min_um detour_min_share detour_min_free_tracks
   set block [ord::get_db_block]
@@ -337,6 +399,7 @@ proc straighten_detours {} {
   set columns [llength $free]
   set rows [llength [[$block getGCellGrid] getGridY]]
   set straightened [dict create]
+  set boxes_of_bands [partition_boxes]
   set report [open $out/reports/grt_straightened.txt w]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getGuides]] == 0} continue
@@ -390,15 +453,24 @@ proc straighten_detours {} {
       lassign $pin x y
       set column [expr {min($columns - 1, $x / $pitch)}]
       set row [expr {min($rows - 1, $y / $pitch)}]
-      lappend pin_rows $row
       foreach layer {M1 M2 M3 M4 M5 M6 M7} {
         lappend boxes [list [expr {$column * $pitch}] [expr {$row * $pitch}] [expr {($column + 1) * $pitch}] \
           [expr {($row + 1) * $pitch}] $layer]
       }
-      if {$column != $trunk} {
-        lappend boxes [list [expr {min($column, $trunk) * $pitch}] [expr {$row * $pitch}] \
-          [expr {(max($column, $trunk) + 1) * $pitch}] [expr {($row + 1) * $pitch}] M6]
+      if {$column == $trunk} {
+        lappend pin_rows $row
+        continue
       }
+      # Take the jog along the nearest row clear of the bands when the pin's own row runs through one
+      set jog_row [clear_row $row [expr {min($column, $trunk) * $pitch}] [expr {(max($column, $trunk) + 1) * $pitch}] \
+        $pitch $rows $boxes_of_bands]
+      if {$jog_row != $row} {
+        lappend boxes [list [expr {$column * $pitch}] [expr {min($row, $jog_row) * $pitch}] \
+          [expr {($column + 1) * $pitch}] [expr {(max($row, $jog_row) + 1) * $pitch}] M7]
+      }
+      lappend pin_rows $jog_row
+      lappend boxes [list [expr {min($column, $trunk) * $pitch}] [expr {$jog_row * $pitch}] \
+        [expr {(max($column, $trunk) + 1) * $pitch}] [expr {($jog_row + 1) * $pitch}] M6]
     }
     lappend boxes [list [expr {$trunk * $pitch}] [expr {[tcl::mathfunc::min {*}$pin_rows] * $pitch}] \
       [expr {($trunk + 1) * $pitch}] [expr {([tcl::mathfunc::max {*}$pin_rows] + 1) * $pitch}] M7]
@@ -639,4 +711,9 @@ report_design_area
 write_guides $out/6_grt.guide
 write_straight_guides $out/6_grt.guide $straightened
 widen_edge_guides $out/6_grt.guide
+set faults [file_guides_over_partitions $out/6_grt.guide]
+if {$faults > 0} {
+  error "grt: $faults guides below M7 lie above a partition in the guide file"
+}
+puts "grt: every guide above a partition in the guide file is on M7"
 write_db $out/6_grt.odb
