@@ -97,3 +97,8 @@ the fourth release rebuild, took 10 minutes 32 seconds, and ended with exit 0, w
 Run ``ci-14`` is ``.ci/run`` on a clean clone of commit c45e1ed, which adds the records of the fourth release
 rebuild and the top scripts of fda0a74. It ran with an empty ``HOME``, took 12 minutes 10 seconds, and ended with
 exit 0, with the same verdicts as ``ci-7``.
+
+Run ``ci-15`` is ``.ci/run`` on a clean clone of commit ec660ff, which adds the records of the fifth release
+rebuild, the trials for the partitions' next rebuild and the top's global-route fix for ``rel-5``'s route. It ran
+with an empty ``HOME``, at the lowest scheduling priority beside a trial detailed route of the top at 11 threads,
+took 13 minutes 29 seconds, and ended with exit 0, with the same verdicts as ``ci-7``.

@@ -1,4 +1,4 @@
-Eighth pass: the partitions' next rebuild, prepared on the release layouts
+Eighth pass: the top's route in rel-5, and the partitions' next rebuild
 =======================================================================
 
 This pass prepares the two changes that the next rebuild of both partitions carries: the lane's clock tree, whose
@@ -6,7 +6,8 @@ latest sink misses the plan's 250 ps and whose spread misses the 40 ps share, an
 budgets. Neither is on the main branch yet. Both change the partitions' inputs, so each needs both partitions built
 and signed off again, and the release rebuild ``rel-5`` (``release_1_0.rst``) was running on the same machine. Both
 were judged on copies of the release layouts: the lane's placed database of ``rel-4`` for the tree, and the flat
-sessions of ``rel-4c`` with the partitions of ``rel-4`` for the budgets.
+sessions of ``rel-4c`` with the partitions of ``rel-4`` for the budgets. The pass ends with the cause of the top's
+failed detailed route in ``rel-5`` and its fix, which is on the main branch (commit ec660ff).
 
 Third setting of the port budgets (run ``budgets-3``)
 -----------------------------------------------------
@@ -285,3 +286,64 @@ median is 240.4 ps there, and that alone puts its latest sink near 228 ps flat. 
 ``v2`` in the lane's settings (the SLVT clock cells, the gates' flavour set in synthesis) and in the tree and
 global-route scripts, and a lower insertion target for the fair-share partition. None of this is measured on a top
 yet.
+
+The top's detailed route in ``rel-5`` (runs ``top-route-11`` and ``top-route-12``)
+----------------------------------------------------------------------------------
+
+``rel-5``'s top stood at 65 to 84 violations from the tenth iteration of its detailed route on
+(``release_1_0.rst``). Run ``top-route-11`` repeats that route on a copy of its global-route database and guides at
+the same 11 threads, with the router stopped after its tenth iteration so that it writes its report. It repeats the
+counts exactly (1,859, 474, 360, 120, 103, 102, 92, 87, 87, 67), and every one of the 67 violations is on one net:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: inst:u_lane3 net:net4061
+           bbox = (7.9250, 33.2800) - (8.0430, 33.3120) on Layer M6
+   violation type: Short
+           srcs: net:VSS net:net4061
+           bbox = (7.9250, 33.2800) - (8.0430, 33.3120) on Layer M6
+
+``net4061`` is the enable of a clock gate that synthesis added for the register block's read data (``_3567_``, in
+the channel between ``u_lane2`` and ``u_lane3``) and of its copy in the west column (``_3567__west_0``, which clocks
+``u_reg_block.top_rdata[0]_reg``), driven from the south strip. It was one of the five nets that the final
+global-route pass guides straight across a band (``grt_straightened.txt``). Such a net gets a stack at each pin, a
+jog on M6 along the pin's row to its trunk column, and the trunk on M7. The pin in the west column lies beside
+``u_lane3``, at y = 30.8 um, so its jog ran on M6 from x = 2.85 to 45.03 um through the lane, whose abstract
+obstructs M1 to M6. The router had no legal track on the net's guides and shorted it to the lane's obstruction and
+VSS straps for the rest of the run. The check that every route above a partition is on M7 reads the global router's
+guides, before the straightened nets' guides are written into the file, so it passed. In ``rel-4c`` no straightened
+net had a pin beside a band, which is why that top routed clean.
+
+Commit ec660ff changes two things in the top's global-route script. A pin whose own row runs through a band
+now takes an M7 leg in its own column to the nearest row clear of the bands, and its jog runs along that row
+(``net4061``: up the west column to the row at y = 5.7 um, on the lane's south edge, whose guide the edge widening
+then copies into the south strip). And the guide file is checked as the global routes are: it fails on
+``rel-5``'s guide file (``net4061 runs on M6 above a partition``) and passes on the new one and on ``rel-4c``'s.
+The final global-route pass with the change, run on ``rel-5``'s settled database (run ``top-grt-19``), repeats
+``rel-5``'s global route, overflow (28) and timing, and changes the guides of two nets only: ``net4061`` as above,
+and ``net2170``, whose fair-share pin lies 0.1 um inside the partition's south edge, so its row counted as inside
+the band and its jog moved to the straddling row below with an M7 leg of one cell.
+
+Run ``top-route-12`` is the top's detailed route, with the flow's own script at 11 threads, on the database and
+guides of ``top-grt-19``. It ended with 0 violations and 0 antenna nets after 1,695 s, with 84,425 um of wire and
+57,579 vias.
+
+.. list-table:: The top's detailed route on ``rel-5``'s global route
+   :header-rows: 1
+
+   * - Run
+     - Guides
+     - Violations by iteration
+     - End
+   * - ``rel-5``
+     - as written by fda0a74's script
+     - 1,859, 474, 360, 120, 103, 102, 92, 87, 87, 67, 67, 67, 67, 67, 84, 84, 75, 75, 65, 65, 65, 65, 68, 68, 65
+     - stopped after 25 iterations (66 minutes)
+   * - ``top-route-12``
+     - as written by ec660ff's script (``top-grt-19``)
+     - 1,733, 377, 271, 28, 7, 4, 0
+     - 0 violations, 1,695 s
+
+The post-route stage, the finish and the sign-off of this top were not run, so its timing after routing is not
+measured. The fix is on the main branch; the next uninterrupted ``make signoff`` runs it from an empty ``build/``.

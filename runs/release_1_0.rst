@@ -351,7 +351,10 @@ from ``rel-4``'s, and the top's placement and routes follow them. ``rel-4c``'s t
 routed with 0 violations in 27 iterations from 1,810 at the first; ``rel-5``'s started from 1,859 but stayed near 65.
 The flow has no clearing step between the router's last iteration and the stage's end, so such a route stops the
 whole rebuild, as ``rel-3``'s did for one short. This is the weakness that the seventh pass noted and did not
-remove, and it now stands in ``signoff/pending`` as ``jabiru_afd_top_route_convergence``.
+remove, and it now stands in ``signoff/pending`` as ``jabiru_afd_top_route_convergence``. The cause was one net:
+a repeat of the route on a copy of ``rel-5``'s global route put all 67 violations of its tenth iteration on
+``net4061``, whose straight guide across the bands ran on M6 through ``u_lane3``. Commit ec660ff fixes the guide and
+checks the guide file, and routed ``rel-5``'s top with 0 violations from its global route (``eighth_pass.rst``).
 
 The release candidate stays commit fda0a74, built as ``rel-4`` and ``rel-4c``. It is not signed off: the top is
 SIGNOFF OPEN on the mutant draw's ``tool:`` row, and no uninterrupted ``make signoff`` has yet reached every level's

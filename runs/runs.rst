@@ -1488,3 +1488,38 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``mutants.rst``
+   * - ``top-route-11``
+     - 0438115
+     - ``jabiru_afd``
+     - ``rel-5``'s detailed route repeated on a copy of its global route, stopped after ten iterations for its report:
+       the same counts, all 67 violations on ``net4061``, whose straightened guide ran on M6 through ``u_lane3``
+     - -
+     - -
+     - -
+     - 28
+     - 67
+     - -
+     - ``eighth_pass.rst``
+   * - ``top-grt-19``
+     - ec660ff
+     - ``jabiru_afd``
+     - the final global-route pass again on ``rel-5``'s settled database: the same routes and timing, new guides for
+       ``net4061`` and ``net2170``, the guide file check passing (it fails on ``rel-5``'s guides)
+     - -61.1 (0.0 as the pass reads it)
+     - -61.1
+     - +8.1
+     - 28
+     - -
+     - -
+     - ``eighth_pass.rst``
+   * - ``top-route-12``
+     - ec660ff
+     - ``jabiru_afd``
+     - detailed route of ``top-grt-19``: 0 violations after 7 iterations, 1,695 s at 11 threads; not taken further
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``eighth_pass.rst``

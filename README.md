@@ -50,8 +50,11 @@ capturing registers (fda0a74, `rel-4c`) the top was built once more from its glo
 No level was run with `--release`, since the top has an open item. The uninterrupted `make signoff` of the same
 flow at commit 0438115 (`rel-5`) signed off both partitions again, but the top's detailed route stood at 65 to 84
 violations from its tenth iteration on and was stopped after 25, so that rebuild did not reach the top's sign-off
-(`runs/release_1_0.rst`). The top's route is listed as pending, and no uninterrupted rebuild has yet reached every
-level's sign-off. The earlier rebuilds: `rel-1` (d234a80) stopped in the top's post-route stage,
+(`runs/release_1_0.rst`). Every one of those violations was on one net, whose straight guide across the bands ran on
+M6 through `u_lane3`. Commit ec660ff, the head's only flow change after fda0a74, guides such a net round the band's
+obstruction and checks the guide file. From `rel-5`'s global route it routed the top with 0 violations in 7
+iterations (`runs/eighth_pass.rst`), but it has not yet run in an uninterrupted `make signoff`, so the top's route
+stays pending and no uninterrupted rebuild has yet reached every level's sign-off. The earlier rebuilds: `rel-1` (d234a80) stopped in the top's post-route stage,
 `rel-2` (6a7cc17) ended with the top SIGNOFF FAIL on 5 slew pins, and `rel-3` (d5218cd) stopped in the top's
 detailed route on one short at a partition's edge, which the widened guides removed (`runs/seventh_pass.rst`).
 
@@ -60,8 +63,9 @@ detailed route on one short at a partition's edge, which the widened guides remo
 Figures before routing use estimated wire parasitics, and timing that rests on the SRAM's typical-only view is an
 estimate. Runs are listed in `runs/runs.rst`, and the third pass, which built the outline of the RTL freeze, is
 recorded in `runs/third_pass.rst`, the fourth to seventh passes of the top in `runs/fourth_pass.rst` to
-`runs/seventh_pass.rst`, the release rebuilds in `runs/release_1_0.rst`, and the trials prepared for the
-partitions' next rebuild (the lane's tree and the third setting of the port budgets) in `runs/eighth_pass.rst`.
+`runs/seventh_pass.rst`, the release rebuilds in `runs/release_1_0.rst`, and the cause and fix of `rel-5`'s
+top route with the trials prepared for the partitions' next rebuild (the lane's tree and the third setting of the port
+budgets) in `runs/eighth_pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -97,7 +101,7 @@ partitions' next rebuild (the lane's tree and the third setting of the port budg
 | Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +6.0 ps at SS, hold +2.1 ps at FF against the partitions' final views, after 105 cells on hold paths (34 of them station registers) were swapped for slower threshold twins in place | fda0a74, `rel-4c` (`runs/seventh_pass.rst`) | closed |
 | Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal, the levels check, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; open only on the mutant draw, pending with a `tool:` reason; recorded | fda0a74, `rel-4c` (`runs/release_1_0.rst`) | open |
 | Slew, top | 120 ps | no pin over, worst 112.6 ps at SS, with slew judged on M7 fully coupled, with its resistance, at global route; the rebuild's earlier tops had 3 pins (no M7 resistance in the estimate) and 1 pin (a detoured clock trunk) over | fda0a74, `rel-4c`; 4889aec, `rel-4b` | closed |
-| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | candidate fda0a74: lane and fair-share SIGNOFF PASS from an empty `build/`, top SIGNOFF OPEN on the `tool:` row; the rebuild was restarted twice for the top (`rel-4b`, `rel-4c`); the uninterrupted rebuild `rel-5` of the same flow signed off both partitions and was stopped in the top's detailed route, which did not converge (65 violations after 25 iterations); not signed off, no `--release` run | fda0a74, `rel-4`, `rel-4c`; 0438115, `rel-5`; earlier `rel-1` to `rel-3` (`runs/release_1_0.rst`) | open |
+| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | candidate fda0a74: lane and fair-share SIGNOFF PASS from an empty `build/`, top SIGNOFF OPEN on the `tool:` row; the rebuild was restarted twice for the top (`rel-4b`, `rel-4c`); the uninterrupted rebuild `rel-5` of the same flow signed off both partitions and was stopped in the top's detailed route, which did not converge (65 violations after 25 iterations, all on one net with a faulty straight guide); the fix ec660ff routed that top with 0 violations from its global route (`top-route-12`); not signed off, no `--release` run | fda0a74, `rel-4`, `rel-4c`; 0438115, `rel-5`; ec660ff, `top-route-12`; earlier `rel-1` to `rel-3` (`runs/release_1_0.rst`) | open |
 | Static IR drop, top | 1.5% | 0.90% (6.27 mV at 62.6 mW), fed from 30 bumps | fda0a74, `rel-4c` | closed |
 | Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | `rel-4`, `lane-signoff-7`, `fairshare-signoff-3` | closed |
 | Flat timing, both modes, SS and FF | met | func: +1.7 ps setup and +18.6 ps hold at SS, hold +5.5 ps at FF; shift: +18.6 ps hold at SS, +5.5 ps at FF | fda0a74, `rel-4c` (`runs/release_1_0.rst`) | closed |
