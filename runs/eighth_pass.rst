@@ -345,5 +345,9 @@ guides of ``top-grt-19``. It ended with 0 violations and 0 antenna nets after 1,
      - 1,733, 377, 271, 28, 7, 4, 0
      - 0 violations, 1,695 s
 
-The post-route stage, the finish and the sign-off of this top were not run, so its timing after routing is not
-measured. The fix is on the main branch; the next uninterrupted ``make signoff`` runs it from an empty ``build/``.
+The same top then took the flow's post-route stage and finish (run ``top-final-12``, ``flow/top_eco.tcl`` and
+``flow/top_finish.tcl`` at 11 threads, about two minutes together). The post-route stage found no hold, setup, slew
+or capacitance miss to repair, and the finish reads setup +3.6 ps at SS and hold +4.2 ps at FF on its own
+extraction against the partitions' views (``rel-4c``: +6.0 and +1.8 ps there), with no slew or capacitance pin over
+the limits. Its GDS, views and sign-off were not run, so this top is not signed off. The fix is on the main branch,
+and the next uninterrupted ``make signoff`` runs it from an empty ``build/``.

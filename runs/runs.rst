@@ -1523,3 +1523,14 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 0
      - -
      - ``eighth_pass.rst``
+   * - ``top-final-12``
+     - ec660ff
+     - ``jabiru_afd``
+     - post-route stage and finish of ``top-route-12``: nothing to repair; GDS, views and sign-off not run
+     - +3.6
+     - 0
+     - +4.2
+     - -
+     - 0
+     - -
+     - ``eighth_pass.rst``

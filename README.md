@@ -53,7 +53,8 @@ violations from its tenth iteration on and was stopped after 25, so that rebuild
 (`runs/release_1_0.rst`). Every one of those violations was on one net, whose straight guide across the bands ran on
 M6 through `u_lane3`. Commit ec660ff, the head's only flow change after fda0a74, guides such a net round the band's
 obstruction and checks the guide file. From `rel-5`'s global route it routed the top with 0 violations in 7
-iterations (`runs/eighth_pass.rst`), but it has not yet run in an uninterrupted `make signoff`, so the top's route
+iterations, and the flow's finish then read setup +3.6 ps at SS and hold +4.2 ps at FF (`top-final-12`,
+`runs/eighth_pass.rst`), but that top was not signed off and the fix has not yet run in an uninterrupted `make signoff`, so the top's route
 stays pending and no uninterrupted rebuild has yet reached every level's sign-off. The earlier rebuilds: `rel-1` (d234a80) stopped in the top's post-route stage,
 `rel-2` (6a7cc17) ended with the top SIGNOFF FAIL on 5 slew pins, and `rel-3` (d5218cd) stopped in the top's
 detailed route on one short at a partition's edge, which the widened guides removed (`runs/seventh_pass.rst`).
