@@ -102,3 +102,7 @@ Run ``ci-15`` is ``.ci/run`` on a clean clone of commit ec660ff, which adds the 
 rebuild, the trials for the partitions' next rebuild and the top's global-route fix for ``rel-5``'s route. It ran
 with an empty ``HOME``, at the lowest scheduling priority beside a trial detailed route of the top at 11 threads,
 took 13 minutes 29 seconds, and ended with exit 0, with the same verdicts as ``ci-7``.
+
+Run ``ci-16`` is ``.ci/run`` on a clean clone of commit b749da4, which adds the records of the route fix to
+``ci-15``'s commit. It ran with an empty ``HOME`` at the lowest scheduling priority, beside the trial top's
+post-route stage and finish, took 11 minutes 29 seconds, and ended with exit 0, with the same verdicts as ``ci-7``.
