@@ -455,12 +455,14 @@ Port budgets
 
 Every partition port is budgeted against the mean clock arrival at the partition's own registers, and the
 partition's constraints give the outside share as an input or output delay. A port that meets a station register of
-the top gives the top 40% of the period (333.2 ps) and leaves the partition 60% (499.8 ps). The lanes' register-port
-inputs (``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``) give each side 50% (416.5 ps), because the lane
-registers them at its pins and the register block sits in the south strip, far from the outer lanes. In scan shift
-the functional ports keep 40% of the 10 ns period, and the chain ends (``scan_in``, ``scan_out``) take 2.0 ns
-outside. Every minimum delay is 0, so the sending side must not change a boundary signal before the mean arrival and
-the receiving side must not need it after. ``scan_en`` is held by case analysis in both modes and has no budget.
+the top gives the top 40% of the period (333.2 ps) and leaves the partition 60% (499.8 ps), with a minimum delay of
+0, so that the sending side must not change the signal before the mean arrival and the receiving side must not need
+it after. The second round gave the lanes' register-port inputs (``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+``cfg_wdata``) 50% on each side (416.5 ps), because the lane registers them at its pins and the register block sits
+in the south strip, far from the outer lanes. The third round, below, sets the share and the minimum delay of every
+interface that the final layouts showed wrong. In scan shift the functional ports take the shares of the 10 ns period
+and the minimum delays of functional mode, and the chain ends (``scan_in``, ``scan_out``) take 2.5 ns outside.
+``scan_en`` is held by case analysis in both modes and has no budget.
 
 The flat timing check measures every budget on the final netlists and extracted parasitics, setup at SS and hold at
 FF in both modes, with the same sessions as ``make flat-timing``. Each pin is split at the sending side's driver, so
@@ -481,7 +483,8 @@ timing.
    The figures below come from run ``flat-3``, the final layouts of runs ``lane-route-5``, ``fairshare-route-3`` and
    ``top-route-4``. Setup rows are ``func`` at SS and hold rows ``func`` at FF. Shift mode gives the same hold figures
    and leaves over 3.4 ns of setup slack on every functional port, so only its scan rows are listed. Each lane figure
-   is the worst of the four instances. The full tables, both modes, are in ``runs/port_budgets_flat3.txt``.
+   is the worst of the four instances. The budgets are those of the second round. The full tables, both modes, are
+   in ``runs/port_budgets_flat3.txt``.
 
 .. list-table:: Lane partition budgets (ps), run ``flat-3``
    :header-rows: 1
@@ -799,19 +802,223 @@ timing.
      - -113.5
      - +61.3
 
-Every break on the final layouts is on the top's side. The hold breaks on ``verdict``, ``fs_req_*``, ``fs_ret_*``
-and ``fs_rsp_*`` show that the top's station registers need the old value up to 31 ps after the partition's mean
-arrival at FF, where the budget allows none. Flat hold passes on these paths because the top delays each endpoint that
-a partition pin starts, and the partition's clock-to-output covers the rest. The setup breaks on ``rst``, ``epoch``,
-``cfg_*``, ``busy`` and the request and return valid bits are paths that run across the die from the south strip or
-into the root gates' enable registers. The scan chain ends break because the top takes its own 2.0 ns from the scan
-pads against the top's mean arrival, which leaves nothing for the route to the partition pin. A third setting of
-these budgets is still to be made. It changes the partitions' constraints, so both partitions are built and signed
-off again with it. The final layouts of the fourth pass (run ``flat-4``, the top of run ``top-route-5``) break the
-same budgets by similar amounts, and so do those of the fifth pass (run ``flat-5``, the top of run ``top-route-6``,
-23 rows, ``runs/port_budgets_flat5.txt``), the sixth (run ``flat-6``, the top of run ``top-route-9``, 25 rows,
+Against the second round, every break on the final layouts is on the top's side. The hold breaks on ``verdict``,
+``fs_req_*``, ``fs_ret_*`` and ``fs_rsp_*`` show that the top's station registers need the old value up to 31 ps
+after the partition's mean arrival at FF, where the budget allows none. Flat hold passes on these paths because the
+top delays each endpoint that a partition pin starts, and the partition's clock-to-output covers the rest. The setup
+breaks on ``rst``, ``epoch``, ``cfg_*``, ``busy`` and the request and return valid bits are paths that run across
+the die from the south strip or into the root gates' enable registers. The scan chain ends break because the top
+takes its own 2.0 ns from the scan pads against the top's mean arrival, which leaves nothing for the route to the
+partition pin. The final layouts of the fourth pass (run ``flat-4``, the top of run ``top-route-5``) break the same
+budgets by similar amounts, and so do those of the fifth pass (run ``flat-5``, the top of run ``top-route-6``, 23
+rows, ``runs/port_budgets_flat5.txt``), the sixth (run ``flat-6``, the top of run ``top-route-9``, 25 rows,
 ``runs/port_budgets_flat6.txt``) and the release rebuild (run ``rel-4c``, 27 rows), whose tables are in
 ``runs/port_budgets_rel4c.txt``.
+
+Third round
+~~~~~~~~~~~
+
+The third round takes the figures of run ``rel-4c`` and places each budget between the worst figure of each side
+over the four lanes, with the margins in the table below. Where one split cannot serve the worst pins of an interface,
+the interface is split into pin groups. The request and return valid bits also reach the root gate enable register
+in the south strip, which takes the clock 29 to 36 ps ahead of the lanes' mean arrival at SS, and the register
+port's flags, address, write data and read data reach the register block over different distances. A hold budget is
+the time after the mean arrival before which the sending side must not change the pin and after which the receiving
+side must not need the old value. Every budget that the table does not list is unchanged. Both partitions are built
+and signed off again with it.
+
+.. list-table:: Third round of port budgets, inside / outside (ps)
+   :header-rows: 1
+
+   * - Partition
+     - Pins
+     - Check
+     - Second round
+     - Third round
+     - Measured, ``rel-4c``
+     - Margin
+   * - Lane
+     - ``desc_*``
+     - hold
+     - 0
+     - -11
+     - -15.5 / -6.6
+     - 4.5 / 4.4
+   * - Lane
+     - ``verdict``
+     - hold
+     - 0
+     - 60
+     - 43.9 / 54.0
+     - -16.1 / 6.0
+   * - Lane
+     - ``fs_req_valid``, ``fs_ret_valid``
+     - setup
+     - 499.8 / 333.2
+     - 249.9 / 583.1
+     - 194.8 / 533.3
+     - 55.1 / 49.8
+   * - Lane
+     - ``fs_req_valid``, ``fs_ret_valid``
+     - hold
+     - 0
+     - 31
+     - 41.0 / 20.8
+     - 10.0 / 10.2
+   * - Lane
+     - ``fs_req_class``, ``fs_req_len``
+     - hold
+     - 0
+     - 58
+     - 70.4 / 46.0
+     - 12.4 / 12.0
+   * - Lane
+     - ``fs_ret_class``, ``fs_ret_len``
+     - hold
+     - 0
+     - 48
+     - 51.3 / 44.8
+     - 3.3 / 3.2
+   * - Lane
+     - ``fs_rsp_*``
+     - setup
+     - 499.8 / 333.2
+     - 458.1 / 374.9
+     - 230.5 / 336.2
+     - 227.6 / 38.7
+   * - Lane
+     - ``cfg_valid``, ``cfg_write``
+     - setup
+     - 416.5 / 416.5
+     - 358.2 / 474.8
+     - 318.5 / 440.1
+     - 39.7 / 34.7
+   * - Lane
+     - ``cfg_addr``, ``cfg_wdata``
+     - setup
+     - 416.5 / 416.5
+     - 261.6 / 571.4
+     - 252.8 / 562.2
+     - 8.8 / 9.2
+   * - Lane
+     - ``cfg_rdata``
+     - setup
+     - 499.8 / 333.2
+     - 199.9 / 633.1
+     - 168.5 / 602.7
+     - 31.4 / 30.4
+   * - Lane
+     - ``rst``, ``epoch``
+     - setup
+     - 499.8 / 333.2
+     - 333.2 / 499.8
+     - 228.7 / 429.4
+     - 104.5 / 70.4
+   * - Lane
+     - ``busy``
+     - setup
+     - 499.8 / 333.2
+     - 424.8 / 408.2
+     - 455.8 / 383.0
+     - -30.9 / 25.2
+   * - Lane
+     - ``scan_in``, ``scan_out``
+     - shift setup
+     - 8000 / 2000
+     - 7500 / 2500
+     - 247.2 / 2325.4
+     - 7252.8 / 174.6
+   * - Lane
+     - ``scan_in``
+     - shift hold
+     - 0
+     - -12
+     - -20.5 / -3.9
+     - 8.5 / 8.1
+   * - Fair-share
+     - ``fs_rsp_*``
+     - setup
+     - 499.8 / 333.2
+     - 449.8 / 383.2
+     - 219.8 / 354.9
+     - 230.0 / 28.3
+   * - Fair-share
+     - ``fs_rsp_*``
+     - hold
+     - 0
+     - 44
+     - 33.9 / 38.9
+     - -10.1 / 5.1
+   * - Fair-share
+     - ``cfg_valid``, ``cfg_write``
+     - setup
+     - 499.8 / 333.2
+     - 483.1 / 349.9
+     - 455.2 / 324.4
+     - 27.9 / 25.5
+   * - Fair-share
+     - ``cfg_addr``
+     - setup
+     - 499.8 / 333.2
+     - 440.7 / 392.3
+     - 434.4 / 386.1
+     - 6.3 / 6.2
+   * - Fair-share
+     - ``cfg_wdata``
+     - setup
+     - 499.8 / 333.2
+     - 393.2 / 439.8
+     - 388.0 / 434.0
+     - 5.2 / 5.8
+   * - Fair-share
+     - ``cfg_rdata``
+     - setup
+     - 499.8 / 333.2
+     - 374.8 / 458.2
+     - 186.5 / 402.1
+     - 188.3 / 56.1
+   * - Fair-share
+     - ``rst``
+     - setup
+     - 499.8 / 333.2
+     - 333.2 / 499.8
+     - 216.6 / 339.7
+     - 116.6 / 160.1
+   * - Fair-share
+     - ``busy``
+     - setup
+     - 499.8 / 333.2
+     - 391.5 / 441.5
+     - 417.0 / 414.3
+     - -25.5 / 27.2
+   * - Fair-share
+     - ``scan_in``, ``scan_out``
+     - shift setup
+     - 8000 / 2000
+     - 7500 / 2500
+     - 218.6 / 2202.8
+     - 7281.4 / 297.2
+
+Four rows have no budget that holds both measured sides, so the third round gives the top its measured side with a
+margin and leaves the change to the partition. Each lane's ``busy`` reaches its root gate enable register 29 ps
+ahead of the lanes' mean arrival, and its two sides add up to 838.8 ps, more than the period. The fair-share
+partition's ``busy`` leaves 1.7 ps of the period. The lane's path to ``busy`` must become 30.9 ps shorter and the
+fair-share partition's 25.5 ps. At FF the east station needs ``verdict`` until 54.0 ps after the lanes' mean
+arrival while two bits of each lane change as early as 43.9 ps, and the response stations need ``fs_rsp_*`` until
+38.9 ps while some of the fair-share partition's 84 response pins change as early as 33.9 ps. Those pins need up to
+16.1 and 10.1 ps of delay. Against the third round the ``rel-4c`` layouts break exactly these rows (six, counting
+both modes of the hold rows), all on the partitions' side. The register port's address and write data keep under
+10 ps on each side, 8.8 and 9.2 ps in the lanes and 5.2 to 6.3 ps in the fair-share partition, which decodes them
+into clock gate enables straight from its pins.
+
+An output budget counts from the reference registers' late clock arrival in setup and from their early arrival in
+hold, which is how ``at_mean_arrival`` reads in a partition's own timing, and the flat check reads an output's
+measured sides from the same mean. Against the second round, whose tables above come from the earlier reading that
+took the mean from the other side, this moves 36 to 37 ps of every output's setup figures at SS and 20 to 21 ps of
+its hold figures at FF from the outside to the inside, and the third round's output budgets move with them. Only
+then does a partition's own timing see the four rows above: on the built partitions of run ``rel-4`` against the
+third round it reads ``busy`` at -20.8 ps (lane) and -36.4 ps (fair-share) at SS, and ``verdict`` at -11.5 ps and
+``fs_rsp_*`` at -6.5 ps at FF, so that their rebuild repairs them.
 
 Power grid and routing
 ----------------------

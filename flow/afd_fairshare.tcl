@@ -74,15 +74,23 @@ set scan_avoid_last {*sync_meta*}
 set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# The tree's buffers and the clock gates that synthesis adds are SLVT, as in the lane. With LVT this partition's
+# sinks spread over 42.3 ps alone at SS against its 40 ps share, and its latest sink ended 63.3 ps after the SLVT
+# lane's flat against the clock check's 25 ps (runs fairshare-9 and top-9). The gates that the RTL instantiates keep
+# their own flavour.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_vt SL
 set clock_wire_layer M5
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 8
-# The lane's tree reaches its median sink in 291 ps at SS on placement estimates (run lane-cts-5), and the
-# partitions' trees must lie within 25 ps of each other.
-set clock_insertion_target 290
+# The partitions' latest sinks must lie within 25 ps of each other flat. The SLVT lane's latest sink is 199.4 ps
+# from its pin flat (run top-9). This partition's latest sink came out 8.5 ps after its median at the clock-tree
+# stage (254.2 ps to 262.7 ps flat, runs fairshare-9 and top-9), and its LVT tree's own median was 228.6 ps, which
+# SLVT should bring near 190 ps. The root is padded only where the median falls below 182 ps (the target less the
+# tolerance), which keeps an unexpectedly short tree from launching the boundary registers early.
+set clock_insertion_target 190
 set clock_repair_tns_percent 100
 # Hold inside a partition came out 4 to 6 ps worse in flat timing than alone.
 set hold_margin 8

@@ -45,10 +45,18 @@ set scan_strip_width 4.0
 set scan_avoid_last {*sync_meta*}
 set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# The tree's buffers and the clock gates that synthesis adds are SLVT: with LVT the latest sink was 256.9 ps from
+# the pin flat against the plan's 250 ps (run rel-4c), and SLVT takes 43.7 ps off it (run lane-cts-8). The gates
+# that the RTL instantiates keep their own flavour.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_vt SL
 set clock_wire_layer M5
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+# The macro gates are balanced like every other gate. Left early on purpose, bank 3's gates spread the lane's sinks
+# over 51.0 ps against the plan's 40 ps (run rel-4c); delayed by one buffer the spread is 25.7 ps with setup
+# +36.3 ps (run lane-tree-8).
+set clock_balance_macro_gates 1
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 8
 # A leaf buffer whose farthest sink pin lies beyond this is moved to its sinks.

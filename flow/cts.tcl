@@ -2,6 +2,20 @@
 
 source flow/kit.tcl
 read_db $out/4_place.odb
+# A level may set the flavour of the clock gates that synthesis adds (named ICG, in the kit's LVT); the gates that
+# the RTL instantiates are of another flavour and keep it.
+if {[info exists clock_gate_vt]} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(ICGx[0-9a-z]+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+      set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$clock_gate_vt]
+      if {$master eq "NULL"} { error "cts: no master ${base}_ASAP7_75t_$clock_gate_vt" }
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "cts: $swapped clock gates to flavour $clock_gate_vt"
+}
 read_constraints constraints/$top.func.sdc
 source $platform/setRC.tcl
 set_dont_use $repair_dont_use
@@ -211,13 +225,16 @@ for {set pass 0} {$pass < 5} {incr pass} {
 }
 
 # Delay the gates whose sinks arrive early
-# Macro gates are left early, because the read data starts the longest paths and the macro inputs need hold.
+# Macro gates are left early, because the read data starts the longest paths and the macro inputs need hold, unless
+# the level balances them too (clock_balance_macro_gates).
+if {![info exists clock_balance_macro_gates]} { set clock_balance_macro_gates 0 }
 for {set pass 0} {$pass < 4} {incr pass} {
   set groups [clock_groups $sink_pins]
   set median [median_arrival $groups]
   set padded 0
   dict for {gate members} $groups {
-    if {$gate eq "ungated" || [get_full_name [lindex $members 0 0]] in $macro_clock_pins} continue
+    if {$gate eq "ungated"} continue
+    if {!$clock_balance_macro_gates && [get_full_name [lindex $members 0 0]] in $macro_clock_pins} continue
     if {[mean $members] > $median - 2 * $clock_balance_tolerance} continue
     set box [[$block findInst $gate] getBBox]
     set clock_pin [clock_input $gate]

@@ -57,9 +57,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 # 10% of the SDC's limit takes the next larger clock buffer. This follows the repairs, because a repair after a swap
 # on the global routes stops with EST-0104, and the incremental route then legalizes the buffers.
 set clock_slew_limit 120.0
-set clock_load_buffer BUFx8_ASAP7_75t_L
-set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_upsize {}
+foreach vt {L R SL} {
+  lappend clock_upsize BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt \
+    BUFx12f_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt BUFx24_ASAP7_75t_$vt
+}
 # A driver is upsized again while its net stays near the limit and a larger buffer is left. On the 132.948 um
 # floorplan one gated tree's root, with 16 loads over 26 um, stayed at 133 ps at SS as BUFx16f (run lane-grt-5).
 proc worst_load_slew {driver} {
@@ -89,22 +91,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
     set load_cell [get_cells -of_objects $load]
     set load_master [get_property $load_cell ref_name]
-    if {$load_master ni {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}} continue
-    replace_cell $load_cell [lindex [get_lib_cells */$clock_load_buffer] 0]
+    if {![regexp {^BUFx(12f|16f|24)_ASAP7_75t_(L|R|SL)$} $load_master -> size vt]} continue
+    replace_cell $load_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_$vt] 0]
     set load_output [get_pins -of_objects $load_cell -filter "direction == output"]
     if {[worst_load_slew $load_output] >= 0.9 * $clock_slew_limit} {
       replace_cell $load_cell [lindex [get_lib_cells */$load_master] 0]
       continue
     }
-    puts [format "grt: %s from %s to %s" [get_full_name $load_cell] $load_master $clock_load_buffer]
+    puts [format "grt: %s from %s to %s" [get_full_name $load_cell] $load_master BUFx8_ASAP7_75t_$vt]
     incr upsized
   }
   puts [format "grt: %s net at %.1f ps after its loads" [$inst getName] [worst_load_slew $driver]]
 }
 
 # Upsize clock gates in the same way, since a small gated group's net hangs from its gate directly
-set gate_upsize {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
-  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set gate_upsize {}
+foreach vt {L R SL} {
+  lappend gate_upsize ICGx1_ASAP7_75t_$vt ICGx2_ASAP7_75t_$vt ICGx2_ASAP7_75t_$vt ICGx3_ASAP7_75t_$vt \
+    ICGx3_ASAP7_75t_$vt ICGx4_ASAP7_75t_$vt
+}
 foreach driver [get_pins -quiet */GCLK] {
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]

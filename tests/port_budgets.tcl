@@ -409,7 +409,9 @@ dict for {instance partition} $instances {
   set reference {}
   foreach direction {input output} {
     set pin_side [expr {($budget_check eq "setup") == ($direction eq "input") ? "min" : "max"}]
-    set mean_side [expr {$pin_side eq "min" ? "max" : "min"}]
+    # The partitions' constraints read an output's reference (at_mean_arrival) at the reference registers' late
+    # arrival in setup and their early arrival in hold, the side of the pin; an input's on the other side.
+    set mean_side [expr {$direction eq "output" ? $pin_side : ($pin_side eq "min" ? "max" : "min")}]
     set own [dict get $latencies "$instance $mean_side"]
     set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own] - [dict get $clock_pins $instance $mean_side]}]
     dict set reference $direction [expr {[dict get $clock_pins $instance $pin_side] + $mean}]
