@@ -8,6 +8,9 @@ FLOW_THREADS := 4
 # up to global route and 11 from detailed route on. A count given on make's command line overrides them all.
 build/afd_lane/%: FLOW_THREADS := 7
 build/afd_fairshare/%: FLOW_THREADS := 8
+# The fair-share partition's slew repair, which routes the partition again where it adds a buffer, runs once the lane
+# has finished its stages (the lane routes in about 55 minutes, this partition in about 80), so it takes 12 threads.
+build/afd_fairshare/7_eco.odb: FLOW_THREADS := 12
 build/jabiru_afd/%: FLOW_THREADS := 8
 FLOW_KIT_LIB := build/kit_lib
 FLOW_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -1,7 +1,7 @@
 # Partition finish
 
 source flow/kit.tcl
-read_db $out/7_route.odb
+read_db $out/7_eco.odb
 report_cell_classes $out/reports/fill_cells.txt
 
 # Fill the rows

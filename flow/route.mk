@@ -21,7 +21,18 @@ build/$(1)/7_route.odb: build/$(1)/7_route.stamp
 	@echo "flow: detailed route of $(1)"
 	$$(call FLOW_ENV,$(1)) $$(call FLOW_TIME,$(1) detailed route) $$(FLOW_OPENROAD) -log build/$(1)/logs/7_route.log flow/route.tcl
 
-build/$(1)/8_final.stamp: build/$(1)/7_route.odb flow/finish.tcl flow/eco_vt.tcl flow/kit.tcl \
+# Split the slew misses that the flavour repair cannot take, and route again; extraction runs in a session of its own
+build/$(1)/7_eco.stamp: build/$(1)/7_route.odb flow/part_eco.tcl flow/kit.tcl constraints/$(1).func.sdc FORCE
+	$$(call flow_stamp,$(1),Detailed route)
+
+build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
+	@echo "flow: slew repair of $(1)"
+	$$(call FLOW_ENV,$(1)) ECO_PASS=extract $$(call FLOW_TIME,$(1) extraction for slew repair) $$(FLOW_OPENROAD) \
+		-log build/$(1)/logs/7_eco_extract.log flow/part_eco.tcl
+	$$(call FLOW_ENV,$(1)) ECO_PASS=repair $$(call FLOW_TIME,$(1) slew repair) $$(FLOW_OPENROAD) \
+		-log build/$(1)/logs/7_eco.log flow/part_eco.tcl
+
+build/$(1)/8_final.stamp: build/$(1)/7_eco.odb flow/finish.tcl flow/eco_vt.tcl flow/kit.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call flow_stamp,$(1),Finish)
 
