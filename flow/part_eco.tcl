@@ -86,13 +86,16 @@ dict for {net_name limit} $nets {
     puts "part_eco: $net_name is driven by $driver_master, whose SLVT twin the flavour repair takes"
     continue
   }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
   set far {}
+  set worst 0.0
   set x 0.0
   set y 0.0
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+  foreach load $loads {
     set slew [pin_slew $load]
     if {$slew < $eco_far_share * $limit} continue
     lappend far $load
+    set worst [expr {max($worst, $slew)}]
     set box [[sta::sta_to_db_pin $load] getBBox]
     set x [expr {$x + double([$box xCenter]) / $dbu}]
     set y [expr {$y + double([$box yCenter]) / $dbu}]
@@ -103,8 +106,9 @@ dict for {net_name limit} $nets {
     -location [list [expr {$x / $count}] [expr {$y / $count}]] \
     -buffer_name eco_slew_$suffix -net_name eco_slew_net_$suffix]
   lappend added [get_full_name $buffer]
-  puts [format "part_eco: %s (%s) split, %d of its loads from %.1f ps to %s" $net_name $driver_master $count \
-    [pin_slew [lindex $far 0]] [get_full_name $buffer]]
+  puts [format "part_eco: %s (%s, %d loads) split, its %d loads over %.0f%% of the limit (up to %.1f ps) to %s" \
+    $net_name $driver_master [llength $loads] $count \
+    [expr {100 * $eco_far_share}] $worst [get_full_name $buffer]]
 }
 
 # Keep the routed layout where nothing was added
