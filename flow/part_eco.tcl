@@ -112,7 +112,7 @@ dict for {net_name limit} $nets {
 }
 
 # Keep the routed layout where nothing was added
-# The router takes every net again, which costs as long as the first detailed route.
+# A split routes the whole partition again, which costs as long as the first detailed route.
 if {[llength $added] == 0} {
   set stream [open $out/reports/eco.txt w]
   puts $stream "buffers_added 0"
@@ -189,6 +189,18 @@ dict for {name net} $touched {
   }
 }
 puts "part_eco: [dict size $touched] nets cleared and guided"
+
+# Clear every other net's wires too
+# The router takes every net again in any case. With the routed wires left in, its track assignment on the
+# fair-share partition held 21 GB and had not finished after 20 minutes (against 21 s in the first route), so it
+# starts from the global-route guides alone, as the first route did.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "part_eco: $cleared more nets cleared"
 
 # Route again
 set_routing_layers -signal $signal_layers -clock $clock_layers
