@@ -6,18 +6,44 @@
 # under the limit, and sign-off failed on its 9 pins. This stage splits each such net: a buffer placed among the
 # loads over the limit drives them, and the touched nets are routed again.
 #
-# Two sessions, as in the top's post-route repair: the extract pass extracts the routed layout and writes nothing
-# else, since extraction drops the router's patches from the session's database; the repair pass times on that
-# extraction.
+# Three sessions. As in the top's post-route repair, the extract pass extracts the routed layout and writes nothing
+# else, since extraction drops the router's patches from the session's database, and the repair pass times on that
+# extraction. The route pass routes in a session without timing: routed in the repair pass's session, the router's
+# step after its guide query held 21 GB and had not finished after 20 minutes (21 s in the first route).
 
 source flow/kit.tcl
 set pass $::env(ECO_PASS)
-if {$pass ni {extract repair}} {
-  error "part_eco: ECO_PASS is $pass, not extract or repair"
+if {$pass ni {extract repair route}} {
+  error "part_eco: ECO_PASS is $pass, not extract, repair or route"
 }
-read_db $out/7_route.odb
+if {$pass eq "route" && ![file exists $out/7_eco_placed.odb]} {
+  file copy -force $out/7_route.odb $out/7_eco.odb
+  file mtime $out/7_eco.odb [clock seconds]
+  exit
+}
+read_db $out/[expr {$pass eq "route" ? "7_eco_placed.odb" : "7_route.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+if {$pass eq "route"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -droute_end_iter $route_iterations -output_drc $out/reports/eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antenna_nets [check_antennas -report_file $out/reports/eco_antennas.txt]
+  global_connect
+  check_supplies
+  set stream [open $out/reports/eco.txt a]
+  puts $stream "drc_violations $violations"
+  puts $stream "antenna_nets $antenna_nets"
+  close $stream
+  puts [exec cat $out/reports/eco.txt]
+  report_design_area
+  if {$violations > 0 || $antenna_nets > 0} {
+    write_db $out/7_eco_failed.odb
+    error "part_eco: $violations DRC violations and $antenna_nets antenna nets remain, see $out/reports/eco_drc.rpt"
+  }
+  write_db $out/7_eco.odb
+  exit
+}
 source $platform/setRC.tcl
 if {$pass eq "extract"} {
   define_process_corner -ext_model_index 0 X
@@ -121,8 +147,7 @@ if {[llength $added] == 0} {
   puts $stream "antenna_nets 0"
   close $stream
   puts "part_eco: no slew miss to split, so the layout is kept as routed"
-  file copy -force $out/7_route.odb $out/7_eco.odb
-  file mtime $out/7_eco.odb [clock seconds]
+  file delete -force $out/7_eco_placed.odb
   exit
 }
 
@@ -191,9 +216,8 @@ dict for {name net} $touched {
 puts "part_eco: [dict size $touched] nets cleared and guided"
 
 # Clear every other net's wires too
-# The router takes every net again in any case. With the routed wires left in, its track assignment on the
-# fair-share partition held 21 GB and had not finished after 20 minutes (against 21 s in the first route), so it
-# starts from the global-route guides alone, as the first route did.
+# The router takes every net again in any case, so it starts from the global-route guides alone, as the first route
+# did.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -202,28 +226,12 @@ foreach net [$block getNets] {
 }
 puts "part_eco: $cleared more nets cleared"
 
-# Route again
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -droute_end_iter $route_iterations -output_drc $out/reports/eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file $out/reports/eco_antennas.txt]
-global_connect
-check_supplies
-
-# Report
+# Report, and write the placed layout for the route pass
 set stream [open $out/reports/eco.txt w]
 puts $stream "buffers_added [llength $added]"
 puts $stream "nets_touched [dict size $touched]"
-puts $stream "drc_violations $violations"
-puts $stream "antenna_nets $antenna_nets"
 foreach name $added {
   puts $stream "cell $name [[[$block findInst $name] getMaster] getName]"
 }
 close $stream
-puts [exec cat $out/reports/eco.txt]
-report_design_area
-if {$violations > 0 || $antenna_nets > 0} {
-  write_db $out/7_eco_failed.odb
-  error "part_eco: $violations DRC violations and $antenna_nets antenna nets remain, see $out/reports/eco_drc.rpt"
-}
-write_db $out/7_eco.odb
+write_db $out/7_eco_placed.odb

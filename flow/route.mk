@@ -31,6 +31,8 @@ build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
 		-log build/$(1)/logs/7_eco_extract.log flow/part_eco.tcl
 	$$(call FLOW_ENV,$(1)) ECO_PASS=repair $$(call FLOW_TIME,$(1) slew repair) $$(FLOW_OPENROAD) \
 		-log build/$(1)/logs/7_eco.log flow/part_eco.tcl
+	$$(call FLOW_ENV,$(1)) ECO_PASS=route $$(call FLOW_TIME,$(1) route after slew repair) $$(FLOW_OPENROAD) \
+		-log build/$(1)/logs/7_eco_route.log flow/part_eco.tcl
 
 build/$(1)/8_final.stamp: build/$(1)/7_eco.odb flow/finish.tcl flow/eco_vt.tcl flow/kit.tcl \
 		constraints/$(1).func.sdc FORCE
