@@ -419,7 +419,10 @@ Clock tree
 
 The clock enters at the middle of the south edge. The root gates drive M7 trunks up the middle of the die to each
 partition's clock pin. Each partition builds its own tree from its pin, and the top balances its trunks and its own
-sinks to the same total insertion delay.
+sinks to the same total insertion delay. Both partitions build their trees from SLVT buffers, and the clock gates
+that synthesis adds are SLVT too (the gates that the RTL instantiates stay RVT): with LVT cells the lane's tree was
+256.6 ps from its pin, flat (run ``rel-6b``), and with SLVT it is 199.5 ps, with the fair-share partition's 178.2 ps
+(run ``rel-7``). The lane's macro clock gates are balanced like every other gate.
 
 .. list-table::
    :header-rows: 1
@@ -1019,6 +1022,43 @@ its hold figures at FF from the outside to the inside, and the third round's out
 then does a partition's own timing see the four rows above: on the built partitions of run ``rel-4`` against the
 third round it reads ``busy`` at -20.8 ps (lane) and -36.4 ps (fair-share) at SS, and ``verdict`` at -11.5 ps and
 ``fs_rsp_*`` at -6.5 ps at FF, so that their rebuild repairs them.
+
+The partitions built with the third round and their top (run ``rel-7``, ``make signoff`` from an empty build at
+commit 834d48f) break 4 rows of the flat check, all on the top's side, against 23 on the candidate's layouts (run
+``rel-6b``). The tables of every interface of both partitions, with both sides measured, are in
+``runs/port_budgets_rel7.txt``.
+
+.. list-table:: Rows broken on the layouts of run ``rel-7``, inside / outside (ps)
+   :header-rows: 1
+
+   * - Partition
+     - Pins
+     - Check
+     - Budget
+     - Measured
+     - Slack
+   * - Fair-share
+     - ``fs_rsp_*``
+     - setup, func
+     - 449.8 / 383.2
+     - 224.7 / 426.8
+     - -43.6, outside, ``fs_rsp_valid[0]``
+   * - Lane
+     - ``busy``
+     - setup, func
+     - 424.8 / 408.2
+     - 398.6 / 431.8
+     - -23.6, outside, ``u_lane1``
+   * - Lane
+     - ``desc_*``
+     - hold, func and shift
+     - -11 / -11
+     - -27.2 / -14.6
+     - -3.6, outside, ``u_lane2/desc_data[63]``
+
+The ``busy`` and ``fs_rsp_*`` rows are met inside, and the partitions' own timing meets them; the top's side takes
+more than its share. The ``desc_*`` row is the led descriptor station (Clock tree). Flat timing meets setup and
+hold on every one of these paths. These rows are listed as open; no fourth round is made.
 
 Power grid and routing
 ----------------------

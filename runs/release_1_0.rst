@@ -449,3 +449,115 @@ partitions' rows from ``rel-6``, the top's from ``rel-6b``) are regenerated from
 Commit 3559684 is named the release 1.0 candidate, not signed off: the top is SIGNOFF OPEN on the ``tool:`` row,
 and the candidate was not made by one uninterrupted ``make signoff``, since the top needed two fixes after
 ``rel-6``'s first phase. No level was run with ``--release``.
+
+The seventh rebuild, ``rel-7``
+------------------------------
+
+Run ``rel-7`` is ``make signoff`` on a fresh clone of commit 834d48f with an empty ``build/``, started at 02:47:35
+UTC and not restarted; make ended at 06:20:46 (3 h 33 min) with exit status 2. Commit 834d48f carries the
+partitions' next rebuild from the trial branch ``partitions-2`` (``ninth_pass.rst``): the lane's SLVT tree with its
+macro gates balanced, the third setting of the port budgets with the check reading an output's reference from the
+same side as the partitions' constraints, and, new here, the fair-share partition's tree in SLVT too (buffers, root
+and the clock gates that synthesis adds), with its root padded only below 182 ps. It is the first clean rebuild in
+which every level reached its sign-off and every own check ran with no manual step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Main figures
+   * - ``afd_lane``
+     - SIGNOFF PASS, 27 checks; recorded
+     - setup +25.0 ps at SS, hold +5.3 ps at FF, 0 DRC, IR drop 0.18%, 14.04 mW; clock-tree stage median 239.0 ps
+       (17 gates delayed), as in the trial ``lane-9``
+   * - ``afd_fairshare``
+     - SIGNOFF FAIL: 25 checks pass, the electrical check fails on slew
+     - setup +0.2 ps at SS, hold +5.0 ps at FF, 0 DRC, 1.88 mW; clock-tree stage median 208.1 ps with SLVT, no
+       padding (228.6 ps with LVT in ``fairshare-9``); global route +4.1 ps and +8.0 ps, overflow 0; detailed route
+       0 violations in 4,884 s. Slew: 8 pins over 120 ps at SS and TT, 9 at FF, every one a load of one net
+       (``net24912``, a BUFx10 SLVT at x 101.6 um driving 18 loads 7 to 22 um east), worst ``place24911/A`` at
+       135.9 ps at SS and 143.7 ps at FF. Global route had read the net under the limit; the flow's own extraction
+       after the route read the same 143.7 ps, and the flavour repair could not take it, since the driver is SLVT
+       already
+   * - ``jabiru_afd``
+     - SIGNOFF FAIL: 27 checks pass; the levels check fails on the fair-share partition, and the general mutant draw
+       stays open on its ``tool:`` row (25 of 30)
+     - setup +22.0 ps at SS, hold +2.0 ps at FF against the partitions' views; final global-route round overflow 18;
+       detailed route 0 violations in 3 iterations (1,661 s); post-route repair 311 cells slowed in place, none
+       added; DRC (0), LVS and IR drop (1.05%, 7.34 mV) pass; 83,095 um of wire, 62.9 mW, 912.6 um² of cells
+   * - own checks
+     - pass: flat timing's slack items in both modes, the clock checks, clock slew, hold buffers, SLVT share, scan
+       shift, reset simulation, outline and channels; fail: the top's utilization, the port budgets, and the idle
+       power check, which did not build (below)
+     - flat: func setup +6.8 ps at SS, hold +24.2 ps at SS and +3.7 ps at FF, the same hold in shift; hold buffers
+       top 8.74% (789 cells, 79.7 of 912.6 um²), chip 3.33%; SLVT chip 21.0% of cells; 7 chains, 10,378 scan flops;
+       top utilization 12.3%; 4 port-budget rows broken, all on the top's side (``port_budgets_rel7.txt``)
+
+The flat clock report of the hand-off (``build/jabiru_afd/clock/func_CORNER/clock_tree.rpt``) meets every clock
+limit for the first time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - each lane's latest sink from its pin (limit 250 ps)
+     - 199.4 to 199.5 ps
+     - 131.0 to 131.1 ps
+   * - each lane's sinks, first to last (share 40 ps)
+     - 169.7 to 199.5 ps, 29.8 ps
+     - 106.8 to 131.0 ps, 24.2 ps
+   * - the fair-share partition's latest sink (within 25 ps of the lanes')
+     - 178.2 ps, 21.3 ps before the lanes'
+     - 117.5 ps, 13.5 ps before
+   * - the fair-share partition's sinks, first to last (share 40 ps)
+     - 151.0 to 178.2 ps, 27.2 ps
+     - 96.6 to 117.5 ps, 20.9 ps
+   * - the top's own 940 sinks, first to last (share 30 ps)
+     - 454.3 to 514.2 ps, 59.9 ps
+     - 267.6 to 312.6 ps, 45.0 ps
+   * - flat insertion and skew over 10,328 sinks (595 and 100 ps)
+     - 524.8 ps, 70.4 ps
+     - 316.4 ps, 48.8 ps
+   * - worst clock slew, flat (120 ps)
+     - 67.7 ps (top), 55.0 ps (lanes), 30.8 ps (fair-share)
+     - -
+
+The top's own sinks still spread over twice their 30 ps share, of which up to 40 ps is the descriptor station's
+lead by design (the specification, Clock tree).
+
+The port-budget check breaks 4 rows, every one on the top's side: the fair-share partition's ``fs_rsp_*`` setup
+(outside 426.8 ps against 383.2, at ``fs_rsp_valid[0]``), the lanes' ``busy`` setup (outside 431.8 ps against
+408.2, ``u_lane1``), and the lanes' ``desc_*`` hold in both modes (outside -14.6 ps against -11.0, at
+``u_lane2/desc_data[63]``, the led descriptor station). ``rel-6b`` broke 23 rows and the trial ``top-9`` 5.
+
+The idle-power check did not build on these netlists: its clock-gate models named only the LVT and RVT gates, and
+the partitions' trees now use ``ICGx1_ASAP7_75t_SL``. The check failed, as it must on a cell it cannot model. Commit
+70549e1 adds the SLVT model. Run again outside make on ``rel-7``'s final netlists with ``tests/power_activity.sh`` and
+``tests/power_ratio.tcl`` (the commands of ``make own-power``), it passes: 5.358 mW idle against 52.482 mW under full
+load at TT (10.2%, limit 15%), with 99.26% of the loaded drivers annotated from the simulation in each window.
+
+Slew repair on the routed partition, ``rel-7b``
+-----------------------------------------------
+
+The flow had no stage that could take ``rel-7``'s slew miss: the finish's flavour repair swaps a driver for its
+SLVT twin, and this driver was SLVT already. Commits 9dc5e21 to f743d03 add a stage between the detailed route and
+the finish, ``flow/part_eco.tcl`` (made by ``flow/route.mk``), for both partitions:
+
+- an extract pass extracts the routed layout in a session of its own, as the top's post-route repair does;
+- a repair pass times on that extraction at SS and FF and splits each net whose loads miss the slew limit and whose
+  driver is an SLVT logic cell: a BUFx6f SLVT buffer, placed at the centre of the loads over 90% of the limit and
+  legalized with every other cell locked, takes those loads; where no net is split the routed layout is kept;
+- a route pass, in a session without timing, routes the partition again from its global-route guides, with a box
+  added around the new buffer and its loads. Routed in the repair pass's session, with or without the old wires,
+  the router's step after its guide query held 21 GB and had not finished after 20 minutes, against 21 s in the
+  first route, so routing has its own session. The fair-share partition's route pass runs at 12 threads, since the
+  lane has finished its stages by then.
+
+Run ``rel-7b`` is a copy of ``rel-7``'s partitions (``build/afd_lane``, ``build/afd_fairshare``) in a clone at
+f743d03. On the lane the stage found no slew miss and kept the routed layout, and the lane's finish wrote the same
+netlist as ``rel-7`` (identical ``8_final.v``). On the fair-share partition the repair pass split ``net24912``: its
+11 loads over 108 ps (up to 143.7 ps) went to the new buffer ``eco_slew_027254``, which the legalizer moved by
+0.6 um.

@@ -1597,3 +1597,53 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 0
      - -
      - ``ninth_pass.rst``
+   * - ``rel-7`` (lane)
+     - 834d48f
+     - ``afd_lane``
+     - make signoff from an empty build, uninterrupted: the SLVT lane tree with balanced macro gates and the third
+       port budgets; SIGNOFF PASS, 27 checks; flat at the top its latest sink is 199.5 ps and its spread 29.8 ps
+     - +25.0
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 2,481
+     - ``release_1_0.rst``
+   * - ``rel-7`` (fair-share)
+     - 834d48f
+     - ``afd_fairshare``
+     - the same run: the SLVT fair-share tree, median 208.1 ps at its clock-tree stage with no padding; SIGNOFF
+       FAIL on slew alone, 9 pins of one net up to 143.7 ps at FF whose driver is SLVT already; flat at the top its
+       latest sink is 178.2 ps, 21.3 ps before the lanes', and its spread 27.2 ps
+     - +0.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 5,744
+     - ``release_1_0.rst``
+   * - ``rel-7`` (top)
+     - 834d48f
+     - ``jabiru_afd``
+     - the same run: routed clean in 3 iterations, 311 cells slowed in place after the route; SIGNOFF FAIL on the
+       levels check (the fair-share partition) with the mutant draw open on its ``tool:`` row, 27 checks pass; flat
+       timing met in both modes, every clock check passes, 4 port-budget rows broken on the top's side
+     - +22.0
+     - 0
+     - +2.0
+     - 18
+     - 0
+     - 913
+     - ``release_1_0.rst``
+   * - ``rel-7b``
+     - f743d03
+     - ``afd_fairshare``, ``afd_lane``
+     - the partitions' new slew-repair stage on a copy of ``rel-7``'s partitions: the lane kept as routed (the same
+       final netlist); the fair-share partition's ``net24912`` split by one buffer and the partition routed again
+     - see ``release_1_0.rst``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_0.rst``

@@ -28,30 +28,29 @@ The routed fair-share partition of run `fairshare-route-3` (commit ce6f584), fil
 The routed top of run `rel-6b` (commit 3559684, the top rebuilt on `rel-6`'s partitions, drawn by `flow/image.py`
 as `make route-picture` does), with the partitions as their abstracts under the M7 to M9 supply grid.
 
-**Status: release 1.0 candidate at commit 3559684, not signed off.** `NUM_CLASSES` is 5 and the die is
-140.40 x 280.80 um (39,424 um², against the outline's goal of 39,500). Every level is routed to GDS with no DRC
-violation, and the top's GDS holds the partitions' layouts. The sixth rebuild, `rel-6`, ran `make signoff` from an
-empty `build/` at d779f90 with no restart: both partitions end SIGNOFF PASS again, as in `rel-1` to `rel-5`, but the
-top's detailed route kept one M3 spacing violation for 50 iterations, under a seven-cut VSS via stack in the west
-column, and stopped the top's stages (`runs/release_1_0.rst`). With those stacks built two cuts a row (2ddd54d)
-the top was rebuilt from its power grid on `rel-6`'s partitions (`rel-6b`) and routed clean in 6 iterations. Its
-first sign-off failed hold at FF by 2.3 ps on 33 descriptor inputs, which the post-route repair had read at
-+3.1 ps; with that repair's margin raised to 9 ps (3559684) it swapped 169 cells for slower twins and the top passes
-28 checks of sign-off, among them every slack and electrical item in both modes at SS, TT and FF, the clocks check,
-DRC, LVS and IR drop, and stands SIGNOFF OPEN only on the general mutant draw (25 of 30 against 26), whose pending
-row gives a `tool:` reason. Flat timing across the hierarchy meets setup and hold in both modes at SS and FF. Its
-thinnest margins are hold +3.2 ps at FF against the partitions' views and setup +10.0 ps flat. Every open item stands
-in `signoff/pending` with its figure: the mutant draw, the top's utilization, the lane's tree and split, the port
-budgets, the fair-share partition's placed utilization, the reset simulation's RTL form and the top's detailed route,
-which has failed a clean rebuild three times (`rel-3`, `rel-5`, `rel-6`), each time on a different single cause.
+**Status: release 1.0 candidate at commit 3559684, not signed off; the head's flow was last rebuilt as `rel-7`.**
+`NUM_CLASSES` is 5 and the die is 140.40 x 280.80 um (39,424 um², against the outline's goal of 39,500). Every
+level is routed to GDS with no DRC violation, and the top's GDS holds the partitions' layouts.
 
-The candidate was therefore not made by one uninterrupted `make signoff`: its partitions are `rel-6`'s, and its top
-was made by make's second phase twice more, after each of the two fixes. No level was run with `--release`, since
-the top has an open item. The earlier candidates were fda0a74 (`rel-4` and `rel-4c`) and the rebuilds `rel-1` to
-`rel-5` (`runs/release_1_0.rst`). The partitions' next rebuild, with an SLVT lane tree and the third setting of the
-port budgets, is built as a trial on the branch `partitions-2` (`runs/ninth_pass.rst`): both partitions sign off,
-and the lane meets its 250 ps and 40 ps, but the fair-share tree then ends 63.3 ps after the lanes' against 25 ps and
-spreads 42.3 ps, so the branch is not merged.
+The seventh rebuild, `rel-7`, ran `make signoff` from an empty `build/` at 834d48f with no restart and no manual
+step, and for the first time reached every level's sign-off and every own check (`runs/release_1_0.rst`). It builds
+both partitions' clock trees in SLVT with the lane's macro gates balanced, and the third setting of the port budgets.
+The lane signs off (SIGNOFF PASS, 27 checks), and every clock limit is met flat: each lane's tree is 199.5 ps from
+its pin and spreads 29.8 ps, the fair-share tree ends 21.3 ps before the lanes' and spreads 27.2 ps, and flat
+insertion and skew are 524.8 and 70.4 ps at SS. Flat timing meets setup and hold in both modes at SS and FF, and
+the port-budget check breaks 4 rows, against 23 on the candidate. But the fair-share partition fails sign-off on
+slew: one net, whose driver is SLVT already, came out of the detailed route at 143.7 ps at FF against 120 ps, and
+the finish's flavour repair cannot take such a net. The top therefore fails sign-off's levels check, with every
+other check passing except the mutant draw, which stays open on its `tool:` row (25 of 30 against 26).
+
+The head adds a slew-repair stage between each partition's detailed route and its finish (`flow/part_eco.tcl`):
+it splits such a net with one buffer among its far loads and routes the partition again. It is being tried on a copy
+of `rel-7`'s partitions (`rel-7b`), whose figures `runs/release_1_0.rst` gives. The candidate stays 3559684
+(`rel-6` partitions, SIGNOFF PASS; `rel-6b` top, SIGNOFF OPEN on the `tool:` row only), which has the LVT lane tree
+(256.6 ps against 250) and 23 broken budget rows, and was not made by one uninterrupted `make signoff`. No level was
+run with `--release`. Every open item stands in `signoff/pending` with its figure: the mutant draw, the top's
+utilization, the top's own sinks' share of the skew, the port budgets, the fair-share partition's placed
+utilization and the reset simulation's RTL form.
 
 ## Targets and measured results
 
@@ -69,7 +68,7 @@ budgets) in `runs/eighth_pass.rst`, and their trial build on the branch `partiti
 | Descriptor to verdict | at most 14 cycles | 10 cycles | specification, every bench run | closed |
 | Fair-share visibility | at most 10 cycles | 10 cycles | `+case=isolated` | closed |
 | Coverage of lines and branches, top | 90% | pass | 3559684, `rel-6b`; fda0a74, `rel-4c` (lines 100%, branches 99.2%) | closed |
-| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d in `top-signoff-10`, `mutants-9`, `rel-4c`, `mutants-10` and `rel-6b` | 3559684, `rel-6b`; 0438115, `mutants-10` (`runs/mutants.rst`) | open |
+| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d in `top-signoff-10`, `mutants-9`, `rel-4c`, `mutants-10`, `rel-6b` and `rel-7` | 834d48f, `rel-7`; 3559684, `rel-6b` (`runs/mutants.rst`) | open |
 | Mutants, control logic, top | 14 of 20 | 20 of 20 | 3559684, `rel-6b` | closed |
 | Mutants, partitions' own draws | 26 of 30 | lane pass; fair-share pass | d779f90, `rel-6`; `rel-4` | closed |
 | Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | 0e9280a, `ci-17` (`runs/ci.rst`) | closed |
@@ -81,29 +80,29 @@ budgets) in `runs/eighth_pass.rst`, and their trial build on the branch `partiti
 | Outline | twice as tall as wide | 140.40 x 280.80 um | `top-place-5`, `own-checks-4` | closed |
 | Channels between partitions | at least 3.24 um, at most 12 um | 3.27 to 3.30 um | `own-checks-4` | closed |
 | Placed utilization, floorplan check | at most 70% | lane 53.2%; fair-share 70.4% | `make check-floorplan-all` on `lane-place-6`, `fairshare-place-7` | open |
-| SLVT share | at most 35% of cells | lane 19.7%, fair-share 21.9%, top 7.1%, chip 20.0%, final layouts | 3559684, `rel-6b` | closed |
-| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 4.09%, fair-share 1.62%, chip 3.51%, counting every delay cell that the flow adds for hold | 3559684, `rel-6b` (`runs/release_1_0.rst`) | closed |
-| Hold buffers, top | under 10% of standard-cell area | 9.10% (842 cells, 83.6 of 918.4 um²), with the descriptor station's clock led inside the clock check's window; the post-route hold repair swaps cells in place and adds none; 13.08% before the lead on the corrected count (`rel-2`) | 3559684, `rel-6b` (`runs/sixth_pass.rst`, `runs/release_1_0.rst`) | closed |
-| Lane tree, pin to sinks | at most 250 ps | 256.6 ps at SS, flat; the trial tree with SLVT clock cells on the branch `partitions-2` gives 199.4 ps flat (`top-9`), not merged since the fair-share tree then ends 63.3 ps after it | 3559684, `rel-6b` (`runs/clock_report.txt`); trial `top-9` (`runs/ninth_pass.rst`) | open |
-| Fair-share tree | within 25 ps of the lane's | 280.0 ps against 256.6 at SS (23.4 ps), 173.8 against 154.2 at FF | `rel-6b` | closed |
-| Flat insertion and skew | at most 595 ps and 100 ps | 526.2 ps and 73.7 ps at SS, 316.7 ps and 50.5 ps at FF, over 10,328 sinks, the descriptor station's lead included | `rel-6b` | closed |
-| Skew inside a partition, top's own | 40 ps, 30 ps | lane 50.8 ps at SS and 34.5 ps at FF (the macro write clocks early on purpose), fair-share 36.0 and 23.9 ps, top 69.8 and 50.5 ps, flat, of which up to 40 ps is the descriptor station's lead by design (`doc/specification.rst`, Clock tree); the lane's share is missed; the trial tree with the bank 3 gates balanced spreads 29.8 ps flat (`top-9`), but the trial fair-share tree 42.3 ps, so it is not merged | `rel-6b`; trial `top-9` | open |
-| Clock slew where the SDC limits it | 120 ps | at most 84.8 ps (top), 63.0 ps (lanes), 47.6 ps (fair-share), flat at SS | `rel-6b` | closed |
-| Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +39.6 ps at SS, hold +6.4 ps at FF | d779f90, `rel-6` | closed |
-| Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from an empty `build/`; recorded; also in `rel-4` and `rel-5` | d779f90, `rel-6`; 72cf4e2, `rel-4`; 0438115, `rel-5` | closed |
-| Fair-share routed, extracted | setup and hold met, 0 DRC | 0 DRC, +10.0 ps at SS, hold +5.5 ps at FF, the same in `rel-4`, `rel-5` and `rel-6` | d779f90, `rel-6` | closed |
-| Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, from an empty `build/`; recorded; also in `rel-4` and `rel-5` | d779f90, `rel-6`; 72cf4e2, `rel-4`; 0438115, `rel-5` | closed |
-| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC after 6 router iterations, +22.5 ps at SS, hold +3.2 ps at FF against the partitions' final views, after 169 cells on hold paths were swapped for slower threshold twins in place | 3559684, `rel-6b` (`runs/release_1_0.rst`) | closed |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal, the levels check, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; open only on the mutant draw, pending with a `tool:` reason; recorded | 3559684, `rel-6b` (`runs/release_1_0.rst`) | open |
+| SLVT share | at most 35% of cells | lane 22.0%, fair-share 21.0%, top 7.1%, chip 21.0%, final layouts, with both partitions' clock trees in SLVT | 834d48f, `rel-7` | closed |
+| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 3.82%, fair-share 1.63%, chip 3.33%, counting every delay cell that the flow adds for hold | 834d48f, `rel-7` (`runs/release_1_0.rst`) | closed |
+| Hold buffers, top | under 10% of standard-cell area | 8.74% (789 cells, 79.7 of 912.6 um²), with the descriptor station's clock led inside the clock check's window; the post-route hold repair swaps cells in place and adds none; 9.10% on the candidate (`rel-6b`) | 834d48f, `rel-7` (`runs/sixth_pass.rst`, `runs/release_1_0.rst`) | closed |
+| Lane tree, pin to sinks | at most 250 ps | 199.5 ps at SS and 131.0 ps at FF, flat, with SLVT clock cells; 256.6 ps on the candidate 3559684 (`rel-6b`, LVT) | 834d48f, `rel-7` (`runs/release_1_0.rst`) | closed |
+| Fair-share tree | within 25 ps of the lane's | 178.2 ps against 199.5 at SS (21.3 ps before), 117.5 against 131.0 at FF | 834d48f, `rel-7` | closed |
+| Flat insertion and skew | at most 595 ps and 100 ps | 524.8 ps and 70.4 ps at SS, 316.4 ps and 48.8 ps at FF, over 10,328 sinks, the descriptor station's lead included | 834d48f, `rel-7` | closed |
+| Skew inside a partition, top's own | 40 ps, 30 ps | lane 29.8 ps at SS and 24.2 ps at FF, fair-share 27.2 and 20.9 ps, top 59.9 and 45.0 ps, flat, of which up to 40 ps is the descriptor station's lead by design (`doc/specification.rst`, Clock tree); the partitions meet their share, the top's own sinks miss theirs | 834d48f, `rel-7` | open |
+| Clock slew where the SDC limits it | 120 ps | at most 67.7 ps (top), 55.0 ps (lanes), 30.8 ps (fair-share), flat at SS | 834d48f, `rel-7` | closed |
+| Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +25.0 ps at SS, hold +5.3 ps at FF | 834d48f, `rel-7` | closed |
+| Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from an empty `build/`, uninterrupted; recorded; also in `rel-4` to `rel-6` | 834d48f, `rel-7`; d779f90, `rel-6` | closed |
+| Fair-share routed, extracted | setup and hold met, 0 DRC, slew at most 120 ps | 0 DRC, +0.2 ps at SS, hold +5.0 ps at FF; 9 pins of one net over the slew limit, up to 143.7 ps at FF; the slew-repair stage is tried in `rel-7b`; the candidate's partition (`rel-6`) met all three with +10.0 and +5.5 ps | 834d48f, `rel-7`; f743d03, `rel-7b` | open |
+| Fair-share full sign-off | SIGNOFF PASS | SIGNOFF FAIL on the electrical check alone (slew, above), 25 checks pass; SIGNOFF PASS in `rel-4` to `rel-6` with the LVT tree | 834d48f, `rel-7`; d779f90, `rel-6` | open |
+| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC after 3 router iterations, +22.0 ps at SS, hold +2.0 ps at FF against the partitions' final views, after 311 cells on hold paths were swapped for slower threshold twins in place | 834d48f, `rel-7` (`runs/release_1_0.rst`) | closed |
+| Top full sign-off | SIGNOFF PASS | `rel-7`: SIGNOFF FAIL, 27 checks pass, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; the levels check fails on the fair-share partition, and the mutant draw is open on its `tool:` row; the candidate's top (`rel-6b`) is SIGNOFF OPEN on the `tool:` row only | 834d48f, `rel-7`; 3559684, `rel-6b` | open |
 | Slew, top | 120 ps | no pin over, with slew judged on M7 fully coupled, with its resistance, at global route; the electrical item of sign-off passes | 3559684, `rel-6b`; fda0a74, `rel-4c` (worst 112.6 ps) | closed |
-| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | candidate 3559684: lane and fair-share SIGNOFF PASS from an empty `build/` (`rel-6`, uninterrupted, at d779f90), top SIGNOFF OPEN on the `tool:` row; the uninterrupted rebuild stopped in the top's detailed route on one violation, and the top was made again by make's second phase after two fixes (`rel-6b`); not signed off, no `--release` run | d779f90, `rel-6`; 3559684, `rel-6b`; earlier fda0a74 (`rel-4`, `rel-4c`) and `rel-1` to `rel-5` (`runs/release_1_0.rst`) | open |
-| Static IR drop, top | 1.5% | 1.17% (8.22 mV at 62.7 mW), fed from 30 bumps; 0.90% with the seven-cut rail stacks of `rel-4c` | 3559684, `rel-6b` | closed |
-| Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | d779f90, `rel-6` | closed |
-| Flat timing, both modes, SS and FF | met | func: +10.0 ps setup and +18.6 ps hold at SS, hold +5.5 ps at FF; shift: +18.6 ps hold at SS, +5.5 ps at FF | 3559684, `rel-6b` (`runs/release_1_0.rst`) | closed |
-| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the top's side of several lane and fair-share interfaces takes more than its 40%, so a third setting is due (23 rows in `rel-6b`, `runs/port_budgets_rel6b.txt`); the third setting, with the check reading outputs from the same side of the reference as the partitions' constraints, is built on the branch `partitions-2`, where both partitions meet it and sign off (`runs/ninth_pass.rst`); not merged | `flat-3` (`doc/specification.rst`, Port budgets), `rel-6b`, `budgets-3`, trial `top-9` | open |
-| Idle standard-cell power | at most 15% of full load | 10.6% (5.36 of 50.73 mW at TT, extracted parasitics, activity of the final netlists) | 3559684, `rel-6b` | closed |
-| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | 3559684, `rel-6b` | closed |
-| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | 3559684, `rel-6b` (`runs/reset_x.rst`) | closed |
+| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-7` (834d48f) reached every level's sign-off and every own check uninterrupted, with the fair-share partition failing on slew; the candidate 3559684 (`rel-6`, `rel-6b`) is SIGNOFF PASS, PASS and OPEN but needed make's second phase twice; not signed off, no `--release` run | 834d48f, `rel-7`; 3559684, `rel-6b`; `rel-1` to `rel-6` (`runs/release_1_0.rst`) | open |
+| Static IR drop, top | 1.5% | 1.05% (7.34 mV at 62.9 mW), fed from 30 bumps | 834d48f, `rel-7` | closed |
+| Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | 834d48f, `rel-7` (lane); d779f90, `rel-6` | closed |
+| Flat timing, both modes, SS and FF | met | func: +6.8 ps setup and +24.2 ps hold at SS, hold +3.7 ps at FF; shift: +24.2 ps hold at SS, +3.7 ps at FF | 834d48f, `rel-7` (`runs/release_1_0.rst`) | closed |
+| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the third setting, with the check reading outputs from the same side of the reference as the partitions' constraints, leaves 4 rows broken on the top's side: `fs_rsp_*` setup (-43.6 ps), the lanes' `busy` setup (-23.6 ps) and the lanes' `desc_*` hold in both modes (-3.6 ps, the led descriptor station); 23 rows on the candidate | 834d48f, `rel-7` (`runs/port_budgets_rel7.txt`); 3559684, `rel-6b` (`runs/port_budgets_rel6b.txt`) | open |
+| Idle standard-cell power | at most 15% of full load | 10.2% (5.36 of 52.48 mW at TT, extracted parasitics, activity of the final netlists); the check did not build on `rel-7`'s netlists until it had a model of the SLVT clock gate (70549e1), and was then run on them outside make | 70549e1 on `rel-7`'s layouts; 3559684, `rel-6b` (10.6%) | closed |
+| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | 834d48f, `rel-7` | closed |
+| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | 834d48f, `rel-7` (`runs/reset_x.rst`) | closed |
 
 The size sets `NUM_CLASSES`, chosen after the first synthesis to bring the placed total nearest the plan's 117,000
 cells (`runs/classes_5.rst`). One class costs about 1,760 cells in each lane and 7,500 in the fair-share partition
