@@ -213,3 +213,54 @@ proc check_macros {} {
   }
   puts "macros: [llength $macros] macros placed legally"
 }
+
+# Clear the wires of every net of the given new cells and guide each for the router
+# Each net keeps its global-route guides and gains a box, with a 2 um margin, around its new cells and, where a new
+# cell drives it, around its loads too; the box is on guide_layers for a net that has guides and on new_net_layers
+# for a new one. Returns the touched nets as a dictionary by name.
+proc clear_and_guide_nets {cells guide_layers new_net_layers} {
+  set block [ord::get_db_block]
+  set margin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set touched [dict create]
+  foreach name $cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set new_driver 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in $cells} {
+        set new_driver 1
+      }
+    }
+    set x1 [$die xMax]
+    set y1 [$die yMax]
+    set x2 [$die xMin]
+    set y2 [$die yMin]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {!$new_driver && [$inst getName] ni $cells} continue
+      set box [$inst getBBox]
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    set rect [odb::new_Rect [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
+      [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
+    set layers [expr {[llength [$net getGuides]] ? $guide_layers : $new_net_layers}]
+    foreach layer_name $layers {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+  }
+  return $touched
+}

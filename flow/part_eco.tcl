@@ -171,48 +171,7 @@ global_connect
 # its loads, on the layers from the pins up to the level's top signal layer.
 set guide_layers {M1 M2 M3 M4}
 set new_net_guide_layers {M1 M2 M3 M4 M5 M6}
-set guide_margin [expr {round(2.0 * $dbu)}]
-set die [$block getDieArea]
-set touched [dict create]
-foreach name $added {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set new_driver 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in $added} {
-      set new_driver 1
-    }
-  }
-  set x1 [$die xMax]
-  set y1 [$die yMax]
-  set x2 [$die xMin]
-  set y2 [$die yMin]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {!$new_driver && [$inst getName] ni $added} continue
-    set box [$inst getBBox]
-    set x1 [expr {min($x1, [$box xMin])}]
-    set y1 [expr {min($y1, [$box yMin])}]
-    set x2 [expr {max($x2, [$box xMax])}]
-    set y2 [expr {max($y2, [$box yMax])}]
-  }
-  set rect [odb::new_Rect [expr {max([$die xMin], $x1 - $guide_margin)}] [expr {max([$die yMin], $y1 - $guide_margin)}] \
-    [expr {min([$die xMax], $x2 + $guide_margin)}] [expr {min([$die yMax], $y2 + $guide_margin)}]]
-  set layers [expr {[llength [$net getGuides]] ? $guide_layers : $new_net_guide_layers}]
-  foreach layer_name $layers {
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    odb::dbGuide_create $net $layer $layer $rect 0
-  }
-}
+set touched [clear_and_guide_nets $added $guide_layers $new_net_guide_layers]
 puts "part_eco: [dict size $touched] nets cleared and guided"
 
 # Clear every other net's wires too

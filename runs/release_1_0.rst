@@ -556,6 +556,10 @@ the finish, ``flow/part_eco.tcl`` (made by ``flow/route.mk``), for both partitio
   first route, so routing has its own session. The fair-share partition's route pass runs at 12 threads, since the
   lane has finished its stages by then.
 
+The clearing and guiding of the touched nets is one procedure in ``flow/kit.tcl``, which the top's post-route repair
+uses too, and ``flow/eco.tcl``, an earlier partition repair script that never joined the flow (run ``eco-1``), is
+removed.
+
 Run ``rel-7b`` is a copy of ``rel-7``'s partitions (``build/afd_lane``, ``build/afd_fairshare``) in a clone at
 f743d03. On the lane the stage found no slew miss and kept the routed layout, and the lane's finish wrote the same
 netlist as ``rel-7`` (identical ``8_final.v``). On the fair-share partition the repair pass split ``net24912``: its
