@@ -565,3 +565,28 @@ f743d03. On the lane the stage found no slew miss and kept the routed layout, an
 netlist as ``rel-7`` (identical ``8_final.v``). On the fair-share partition the repair pass split ``net24912``: its
 11 loads over 108 ps (up to 143.7 ps) went to the new buffer ``eco_slew_027254``, which the legalizer moved by
 0.6 um.
+
+The route pass routed the partition again with 0 violations and no antenna net in 3,728 s at 12 threads (the first
+route took 4,884 s at 8). The finish then read setup +3.9 ps at SS and hold +5.5 ps at FF with no pin over a slew
+or capacitance limit, and the flavour repair found nothing to do. ``make signoff-afd_fairshare`` and
+``make signoff-afd_lane`` in the same clone gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Main figures
+   * - ``afd_fairshare``
+     - SIGNOFF PASS, 26 checks; the electrical check passes at every corner in both modes
+     - setup +3.9 ps at SS, hold +5.5 ps at FF, 0 DRC, IR drop 0.05%, 235,211 um of wire, 1.88 mW
+   * - ``afd_lane``
+     - SIGNOFF PASS, 27 checks (the same layout as ``rel-7``)
+     - setup +25.0 ps at SS, hold +5.3 ps at FF
+
+The top was not made again on this fair-share partition, so ``rel-7``'s top still stands on the partition that
+failed. With the slew-repair stage in the flow (head 6563fac), the next ``make signoff`` from an empty ``build/``
+should make the fair-share partition of ``rel-7b`` (the lane's stages and the fair-share partition's stages up to the
+detailed route are unchanged, and the repair is deterministic at its thread count) and then the top on it; that run
+is still to be made, and until it passes, 3559684 stays the named candidate.
+

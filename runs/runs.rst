@@ -1639,11 +1639,12 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - f743d03
      - ``afd_fairshare``, ``afd_lane``
      - the partitions' new slew-repair stage on a copy of ``rel-7``'s partitions: the lane kept as routed (the same
-       final netlist); the fair-share partition's ``net24912`` split by one buffer and the partition routed again
-     - see ``release_1_0.rst``
+       final netlist, SIGNOFF PASS, 27 checks); the fair-share partition's ``net24912`` split by one buffer and the
+       partition routed again with 0 violations in 3,728 s; SIGNOFF PASS, 26 checks, no slew pin over
+     - +3.9
+     - 0
+     - +5.5
      - -
-     - -
-     - -
-     - -
-     - -
+     - 0
+     - 5,744
      - ``release_1_0.rst``

@@ -44,8 +44,11 @@ the finish's flavour repair cannot take such a net. The top therefore fails sign
 other check passing except the mutant draw, which stays open on its `tool:` row (25 of 30 against 26).
 
 The head adds a slew-repair stage between each partition's detailed route and its finish (`flow/part_eco.tcl`):
-it splits such a net with one buffer among its far loads and routes the partition again. It is being tried on a copy
-of `rel-7`'s partitions (`rel-7b`), whose figures `runs/release_1_0.rst` gives. The candidate stays 3559684
+it splits such a net with one buffer among its far loads and routes the partition again. On a copy of `rel-7`'s
+partitions (`rel-7b`, commit f743d03) it split that net, routed the fair-share partition again with 0 violations,
+and the partition signs off (SIGNOFF PASS, 26 checks, setup +3.9 ps at SS, hold +5.5 ps at FF); the lane, which had
+no slew miss, kept its layout and signs off again. The top has not yet been made on that partition: the next
+uninterrupted `make signoff` of the head is the run that can close the release. The candidate stays 3559684
 (`rel-6` partitions, SIGNOFF PASS; `rel-6b` top, SIGNOFF OPEN on the `tool:` row only), which has the LVT lane tree
 (256.6 ps against 250) and 23 broken budget rows, and was not made by one uninterrupted `make signoff`. No level was
 run with `--release`. Every open item stands in `signoff/pending` with its figure: the mutant draw, the top's
@@ -90,8 +93,8 @@ budgets) in `runs/eighth_pass.rst`, and their trial build on the branch `partiti
 | Clock slew where the SDC limits it | 120 ps | at most 67.7 ps (top), 55.0 ps (lanes), 30.8 ps (fair-share), flat at SS | 834d48f, `rel-7` | closed |
 | Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +25.0 ps at SS, hold +5.3 ps at FF | 834d48f, `rel-7` | closed |
 | Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from an empty `build/`, uninterrupted; recorded; also in `rel-4` to `rel-6` | 834d48f, `rel-7`; d779f90, `rel-6` | closed |
-| Fair-share routed, extracted | setup and hold met, 0 DRC, slew at most 120 ps | 0 DRC, +0.2 ps at SS, hold +5.0 ps at FF; 9 pins of one net over the slew limit, up to 143.7 ps at FF; the slew-repair stage is tried in `rel-7b`; the candidate's partition (`rel-6`) met all three with +10.0 and +5.5 ps | 834d48f, `rel-7`; f743d03, `rel-7b` | open |
-| Fair-share full sign-off | SIGNOFF PASS | SIGNOFF FAIL on the electrical check alone (slew, above), 25 checks pass; SIGNOFF PASS in `rel-4` to `rel-6` with the LVT tree | 834d48f, `rel-7`; d779f90, `rel-6` | open |
+| Fair-share routed, extracted | setup and hold met, 0 DRC, slew at most 120 ps | `rel-7b`: 0 DRC, +3.9 ps at SS, hold +5.5 ps at FF, no slew pin over, after the slew-repair stage split one net and routed the partition again; `rel-7` without the stage: 9 pins of that net up to 143.7 ps at FF | f743d03, `rel-7b`; 834d48f, `rel-7` | closed |
+| Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, with the slew-repair stage (`rel-7b`); SIGNOFF FAIL on slew alone without it (`rel-7`); SIGNOFF PASS in `rel-4` to `rel-6` with the LVT tree | f743d03, `rel-7b`; 834d48f, `rel-7`; d779f90, `rel-6` | closed |
 | Top routed, extracted | setup and hold met, 0 DRC | 0 DRC after 3 router iterations, +22.0 ps at SS, hold +2.0 ps at FF against the partitions' final views, after 311 cells on hold paths were swapped for slower threshold twins in place | 834d48f, `rel-7` (`runs/release_1_0.rst`) | closed |
 | Top full sign-off | SIGNOFF PASS | `rel-7`: SIGNOFF FAIL, 27 checks pass, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; the levels check fails on the fair-share partition, and the mutant draw is open on its `tool:` row; the candidate's top (`rel-6b`) is SIGNOFF OPEN on the `tool:` row only | 834d48f, `rel-7`; 3559684, `rel-6b` | open |
 | Slew, top | 120 ps | no pin over, with slew judged on M7 fully coupled, with its resistance, at global route; the electrical item of sign-off passes | 3559684, `rel-6b`; fda0a74, `rel-4c` (worst 112.6 ps) | closed |
