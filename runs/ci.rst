@@ -114,3 +114,9 @@ top at the lowest priority, took 12 minutes 4 seconds, and ended with exit 0, wi
 Run ``ci-18`` is ``.ci/run`` on a clean clone of commit e5da884, which adds the records of ``rel-6b`` and the
 partitions' trial. It ran with an empty ``HOME``, took 9 minutes 21 seconds, and ended with exit 0, with the same
 verdicts as ``ci-7``.
+
+Run ``ci-20`` is ``.ci/run`` on a clean clone of commit 6563fac, which carries the partitions' SLVT trees, the
+third port budgets, the slew-repair stage and the shared guide procedure of both post-route repairs. It ran with an
+empty ``HOME``, beside the fair-share partition's second route of ``rel-7b``, took 12 minutes 17 seconds, and ended
+with exit 0. (A run on 54733b8 was stopped after its bench items, when 6563fac changed the flow scripts; it is not
+counted.)

@@ -585,8 +585,6 @@ or capacitance limit, and the flavour repair found nothing to do. ``make signoff
      - setup +25.0 ps at SS, hold +5.3 ps at FF
 
 The top was not made again on this fair-share partition, so ``rel-7``'s top still stands on the partition that
-failed. With the slew-repair stage in the flow (head 6563fac), the next ``make signoff`` from an empty ``build/``
-should make the fair-share partition of ``rel-7b`` (the lane's stages and the fair-share partition's stages up to the
-detailed route are unchanged, and the repair is deterministic at its thread count) and then the top on it; that run
-is still to be made, and until it passes, 3559684 stays the named candidate.
+failed. The next ``make signoff`` from an empty ``build/`` at the head (6563fac, which carries the slew-repair stage) runs
+``rel-7``'s and ``rel-7b``'s stages in one go and then makes the top on that fair-share partition; that run is still to be made, and until it passes, 3559684 stays the named candidate.
 
