@@ -436,7 +436,8 @@ that synthesis adds are SLVT too (the gates that the RTL instantiates stay RVT):
    * - pad to sinks, every flop and macro clock pin, flat
      - target 500 ps, limit 595 ps
    * - skew, flat over ``clk``
-     - at most 100 ps, split as 40 ps inside a partition, 30 ps between partitions and 30 ps for the top
+     - at most 100 ps, split as 40 ps inside a partition, 15 ps between partitions and 45 ps for the top, each
+       sink of the top counted against its scheduled arrival
 
 Hold is closed at the fast corner with 5% OCV on every boundary. Every boundary signal is registered on both sides,
 and hold buffers stay under 10% of the standard-cell area at every level.
@@ -446,12 +447,25 @@ counts from the register nearest the mean clock arrival, with no common-path cre
 needs about 40 ps of delay on each of its 516 inputs even at the mean arrival. The column segments ``west_0``,
 ``west_1`` and ``west_3`` are therefore led by 40 ps at SS and the farthest segment, ``west_4``, whose trunk is
 mostly wire and runs later once routed, by 10 ps, so that each input needs one delay cell rather than two. Every
-register on a port path stays within sign-off's window of 5% of the period (41.7 ps) around the mean. The top's
-30 ps share of the skew counts its sinks against their own scheduled arrival, and the flat skew over every sink,
-the lead included, must stay within 100 ps at every corner. The lead is set at SS, and the tree gives about 25,
-21, 16 and 0 ps at FF on the four segments (run ``top-cts-12``). Because the led station changes ``desc_*`` into
-the lanes before the lanes' mean arrival, the lanes' ``desc_*`` hold budget is broken on the top's side, while flat
-hold on those paths passes.
+register on a port path stays within sign-off's window of 5% of the period (41.7 ps) around the mean, and the flat
+skew over every sink, the lead included, must stay within 100 ps at every corner. The lead is set at SS, and the
+tree gives about 25, 21, 16 and 0 ps at FF on the four segments (run ``top-cts-12``). Because the led station
+changes ``desc_*`` into the lanes before the lanes' mean arrival, the lanes' ``desc_*`` hold budget is broken on the
+top's side, while flat hold on those paths passes.
+
+The plan split the 100 ps as 40 ps inside a partition, 30 ps between partitions and 30 ps for the top. That split
+left the top no room for the station's lead, which is scheduled and not skew: counted as it arrives, the top's own
+sinks spread 59.8 ps at SS and 45.1 ps at FF on the layouts of run ``rel-7``, while the flat skew was 70.4 and
+48.8 ps. The split is therefore drawn again from what each part needs. The top balances every partition's trunk to
+one insertion target, and the partitions' latest sinks lie within 10.6 ps of each other at SS and 8.3 ps at FF
+(``rel-7``), so 15 ps between partitions is enough and the other 15 ps go to the top, which has 45 ps. The top's
+share counts each sink against its scheduled arrival: a sink under a led segment is taken later by the segment's
+lead, which is set at SS and scaled at another corner by the mean arrival of the top's other sinks against the
+500 ps insertion target (0.597 at FF in ``rel-7``). Against that schedule the top's sinks spread 22.8 ps at SS and
+35.6 ps at FF in ``rel-7``; at FF the tree leads ``west_3`` by 7.3 ps against 23.9 scheduled, and ``west_4`` arrives
+9.9 ps after the other sinks' mean against 6.0 ps ahead. Inside a partition the share is the spread of its sinks
+(lane 29.7 ps, fair-share 27.2 ps at SS), and between partitions the spread of their latest sinks. The flat timing
+check judges all three shares at both corners, and the flat limits of 100 and 595 ps stand as before.
 
 Port budgets
 ------------

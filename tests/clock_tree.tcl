@@ -115,6 +115,94 @@ dict for {instance partition} $instances {
     [format "%.1f ps against %.1f, within %.0f" $fairshare $lane $fairshare_offset_limit]
 }
 
+# Judge the split of the flat skew
+# The specification (Clock tree) splits the 100 ps as 40 ps inside a partition, 15 ps between partitions and 45 ps
+# for the top. Inside a partition the share is the spread of its sinks, and between partitions the spread of the
+# partitions' latest sinks. The top's sinks count against their scheduled arrival: a sink under a branch that the
+# tree leads (port_clock_leads, set at SS) is taken that much later, the lead scaled at another corner by the mean
+# arrival of the top's other sinks against the tree's insertion target at SS.
+set inside_share_limit 40.0
+set between_share_limit 15.0
+set top_share_limit 45.0
+dict for {level times} $by_level {
+  if {![dict exists $instances $level]} {
+    continue
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  check "skew inside $level" [expr {$spread <= $inside_share_limit}] \
+    [format "%.1f ps over %d sinks, at most %.0f" $spread [llength $times] $inside_share_limit]
+}
+set partition_latest [lmap level [dict keys $level_root] { tcl::mathfunc::max {*}[dict get $by_level $level] }]
+set between [expr {[tcl::mathfunc::max {*}$partition_latest] - [tcl::mathfunc::min {*}$partition_latest]}]
+check "skew between partitions" [expr {$between <= $between_share_limit}] \
+  [format "%.1f ps between the latest sinks of %d partitions, at most %.0f" $between [llength $partition_latest] \
+    $between_share_limit]
+
+# Find the led branch above each of the top's sinks
+# The walk follows the clock's drivers towards the pin and stops at the first buffer named for a led branch
+# (clock_BRANCH_ and the stage and number that the flow appends), at a clock gate or at the port.
+proc led_branch {pin} {
+  global port_clock_leads
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^clock_(.+)_\d+$} [get_name $cell] -> branch] && [dict exists $port_clock_leads $branch]} {
+      return $branch
+    }
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return ""
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      stop "the clock driver [get_name $cell] of [get_full_name $pin] has [llength $inputs] inputs"
+    }
+    set net [get_nets -of_objects $inputs]
+  }
+  stop "no clock source found above [get_full_name $pin]"
+}
+set led_sinks {}
+set unled_times {}
+foreach {name arrival} $arrivals {
+  if {[regexp {^([^/]+)/} $name -> owner] && [dict exists $instances $owner]} {
+    continue
+  }
+  set branch [led_branch [get_pins [string map {[ \\[ ] \\]} $name]]]
+  if {$branch eq ""} {
+    lappend unled_times $arrival
+  } else {
+    dict lappend led_sinks $branch $arrival
+  }
+}
+if {[llength $unled_times] == 0} {
+  stop "every sink of the top lies under a led branch"
+}
+set unled_mean [expr {[tcl::mathop::+ {*}$unled_times] / [llength $unled_times]}]
+set lead_scale [expr {$unled_mean / $clock_insertion_target}]
+set scheduled $unled_times
+puts $report [format "top sinks under no led branch: %d, %.1f to %.1f ps, mean %.1f ps, lead scale %.3f" \
+  [llength $unled_times] [tcl::mathfunc::min {*}$unled_times] [tcl::mathfunc::max {*}$unled_times] $unled_mean \
+  $lead_scale]
+dict for {branch lead} $port_clock_leads {
+  if {![dict exists $led_sinks $branch]} {
+    stop "no sink of the top lies under the led branch $branch"
+  }
+  set times [dict get $led_sinks $branch]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $report [format "top sinks under %s: %d, %.1f to %.1f ps, %.1f ps ahead of the others' mean, scheduled %.1f" \
+    $branch [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {$unled_mean - $mean}] [expr {$lead * $lead_scale}]]
+  lappend scheduled {*}[lmap time $times { expr {$time + $lead * $lead_scale} }]
+}
+set top_share [expr {[tcl::mathfunc::max {*}$scheduled] - [tcl::mathfunc::min {*}$scheduled]}]
+check "skew of the top's own sinks" [expr {$top_share <= $top_share_limit}] \
+  [format "%.1f ps over %d sinks against their scheduled arrival, at most %.0f (%.1f ps as they arrive)" \
+    $top_share [llength $scheduled] $top_share_limit \
+    [expr {[tcl::mathfunc::max {*}[dict get $by_level top]] - [tcl::mathfunc::min {*}[dict get $by_level top]]}]]
+
 # Tabulate the insertion from the top's clock pin and from each partition's own pin
 # Times count from the clock edge at the top pin, so they include the driving cell that the top's constraints put
 # on every input.
