@@ -436,7 +436,7 @@ that synthesis adds are SLVT too (the gates that the RTL instantiates stay RVT):
    * - pad to sinks, every flop and macro clock pin, flat
      - target 500 ps, limit 595 ps
    * - skew, flat over ``clk``
-     - at most 100 ps, split as 40 ps inside a partition, 15 ps between partitions and 45 ps for the top, each
+     - at most 100 ps, split as 40 ps inside a partition, 30 ps between partitions and 30 ps for the top, each
        sink of the top counted against its scheduled arrival
 
 Hold is closed at the fast corner with 5% OCV on every boundary. Every boundary signal is registered on both sides,
@@ -453,19 +453,17 @@ tree gives about 25, 21, 16 and 0 ps at FF on the four segments (run ``top-cts-1
 changes ``desc_*`` into the lanes before the lanes' mean arrival, the lanes' ``desc_*`` hold budget is broken on the
 top's side, while flat hold on those paths passes.
 
-The plan split the 100 ps as 40 ps inside a partition, 30 ps between partitions and 30 ps for the top. That split
-left the top no room for the station's lead, which is scheduled and not skew: counted as it arrives, the top's own
-sinks spread 59.8 ps at SS and 45.1 ps at FF on the layouts of run ``rel-7``, while the flat skew was 70.4 and
-48.8 ps. The split is therefore drawn again from what each part needs. The top balances every partition's trunk to
-one insertion target, and the partitions' latest sinks lie within 10.6 ps of each other at SS and 8.3 ps at FF
-(``rel-7``), so 15 ps between partitions is enough and the other 15 ps go to the top, which has 45 ps. The top's
-share counts each sink against its scheduled arrival: a sink under a led segment is taken later by the segment's
-lead, which is set at SS and scaled at another corner by the mean arrival of the top's other sinks against the
-500 ps insertion target (0.597 at FF in ``rel-7``). Against that schedule the top's sinks spread 22.8 ps at SS and
-35.6 ps at FF in ``rel-7``; at FF the tree leads ``west_3`` by 7.3 ps against 23.9 scheduled, and ``west_4`` arrives
-9.9 ps after the other sinks' mean against 6.0 ps ahead. Inside a partition the share is the spread of its sinks
-(lane 29.7 ps, fair-share 27.2 ps at SS), and between partitions the spread of their latest sinks. The flat timing
-check judges all three shares at both corners, and the flat limits of 100 and 595 ps stand as before.
+The split gives 40 ps to the spread inside a partition, 30 ps to the spread of the partitions' latest sinks, and
+30 ps to the top's own sinks. The top's share counts each sink against its scheduled arrival, since the station's
+lead is scheduled and not skew: a sink under a led segment is taken later by the segment's lead, which is set at SS
+and scaled at another corner by the mean arrival of the top's other sinks against the 500 ps insertion target
+(0.591 at FF in run ``rel-8``). The flat timing check judges the three shares at both corners. On the layouts of
+``rel-8`` the lanes spread 28.7 ps at SS and 24.1 ps at FF, the fair-share partition 27.6 and 21.9 ps, and the
+partitions' latest sinks lie within 22.1 and 6.4 ps; the top's own sinks spread 34.7 ps at SS and 31.0 ps at FF
+against their schedule (58.7 and 45.7 ps as they arrive), so the top misses its share. The cause is not the lead:
+the top's sinks under no led segment alone spread 34.7 ps at SS and 29.6 ps at FF. The tree balanced those branches
+within about 15 ps on placement estimates; once routed, the channel 3 branches arrive at 489 ps and the east column's
+segments 3 and 4 at up to 523.9 ps. The flat skew over every sink is 61.0 and 45.7 ps, within 100.
 
 Port budgets
 ------------

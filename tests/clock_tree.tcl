@@ -116,14 +116,14 @@ dict for {instance partition} $instances {
 }
 
 # Judge the split of the flat skew
-# The specification (Clock tree) splits the 100 ps as 40 ps inside a partition, 15 ps between partitions and 45 ps
+# The specification (Clock tree) splits the 100 ps as 40 ps inside a partition, 30 ps between partitions and 30 ps
 # for the top. Inside a partition the share is the spread of its sinks, and between partitions the spread of the
 # partitions' latest sinks. The top's sinks count against their scheduled arrival: a sink under a branch that the
 # tree leads (port_clock_leads, set at SS) is taken that much later, the lead scaled at another corner by the mean
 # arrival of the top's other sinks against the tree's insertion target at SS.
 set inside_share_limit 40.0
-set between_share_limit 15.0
-set top_share_limit 45.0
+set between_share_limit 30.0
+set top_share_limit 30.0
 dict for {level times} $by_level {
   if {![dict exists $instances $level]} {
     continue
