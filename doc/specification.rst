@@ -1072,6 +1072,14 @@ The ``busy`` and ``fs_rsp_*`` rows are met inside, and the partitions' own timin
 more than its share. The ``desc_*`` row is the led descriptor station (Clock tree). Flat timing meets setup and
 hold on every one of these paths. These rows are listed as open; no fourth round is made.
 
+The release rebuild (run ``rel-8``, ``make signoff`` from an empty build at commit 9a83b1a) breaks 6 rows, again all
+on the top's side: ``fs_rsp_*`` setup at -58.5 ps (outside 441.6 against 383.2), the lanes' ``busy`` setup at
+-18.2 ps (``u_lane2``, outside 426.4 against 408.2), the lanes' ``desc_*`` hold at -4.2 ps in both modes
+(``u_lane3/desc_data[29]``, outside -15.2 against -11.0), and the lanes' ``fs_rsp_*`` hold at -1.2 ps in both modes
+(``u_lane1/fs_rsp_share[2]``, outside -1.2 against 0). The tables are in ``runs/port_budgets_rel8.txt``. Both setup
+rows end at the root gates' enable registers in the south strip, which are also port registers (``desc_valid``),
+so sign-off's clock check holds their clock within 41.7 ps of the port registers' mean.
+
 Power grid and routing
 ----------------------
 

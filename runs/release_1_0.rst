@@ -588,3 +588,108 @@ The top was not made again on this fair-share partition, so ``rel-7``'s top stil
 failed. The next ``make signoff`` from an empty ``build/`` at the head (6563fac, which carries the slew-repair stage) runs
 ``rel-7``'s and ``rel-7b``'s stages in one go and then makes the top on that fair-share partition; that run is still to be made, and until it passes, 3559684 stays the named candidate.
 
+
+The eighth rebuild, ``rel-8``
+-----------------------------
+
+Run ``rel-8`` is ``make signoff`` on a fresh clone of commit 9a83b1a with an empty ``build/``, started at 08:22:29
+UTC and not restarted; make ended at 12:38:06 (4 h 16 min) with exit status 2, from the own checks. Commit 9a83b1a
+carries ``rel-7``'s flow with the partitions' slew-repair stage (``rel-7b``), the shared procedure for clearing and
+guiding touched nets, and the SLVT clock-gate model of the idle-power check. Its files are those of the commits
+after it, apart from records and the flat timing check's skew split (8c84cdc), which was run on its layouts
+afterwards (``clock-split-1``, below). Both partitions repeat ``rel-7b``: the fair-share partition's final netlist
+is identical, and the lane's differs only in the names of a few of its tree's delay nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built
+     - Verdict
+     - Main figures
+   * - ``afd_lane``
+     - views at 09:21:01 (59 min; detailed route 2,895 s)
+     - SIGNOFF PASS, 27 checks; recorded
+     - setup +25.6 ps at SS, hold +6.4 ps at FF, 0 DRC, IR drop 0.18%, 111,029 um of wire, 14.04 mW; the slew-repair
+       stage found no pin over and kept the layout
+   * - ``afd_fairshare``
+     - views at 11:24:43 (3 h 2 min; detailed route 4,485 s, route after slew repair 3,570 s at 12 threads)
+     - SIGNOFF PASS, 26 checks; recorded
+     - setup +3.9 ps at SS, hold +5.5 ps at FF, 0 DRC, IR drop 0.05%, 235,211 um of wire, 1.88 mW; the slew-repair
+       stage split ``net24912`` (11 loads up to 143.7 ps to ``eco_slew_027254``) and routed the partition again
+       with 0 violations
+   * - ``jabiru_afd``
+     - GDS at 12:06:12 (42 min after the fair-share views; detailed route 1,559 s); sign-off at 12:38:03
+     - SIGNOFF OPEN, 28 checks pass; the general mutant draw is open on its ``tool:`` row (25 of 30, the same five
+       survivors)
+     - setup +22.1 ps at SS, hold +9.1 ps at FF against the partitions' views; two settling rounds, final
+       global-route overflow 18; 0 router violations; 97 cells slowed in place after the route, none added; DRC (0),
+       LVS and IR drop (1.09%, 7.64 mV) pass; 85,500 um of wire, 62.96 mW, 963.0 um² of cells
+   * - own checks
+     - pass: flat timing's slack items in both modes, the clock limits, clock slew, the chip's hold buffers, SLVT
+       share, idle power, scan shift, reset simulation, outline and channels; fail: the top's utilization, the
+       top's hold buffers, the port budgets
+     - flat: func setup +10.5 ps at SS, hold +23.7 ps at SS and +5.5 ps at FF, the same hold in shift; insertion and
+       skew 526.2 / 61.0 ps at SS and 315.2 / 45.7 ps at FF; clock slew 74.5 ps (top), 65.5 ps (lanes), 40.5 ps
+       (fair-share) at SS; hold buffers lane 3.82%, fair-share 1.63%, top 12.09% (1,147 cells), chip 3.54%; SLVT
+       chip 20.9% of cells; idle power 5.373 of 52.622 mW (10.2%); 7 chains, 10,378 scan flops; top utilization
+       12.3%; 6 port-budget rows broken, all on the top's side (``port_budgets_rel8.txt``)
+
+Every level reached its sign-off and every own check ran from an empty ``build/`` in one uninterrupted run, and both
+partitions and the top reached the verdicts that the README's table names for them: PASS, PASS, and OPEN on the
+``tool:`` row alone. Commit 9a83b1a is therefore named the release 1.0 candidate in place of 3559684. It is not
+signed off: the top is SIGNOFF OPEN, and the own checks leave the misses below.
+
+The top's hold buffers rose from 8.74% (``rel-7``) to 12.09% against 10%. The clock-tree stage left 769 cells
+(8.54%), as ``rel-7``'s did, but the repair at the first global route found 351 descriptor-station inputs under the
+hold margin at FF, worst -31.7 ps at ``u_west_station.station_valid[1]_reg/D`` (lane 1's station, column segment
+``west_3``), against 8 endpoints in ``rel-7``, and added delay cells to them. The two tops were built on the same
+lane and on fair-share partitions that differ by one buffer; why the station's input hold moved that far between
+the clock tree and global route is not yet found. The row stands in ``signoff/pending``.
+
+The port-budget check breaks 6 rows, all on the top's side: the fair-share partition's ``fs_rsp_*`` setup (outside
+441.6 ps against 383.2, at ``fs_rsp_valid[0]``), the lanes' ``busy`` setup (outside 426.4 ps against 408.2,
+``u_lane2``), the lanes' ``desc_*`` hold in both modes (outside -15.2 ps against -11.0, ``u_lane3/desc_data[29]``,
+the led station) and the lanes' ``fs_rsp_*`` hold in both modes (outside -1.2 ps against 0,
+``u_lane1/fs_rsp_share[2]``). The two setup rows end at the root gates' enable registers in the south strip, far from the
+partitions' pins (up to about 225 um), and those registers are port registers (``desc_valid``) that sign-off's clock
+check holds within 41.7 ps of the port registers' mean, so the top cannot take their clock much later. The third
+setting of the budgets was the one correction after the rebudget, so these rows stay listed.
+
+The skew split (8c84cdc) judges the plan's shares with the top's sinks counted against their scheduled arrival
+(the specification, Clock tree). Run ``clock-split-1`` is the flat timing check of 8c84cdc, func at SS and FF, on
+``rel-8``'s final netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - SS
+     - FF
+   * - inside a partition (40 ps)
+     - lanes 28.7 ps, fair-share 27.6 ps
+     - lanes 24.1 ps, fair-share 21.9 ps
+   * - between the partitions' latest sinks (30 ps)
+     - 22.1 ps (lane 0's trunk 304.7 ps at its pin, lane 3's 326.7 ps)
+     - 6.4 ps
+   * - the top's own sinks against their schedule (30 ps)
+     - 34.7 ps (58.7 ps as they arrive), fail
+     - 31.0 ps (45.7 ps as they arrive), fail
+   * - the top's sinks under no led segment
+     - 489.2 to 523.9 ps, 34.7 ps
+     - 285.6 to 315.2 ps, 29.6 ps
+   * - led segments ahead of the others' mean (scheduled)
+     - ``west_0`` 37.0, ``west_1`` 27.8, ``west_3`` 27.6, ``west_4`` 7.5 ps (40.3, 40.3, 40.3, 10.1)
+     - 24.8, 11.4, 5.7, -4.9 ps (23.7, 23.7, 23.7, 5.9)
+
+The top misses its share through its unled branches: once routed, channel 3's branches arrive at about 489 ps and
+the east column's segments 3 and 4 at up to 523.9 ps, where the tree had balanced the same branches within about
+15 ps on placement estimates. The check was first written with a split drawn from ``rel-7`` alone (15 ps between
+partitions, 45 for the top, b3fdccb); on ``rel-8`` it failed at once between partitions (22.1 ps), so the plan's
+split stands. With the leads set to zero in a copy of the settings the check reads 58.7 ps at SS and fails.
+
+The clock report (``runs/clock_report.txt``) is this run's; the hand-off's own copy, made by 9a83b1a, has the same
+figures without the split's lines. The hand-off headers (``runs/handoff_views.txt``), the routed picture
+(``doc/jabiru_afd_route.png``) and ``runs/signoff.csv`` come from ``rel-8``.
+
+No level was run with ``--release``, since the top's mutant draw is open.

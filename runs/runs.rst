@@ -1648,3 +1648,53 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 0
      - 5,744
      - ``release_1_0.rst``
+   * - ``rel-8``
+     - 9a83b1a
+     - ``afd_lane``
+     - ``make signoff`` from an empty ``build/``, uninterrupted (08:22:29 to 12:38:06 UTC, exit status 2 from the
+       own checks); the slew-repair stage found no miss and kept the layout; SIGNOFF PASS, 27 checks
+     - +25.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 2,481
+     - ``release_1_0.rst``
+   * - ``rel-8``
+     - 9a83b1a
+     - ``afd_fairshare``
+     - the same run: detailed route 0 violations in 4,485 s, the slew-repair stage split ``net24912`` and routed again
+       in 3,570 s at 12 threads (the same netlist as ``rel-7b``); SIGNOFF PASS, 26 checks
+     - +3.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 5,745
+     - ``release_1_0.rst``
+   * - ``rel-8`` (top)
+     - 9a83b1a
+     - ``jabiru_afd``
+     - the same run: two settling rounds, routed clean (1,559 s), 97 cells slowed in place after the route; SIGNOFF
+       OPEN, 28 checks pass, the mutant draw open on its ``tool:`` row; flat timing met in both modes, 6 port-budget
+       rows broken on the top's side; the top's hold buffers 12.09% (1,147 cells)
+     - +22.1
+     - 0
+     - +9.1
+     - 18
+     - 0
+     - 963
+     - ``release_1_0.rst``
+   * - ``clock-split-1``
+     - 8c84cdc
+     - all, flat
+     - the flat timing check with the skew split, func at SS and FF, on ``rel-8``'s final layouts: inside a partition
+       28.7 and 24.1 ps, between partitions 22.1 and 6.4 ps, the top's own sinks against their schedule 34.7 and
+       31.0 ps (share 30, fail); with the leads set to zero the top reads 58.7 ps
+     - +10.5
+     - 0
+     - +5.5
+     - -
+     - -
+     - -
+     - ``release_1_0.rst``

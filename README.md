@@ -25,35 +25,27 @@ The routed fair-share partition of run `fairshare-route-3` (commit ce6f584), fil
 
 ![Routed top level](doc/jabiru_afd_route.png)
 
-The routed top of run `rel-6b` (commit 3559684, the top rebuilt on `rel-6`'s partitions, drawn by `flow/image.py`
-as `make route-picture` does), with the partitions as their abstracts under the M7 to M9 supply grid.
+The routed top of run `rel-8` (commit 9a83b1a, `make signoff` from an empty `build/`, drawn by `flow/image.py` as
+`make route-picture` does), with the partitions as their abstracts under the M7 to M9 supply grid.
 
-**Status: release 1.0 candidate at commit 3559684, not signed off; the head's flow was last rebuilt as `rel-7`.**
-`NUM_CLASSES` is 5 and the die is 140.40 x 280.80 um (39,424 um², against the outline's goal of 39,500). Every
-level is routed to GDS with no DRC violation, and the top's GDS holds the partitions' layouts.
+**Status: release 1.0 candidate at commit 9a83b1a, not signed off.** `NUM_CLASSES` is 5 and the die is 140.40 x
+280.80 um (39,424 um², against the outline's goal of 39,500). Every level is routed to GDS with no DRC violation,
+and the top's GDS holds the partitions' layouts.
 
-The seventh rebuild, `rel-7`, ran `make signoff` from an empty `build/` at 834d48f with no restart and no manual
-step, and for the first time reached every level's sign-off and every own check (`runs/release_1_0.rst`). It builds
-both partitions' clock trees in SLVT with the lane's macro gates balanced, and the third setting of the port budgets.
-The lane signs off (SIGNOFF PASS, 27 checks), and every clock limit is met flat: each lane's tree is 199.5 ps from
-its pin and spreads 29.8 ps, the fair-share tree ends 21.3 ps before the lanes' and spreads 27.2 ps, and flat
-insertion and skew are 524.8 and 70.4 ps at SS. Flat timing meets setup and hold in both modes at SS and FF, and
-the port-budget check breaks 4 rows, against 23 on the candidate. But the fair-share partition fails sign-off on
-slew: one net, whose driver is SLVT already, came out of the detailed route at 143.7 ps at FF against 120 ps, and
-the finish's flavour repair cannot take such a net. The top therefore fails sign-off's levels check, with every
-other check passing except the mutant draw, which stays open on its `tool:` row (25 of 30 against 26).
+The eighth rebuild, `rel-8`, ran `make signoff` from an empty `build/` at 9a83b1a in one uninterrupted run of 4 h
+16 min with no manual step (`runs/release_1_0.rst`). Both partitions sign off: the lane with SIGNOFF PASS on 27
+checks, and the fair-share partition with SIGNOFF PASS on 26, after the slew-repair stage split the one net whose
+SLVT driver missed the slew limit and routed the partition again. The top is SIGNOFF OPEN with 28 checks passing:
+only the general mutant draw is open, on its `tool:` row (25 of 30 against 26). Flat timing meets setup and hold
+in both modes at SS and FF, and every clock limit is met flat (insertion 526.2 ps and skew 61.0 ps at SS).
 
-The head adds a slew-repair stage between each partition's detailed route and its finish (`flow/part_eco.tcl`):
-it splits such a net with one buffer among its far loads and routes the partition again. On a copy of `rel-7`'s
-partitions (`rel-7b`, commit f743d03) it split that net, routed the fair-share partition again with 0 violations,
-and the partition signs off (SIGNOFF PASS, 26 checks, setup +3.9 ps at SS, hold +5.5 ps at FF); the lane, which had
-no slew miss, kept its layout and signs off again. The top has not yet been made on that partition: the next
-uninterrupted `make signoff` of the head is the run that can close the release. The candidate stays 3559684
-(`rel-6` partitions, SIGNOFF PASS; `rel-6b` top, SIGNOFF OPEN on the `tool:` row only), which has the LVT lane tree
-(256.6 ps against 250) and 23 broken budget rows, and was not made by one uninterrupted `make signoff`. No level was
-run with `--release`. Every open item stands in `signoff/pending` with its figure: the mutant draw, the top's
-utilization, the top's own sinks' share of the skew, the port budgets, the fair-share partition's placed
-utilization and the reset simulation's RTL form.
+The own checks leave these misses, each in `signoff/pending` with its figure: the top's hold buffers at 12.09%
+against 10% (8.74% in `rel-7`, the descriptor inputs' hold having moved between the clock tree and global route
+for a cause not yet found), the top's utilization (12.3%), 6 port-budget rows on the top's side, the top's own
+sinks' share of the skew (34.7 ps at SS against 30, counted against their schedule by the check added in 8c84cdc,
+run on `rel-8`'s layouts as `clock-split-1`), the fair-share partition's placed utilization, and the reset
+simulation's RTL form. No level was run with `--release`, since the top's mutant draw is open. The commits after
+9a83b1a add records and the skew split's check, and change no layout.
 
 ## Targets and measured results
 
@@ -66,46 +58,46 @@ budgets) in `runs/eighth_pass.rst`, and their trial build on the branch `partiti
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Bench, all ten runs | BENCH PASS | 10 of 10 pass | 3559684, `rel-6b` | closed |
-| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | 3559684, `rel-6b` (`+case=workload`) | closed |
+| Bench, all ten runs | BENCH PASS | 10 of 10 pass | 9a83b1a, `rel-8` | closed |
+| Throughput | 4.8 G decisions/s | 4.0 per cycle, 4.802 G/s | 9a83b1a, `rel-8` (`+case=workload`) | closed |
 | Descriptor to verdict | at most 14 cycles | 10 cycles | specification, every bench run | closed |
 | Fair-share visibility | at most 10 cycles | 10 cycles | `+case=isolated` | closed |
-| Coverage of lines and branches, top | 90% | pass | 3559684, `rel-6b`; fda0a74, `rel-4c` (lines 100%, branches 99.2%) | closed |
-| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d in `top-signoff-10`, `mutants-9`, `rel-4c`, `mutants-10`, `rel-6b` and `rel-7` | 834d48f, `rel-7`; 3559684, `rel-6b` (`runs/mutants.rst`) | open |
-| Mutants, control logic, top | 14 of 20 | 20 of 20 | 3559684, `rel-6b` | closed |
+| Coverage of lines and branches, top | 90% | lines 100%, branches 99.2% | 9a83b1a, `rel-8` | closed |
+| Mutants, general draw, top | 26 of 30 | 25 of 30; the survivors show no difference at the ports, and the command cannot set aside survivor 13 on this macro's pin names (`tool:`); the same five survivors with sign-off 1.6d in `top-signoff-10`, `mutants-9`, `rel-4c`, `mutants-10`, `rel-6b`, `rel-7` and `rel-8` | 9a83b1a, `rel-8`; 834d48f, `rel-7` (`runs/mutants.rst`) | open |
+| Mutants, control logic, top | 14 of 20 | 20 of 20 | 9a83b1a, `rel-8` | closed |
 | Mutants, partitions' own draws | 26 of 30 | lane pass; fair-share pass | d779f90, `rel-6`; `rel-4` | closed |
 | Early sign-off (SDC, constraints, exceptions, taps) | PARTIAL with no failure | every level passes its early checks | 6563fac, `ci-20` (`runs/ci.rst`) | closed |
 | Cells, whole block | about 117,000 placed | 4 x 18,307 + 50,719 + 4,466 = 128,413 placed, taps and macros left out (4 x 17,480 + 40,585 + 2,829 after synthesis) | `lane-place-6`, `fairshare-place-7`, `top-place-5` | closed |
 | Die area, RTL-freeze outline | at most 39,500 um² | 140.40 x 280.80 um, 39,424 um² | ce6f584, `top-place-5` (`doc/floorplan.rst`) | closed |
-| Utilization at floorplan, lane | 52% within half a point | 51.7% on 182 rows | `own-checks-4` (`runs/own_checks.rst`) | closed |
-| Utilization at floorplan, fair-share | 58% within half a point | 58.5% on 221 rows | `own-checks-4` | closed |
-| Utilization, top's own cells | 52% | 12.3%, set by the least columns, channels and strip | `own-checks-4` | open |
-| Outline | twice as tall as wide | 140.40 x 280.80 um | `top-place-5`, `own-checks-4` | closed |
-| Channels between partitions | at least 3.24 um, at most 12 um | 3.27 to 3.30 um | `own-checks-4` | closed |
+| Utilization at floorplan, lane | 52% within half a point | 51.7% on 182 rows | `own-checks-4` (`runs/own_checks.rst`); 9a83b1a, `rel-8` | closed |
+| Utilization at floorplan, fair-share | 58% within half a point | 58.5% on 221 rows | `own-checks-4`; 9a83b1a, `rel-8` | closed |
+| Utilization, top's own cells | 52% | 12.3%, set by the least columns, channels and strip | `own-checks-4`; 9a83b1a, `rel-8` | open |
+| Outline | twice as tall as wide | 140.40 x 280.80 um | `top-place-5`, `own-checks-4`; 9a83b1a, `rel-8` | closed |
+| Channels between partitions | at least 3.24 um, at most 12 um | 3.27 to 3.30 um | `own-checks-4`; 9a83b1a, `rel-8` | closed |
 | Placed utilization, floorplan check | at most 70% | lane 53.2%; fair-share 70.4% | `make check-floorplan-all` on `lane-place-6`, `fairshare-place-7` | open |
-| SLVT share | at most 35% of cells | lane 22.0%, fair-share 21.0%, top 7.1%, chip 21.0%, final layouts, with both partitions' clock trees in SLVT | 834d48f, `rel-7` | closed |
-| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 3.82%, fair-share 1.63%, chip 3.33%, counting every delay cell that the flow adds for hold | 834d48f, `rel-7` (`runs/release_1_0.rst`) | closed |
-| Hold buffers, top | under 10% of standard-cell area | 8.74% (789 cells, 79.7 of 912.6 um²), with the descriptor station's clock led inside the clock check's window; the post-route hold repair swaps cells in place and adds none; 9.10% on the candidate (`rel-6b`) | 834d48f, `rel-7` (`runs/sixth_pass.rst`, `runs/release_1_0.rst`) | closed |
-| Lane tree, pin to sinks | at most 250 ps | 199.5 ps at SS and 131.0 ps at FF, flat, with SLVT clock cells; 256.6 ps on the candidate 3559684 (`rel-6b`, LVT) | 834d48f, `rel-7` (`runs/release_1_0.rst`) | closed |
-| Fair-share tree | within 25 ps of the lane's | 178.2 ps against 199.5 at SS (21.3 ps before), 117.5 against 131.0 at FF | 834d48f, `rel-7` | closed |
-| Flat insertion and skew | at most 595 ps and 100 ps | 524.8 ps and 70.4 ps at SS, 316.4 ps and 48.8 ps at FF, over 10,328 sinks, the descriptor station's lead included | 834d48f, `rel-7` | closed |
-| Skew inside a partition, top's own | 40 ps, 30 ps | lane 29.8 ps at SS and 24.2 ps at FF, fair-share 27.2 and 20.9 ps, top 59.9 and 45.0 ps, flat, of which up to 40 ps is the descriptor station's lead by design (`doc/specification.rst`, Clock tree); the partitions meet their share, the top's own sinks miss theirs | 834d48f, `rel-7` | open |
-| Clock slew where the SDC limits it | 120 ps | at most 67.7 ps (top), 55.0 ps (lanes), 30.8 ps (fair-share), flat at SS | 834d48f, `rel-7` | closed |
-| Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +25.0 ps at SS, hold +5.3 ps at FF | 834d48f, `rel-7` | closed |
-| Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from an empty `build/`, uninterrupted; recorded; also in `rel-4` to `rel-6` | 834d48f, `rel-7`; d779f90, `rel-6` | closed |
-| Fair-share routed, extracted | setup and hold met, 0 DRC, slew at most 120 ps | `rel-7b`: 0 DRC, +3.9 ps at SS, hold +5.5 ps at FF, no slew pin over, after the slew-repair stage split one net and routed the partition again; `rel-7` without the stage: 9 pins of that net up to 143.7 ps at FF | f743d03, `rel-7b`; 834d48f, `rel-7` | closed |
-| Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, with the slew-repair stage (`rel-7b`); SIGNOFF FAIL on slew alone without it (`rel-7`); SIGNOFF PASS in `rel-4` to `rel-6` with the LVT tree | f743d03, `rel-7b`; 834d48f, `rel-7`; d779f90, `rel-6` | closed |
-| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC after 3 router iterations, +22.0 ps at SS, hold +2.0 ps at FF against the partitions' final views, after 311 cells on hold paths were swapped for slower threshold twins in place | 834d48f, `rel-7` (`runs/release_1_0.rst`) | closed |
-| Top full sign-off | SIGNOFF PASS | `rel-7`: SIGNOFF FAIL, 27 checks pass, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; the levels check fails on the fair-share partition, and the mutant draw is open on its `tool:` row; the candidate's top (`rel-6b`) is SIGNOFF OPEN on the `tool:` row only | 834d48f, `rel-7`; 3559684, `rel-6b` | open |
-| Slew, top | 120 ps | no pin over, with slew judged on M7 fully coupled, with its resistance, at global route; the electrical item of sign-off passes | 3559684, `rel-6b`; fda0a74, `rel-4c` (worst 112.6 ps) | closed |
-| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-7` (834d48f) reached every level's sign-off and every own check uninterrupted, with the fair-share partition failing on slew; the candidate 3559684 (`rel-6`, `rel-6b`) is SIGNOFF PASS, PASS and OPEN but needed make's second phase twice; not signed off, no `--release` run | 834d48f, `rel-7`; 3559684, `rel-6b`; `rel-1` to `rel-6` (`runs/release_1_0.rst`) | open |
-| Static IR drop, top | 1.5% | 1.05% (7.34 mV at 62.9 mW), fed from 30 bumps | 834d48f, `rel-7` | closed |
-| Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.04% | 834d48f, `rel-7` (lane); d779f90, `rel-6` | closed |
-| Flat timing, both modes, SS and FF | met | func: +6.8 ps setup and +24.2 ps hold at SS, hold +3.7 ps at FF; shift: +24.2 ps hold at SS, +3.7 ps at FF | 834d48f, `rel-7` (`runs/release_1_0.rst`) | closed |
-| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the third setting, with the check reading outputs from the same side of the reference as the partitions' constraints, leaves 4 rows broken on the top's side: `fs_rsp_*` setup (-43.6 ps), the lanes' `busy` setup (-23.6 ps) and the lanes' `desc_*` hold in both modes (-3.6 ps, the led descriptor station); 23 rows on the candidate | 834d48f, `rel-7` (`runs/port_budgets_rel7.txt`); 3559684, `rel-6b` (`runs/port_budgets_rel6b.txt`) | open |
-| Idle standard-cell power | at most 15% of full load | 10.2% (5.36 of 52.48 mW at TT, extracted parasitics, activity of the final netlists); the check did not build on `rel-7`'s netlists until it had a model of the SLVT clock gate (70549e1), and was then run on them outside make | 70549e1 on `rel-7`'s layouts; 3559684, `rel-6b` (10.6%) | closed |
-| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | 834d48f, `rel-7` | closed |
-| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | 834d48f, `rel-7` (`runs/reset_x.rst`) | closed |
+| SLVT share | at most 35% of cells | lane 22.0%, fair-share 21.0%, top 6.6%, chip 20.9%, final layouts, with both partitions' clock trees in SLVT | 9a83b1a, `rel-8` | closed |
+| Hold buffers, partitions and chip | under 10% of standard-cell area | lane 3.82%, fair-share 1.63%, chip 3.54%, counting every delay cell that the flow adds for hold | 9a83b1a, `rel-8` (`runs/release_1_0.rst`) | closed |
+| Hold buffers, top | under 10% of standard-cell area | 12.09% (1,147 cells, 116.5 of 963.0 um²): the clock-tree stage left 8.54%, and the first global route's repair found 351 descriptor inputs under the hold margin at FF (8 in `rel-7`, whose top ended at 8.74%), for a cause not yet found | 9a83b1a, `rel-8`; 834d48f, `rel-7` (`runs/release_1_0.rst`) | open |
+| Lane tree, pin to sinks | at most 250 ps | 199.4 ps at SS and 130.9 ps at FF, flat, with SLVT clock cells | 9a83b1a, `rel-8` (`runs/clock_report.txt`) | closed |
+| Fair-share tree | within 25 ps of the lane's | 178.7 ps against 199.4 at SS (20.7 ps before), 118.4 against 130.9 at FF | 9a83b1a, `rel-8` | closed |
+| Flat insertion and skew | at most 595 ps and 100 ps | 526.2 ps and 61.0 ps at SS, 315.2 ps and 45.7 ps at FF, over 10,328 sinks, the descriptor station's lead included | 9a83b1a, `rel-8` | closed |
+| Skew split: inside a partition, between partitions, the top's own sinks | 40, 30 and 30 ps, the top's sinks against their scheduled arrival | lanes 28.7 and 24.1 ps, fair-share 27.6 and 21.9 ps, between partitions 22.1 and 6.4 ps, the top 34.7 and 31.0 ps at SS and FF (58.7 and 45.7 ps as they arrive); the top's branches under no lead spread 34.7 ps at SS once routed | 8c84cdc on `rel-8`'s layouts, `clock-split-1` (`runs/release_1_0.rst`) | open |
+| Clock slew where the SDC limits it | 120 ps | at most 74.5 ps (top), 65.5 ps (lanes), 40.5 ps (fair-share), flat at SS | 9a83b1a, `rel-8` | closed |
+| Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +25.6 ps at SS, hold +6.4 ps at FF | 9a83b1a, `rel-8` | closed |
+| Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from an empty `build/`, uninterrupted; recorded; also in `rel-4` to `rel-7` | 9a83b1a, `rel-8` | closed |
+| Fair-share routed, extracted | setup and hold met, 0 DRC, slew at most 120 ps | 0 DRC, +3.9 ps at SS, hold +5.5 ps at FF, no slew pin over, after the slew-repair stage split one net and routed the partition again | 9a83b1a, `rel-8`; f743d03, `rel-7b` | closed |
+| Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, from an empty `build/`, uninterrupted, with the slew-repair stage; recorded; SIGNOFF FAIL on slew alone without the stage (`rel-7`) | 9a83b1a, `rel-8`; 834d48f, `rel-7` | closed |
+| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +22.1 ps at SS, hold +9.1 ps at FF against the partitions' final views, after 97 cells on hold paths were swapped for slower threshold twins in place | 9a83b1a, `rel-8` (`runs/release_1_0.rst`) | closed |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; only the general mutant draw is open, on its `tool:` row | 9a83b1a, `rel-8` | open |
+| Slew, top | 120 ps | no pin over, with slew judged on M7 fully coupled, with its resistance, at global route; the electrical item of sign-off passes | 9a83b1a, `rel-8` | closed |
+| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-8` (9a83b1a): one uninterrupted run of 4 h 16 min reached every level's sign-off and every own check; SIGNOFF PASS, PASS and OPEN (the `tool:` row only); named the candidate, not signed off, no `--release` run | 9a83b1a, `rel-8`; `rel-1` to `rel-7` (`runs/release_1_0.rst`) | open |
+| Static IR drop, top | 1.5% | 1.09% (7.64 mV at 63.0 mW), fed from 30 bumps | 9a83b1a, `rel-8` | closed |
+| Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.05% | 9a83b1a, `rel-8` | closed |
+| Flat timing, both modes, SS and FF | met | func: +10.5 ps setup and +23.7 ps hold at SS, hold +5.5 ps at FF; shift: +23.7 ps hold at SS, +5.5 ps at FF | 9a83b1a, `rel-8` (`runs/release_1_0.rst`) | closed |
+| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the third setting leaves 6 rows broken on the top's side: `fs_rsp_*` setup (-58.5 ps), the lanes' `busy` setup (-18.2 ps), the lanes' `desc_*` hold in both modes (-4.2 ps, the led descriptor station) and the lanes' `fs_rsp_*` hold in both modes (-1.2 ps); 4 rows on `rel-7` | 9a83b1a, `rel-8` (`runs/port_budgets_rel8.txt`); 834d48f, `rel-7` (`runs/port_budgets_rel7.txt`) | open |
+| Idle standard-cell power | at most 15% of full load | 10.2% (5.37 of 52.62 mW at TT, extracted parasitics, activity of the final netlists) | 9a83b1a, `rel-8` | closed |
+| Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | 9a83b1a, `rel-8` | closed |
+| Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | 9a83b1a, `rel-8` (`runs/reset_x.rst`) | closed |
 
 The size sets `NUM_CLASSES`, chosen after the first synthesis to bring the placed total nearest the plan's 117,000
 cells (`runs/classes_5.rst`). One class costs about 1,760 cells in each lane and 7,500 in the fair-share partition
