@@ -637,7 +637,7 @@ is identical, and the lane's differs only in the names of a few of its tree's de
 
 Every level reached its sign-off and every own check ran from an empty ``build/`` in one uninterrupted run, and both
 partitions and the top reached the verdicts that the README's table names for them: PASS, PASS, and OPEN on the
-``tool:`` row alone. Commit 9a83b1a is therefore named the release 1.0 candidate in place of 3559684. It is not
+``tool:`` row alone. Commit 9a83b1a is therefore named release 1.0, in place of the candidate 3559684. It is not
 signed off: the top is SIGNOFF OPEN, and the own checks leave the misses below.
 
 The top's hold buffers rose from 8.74% (``rel-7``) to 12.09% against 10%. The clock-tree stage left 769 cells

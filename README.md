@@ -28,7 +28,7 @@ The routed fair-share partition of run `fairshare-route-3` (commit ce6f584), fil
 The routed top of run `rel-8` (commit 9a83b1a, `make signoff` from an empty `build/`, drawn by `flow/image.py` as
 `make route-picture` does), with the partitions as their abstracts under the M7 to M9 supply grid.
 
-**Status: release 1.0 candidate at commit 9a83b1a, not signed off.** `NUM_CLASSES` is 5 and the die is 140.40 x
+**Status: release 1.0 is commit 9a83b1a (run `rel-8`), not signed off.** `NUM_CLASSES` is 5 and the die is 140.40 x
 280.80 um (39,424 um², against the outline's goal of 39,500). Every level is routed to GDS with no DRC violation,
 and the top's GDS holds the partitions' layouts.
 
@@ -90,7 +90,7 @@ budgets) in `runs/eighth_pass.rst`, and their trial build on the branch `partiti
 | Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +22.1 ps at SS, hold +9.1 ps at FF against the partitions' final views, after 97 cells on hold paths were swapped for slower threshold twins in place | 9a83b1a, `rel-8` (`runs/release_1_0.rst`) | closed |
 | Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; only the general mutant draw is open, on its `tool:` row | 9a83b1a, `rel-8` | open |
 | Slew, top | 120 ps | no pin over, with slew judged on M7 fully coupled, with its resistance, at global route; the electrical item of sign-off passes | 9a83b1a, `rel-8` | closed |
-| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-8` (9a83b1a): one uninterrupted run of 4 h 16 min reached every level's sign-off and every own check; SIGNOFF PASS, PASS and OPEN (the `tool:` row only); named the candidate, not signed off, no `--release` run | 9a83b1a, `rel-8`; `rel-1` to `rel-7` (`runs/release_1_0.rst`) | open |
+| Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-8` (9a83b1a): one uninterrupted run of 4 h 16 min reached every level's sign-off and every own check; SIGNOFF PASS, PASS and OPEN (the `tool:` row only); named release 1.0, not signed off, no `--release` run | 9a83b1a, `rel-8`; `rel-1` to `rel-7` (`runs/release_1_0.rst`) | open |
 | Static IR drop, top | 1.5% | 1.09% (7.64 mV at 63.0 mW), fed from 30 bumps | 9a83b1a, `rel-8` | closed |
 | Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.05% | 9a83b1a, `rel-8` | closed |
 | Flat timing, both modes, SS and FF | met | func: +10.5 ps setup and +23.7 ps hold at SS, hold +5.5 ps at FF; shift: +23.7 ps hold at SS, +5.5 ps at FF | 9a83b1a, `rel-8` (`runs/release_1_0.rst`) | closed |
