@@ -120,3 +120,8 @@ third port budgets, the slew-repair stage and the shared guide procedure of both
 empty ``HOME``, beside the fair-share partition's second route of ``rel-7b``, took 12 minutes 17 seconds, and ended
 with exit 0. (A run on 54733b8 was stopped after its bench items, when 6563fac changed the flow scripts; it is not
 counted.)
+
+Run ``ci-22`` is ``.ci/run`` on a clean clone of commit 1d41cfa, which adds the flat timing check's skew split and
+the records of ``rel-8`` to the release commit 9a83b1a. It ran with an empty ``HOME`` on an otherwise idle machine,
+took 9 minutes 35 seconds, and ended with exit 0. (A run on 9a83b1a after ``ci-20`` also ended with exit 0 in 9
+minutes 40 seconds.)
