@@ -644,8 +644,10 @@ The top's hold buffers rose from 8.74% (``rel-7``) to 12.09% against 10%. The cl
 (8.54%), as ``rel-7``'s did, but the repair at the first global route found 351 descriptor-station inputs under the
 hold margin at FF, worst -31.7 ps at ``u_west_station.station_valid[1]_reg/D`` (lane 1's station, column segment
 ``west_3``), against 8 endpoints in ``rel-7``, and added delay cells to them. The two tops were built on the same
-lane and on fair-share partitions that differ by one buffer; why the station's input hold moved that far between
-the clock tree and global route is not yet found. The row stands in ``signoff/pending``.
+lane and on fair-share partitions that differ by one buffer. Hold at FF read +8.0 ps after the clock tree and
+-31.1 ps on the first global route's parasitics, before that stage's repair (``rel-7``: +8.1 and +7.8 ps), and that
+global route had an overflow of 23 against ``rel-7``'s 14. A longer route of the station's clock trunk is the likely
+cause; it is not yet confirmed. The row stands in ``signoff/pending``.
 
 The port-budget check breaks 6 rows, all on the top's side: the fair-share partition's ``fs_rsp_*`` setup (outside
 441.6 ps against 383.2, at ``fs_rsp_valid[0]``), the lanes' ``busy`` setup (outside 426.4 ps against 408.2,
