@@ -100,6 +100,9 @@ set clock_pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3
 set clock_stage_um 60.0
 set clock_wire_layer M7
 set clock_trunk_spacing_um 1.08
+# A middle trunk's buffers stand this far in um from every M7 strap, one routing cell (0.57 um) and a little for
+# legalization, so that the routing cells beside them keep all their M7 tracks.
+set clock_trunk_strap_clearance_um 0.65
 set clock_insertion_target 500.0
 set clock_insertion_limit 595.0
 set clock_leaf_tolerance 10.0
@@ -187,6 +190,9 @@ set eco_rounds 4
 # reserve.
 set eco_hold_reserve 10.0
 set eco_setup_rounds 10
+# The routed top's own branches are balanced by flavour until each starts within this spread in ps of the latest
+# against its schedule at SS, 10 ps inside the top's 30 ps share of the skew.
+set eco_clock_spread_aim 20.0
 # Slew that remains on the extracted layout is repaired in the same pass, to this margin in percent, and its new
 # and resized cells are routed with the delay cells.
 set eco_slew_margin 10

@@ -180,3 +180,14 @@ proc open_clock_gates_for_shift {} {
   set_case_analysis 0 [lmap gate $gates { get_pins [get_full_name $gate]/SE }]
   puts "clock: [llength $gates] clock gates timed as open in shift mode"
 }
+
+# Tell whether a vertical line at x stands clear of every strap span {a b} by the clearance
+proc clear_of_straps {x straps clearance} {
+  foreach strap $straps {
+    lassign $strap a b
+    if {$x > $a - $clearance && $x < $b + $clearance} {
+      return 0
+    }
+  }
+  return 1
+}

@@ -165,6 +165,9 @@ proc build_branch {name stops loads end_cell} {
   foreach stop [lreverse $stops] {
     incr stage -1
     set cell [expr {$stage == [llength $stops] - 1 ? $end_cell : $clock_trunk_buffer}]
+    # A stop gives the buffer's centre in x, so that a trunk's buffers stand where its position was chosen
+    set half [expr {double([[[ord::get_db] findMaster $cell] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron] / 2}]
+    set stop [list [expr {[lindex $stop 0] - $half}] [lindex $stop 1]]
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $loads -location $stop \
       -buffer_name clock_${suffix}_$stage -net_name clock_${suffix}_$stage]]
     set buffers [linsert $buffers 0 $buffer]
@@ -267,10 +270,67 @@ foreach pin [input_loads $root_net] {
 # builder does not use itself, since it skips a net whose driver is one of its own buffers.
 set branches [dict create]
 set middle_routes [expr {[dict size $partition_pins] + [llength [lsearch -all -regexp [dict keys $groups] {^(channel|gate)}]]}]
+
+# Stand the middle trunks clear of the M7 straps
+# Above a partition a trunk runs on M7 in one column from channel to channel, since the partition leaves no layer
+# below for a jog. In the rebuild rel-8 the buffers of channel 2's west trunk stood at x = 70.8 um, where a VSS strap
+# takes all but three or four M7 tracks of each routing cell near them, and the first global route sent the trunk
+# from the strip to channel 0 round by the east column (204 um of guides over 56 um of half-perimeter, 58.6 ps at
+# FF against 19.0). The hold repair on that route then delayed 351 descriptor inputs that the straight trunk of the
+# later routes did not need delayed, and the top's hold buffers rose from 8.74% (rel-7) to 12.09%. With the 32
+# middle trunk buffers that stood in such cells moved to the nearest cell with six or more free tracks, the same
+# route kept every trunk straight and read hold +7.3 ps at FF against -15.5 (probe on rel-8's clock-tree database).
+# So each middle trunk takes an x position at least clock_trunk_strap_clearance_um from every M7 strap and at least
+# clock_trunk_spacing_um from the others, the positions nearest the root first, taken west to east in route order.
+proc m7_strap_spans {} {
+  global dbu
+  set layer [[ord::get_db_tech] findLayer M7]
+  set spans [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getDY] < [$box getDX]} continue
+        dict set spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]] 1
+      }
+    }
+  }
+  if {[dict size $spans] == 0} {
+    error "cts: no M7 strap found to keep the trunks clear of"
+  }
+  return [dict keys $spans]
+}
+proc trunk_positions {count} {
+  global root_x clock_trunk_spacing_um clock_trunk_strap_clearance_um band_west band_east
+  set spans [m7_strap_spans]
+  set step 0.054
+  set taken {}
+  for {set k 0} {[llength $taken] < $count} {incr k} {
+    foreach x [list [expr {$root_x + $k * $step}] [expr {$root_x - ($k + 1) * $step}]] {
+      if {[llength $taken] >= $count} break
+      if {$x < $band_west || $x > $band_east} {
+        error "cts: no room for $count trunks clear of the M7 straps between the columns"
+      }
+      set clear [clear_of_straps $x $spans $clock_trunk_strap_clearance_um]
+      foreach other $taken {
+        if {abs($x - $other) < $clock_trunk_spacing_um - 1e-6} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend taken $x
+      }
+    }
+  }
+  return [lsort -real $taken]
+}
+set middle_positions [trunk_positions $middle_routes]
+puts "cts: middle trunks at x [join [lmap x $middle_positions { format %.2f $x }] {, }]"
 set middle_index 0
 proc middle_offset {} {
-  global middle_index middle_routes clock_trunk_spacing_um
-  set offset [expr {($middle_index - ($middle_routes - 1) / 2.0) * $clock_trunk_spacing_um}]
+  global middle_index middle_positions root_x
+  set offset [expr {[lindex $middle_positions $middle_index] - $root_x}]
   incr middle_index
   return $offset
 }

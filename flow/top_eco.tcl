@@ -194,6 +194,130 @@ proc slower_capture_register {pin slack} {
   return [list $cell $twin]
 }
 
+# Balance the top's own branches on the extracted layout by threshold flavour
+# The clock tree balances the top's branches on placement estimates, and routing then moves them apart: in the
+# rebuild rel-8 the branches with no lead spread 34.7 ps at SS once routed (channel 3's trunks, on M7 above the
+# partitions, at 489 ps; the east column's segments 3 and 4, whose trunks run beside the column's crowded signal
+# wires, at up to 523.9 ps), where the tree had held them within about 15 ps, against the top's 30 ps share of the
+# skew (the specification, Clock tree). Each branch that starts early against its schedule (its arrival plus its
+# lead) has the buffers of its own trunk swapped one at a time, from the root outward, for their twins of the next
+# slower flavour, which keep the footprint and pins, so that no wire moves. A swap is kept while the branch's
+# latest sink stays no later than the latest branch; the branch stops once its earliest sink is within
+# eco_clock_spread_aim of the latest. Partition branches are left alone, since their sinks sit behind their views.
+proc top_branch_chains {} {
+  set block [ord::get_db_block]
+  set top_root [$block findInst clock_top]
+  if {$top_root eq "NULL"} {
+    set top_root {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^clock_top\d*$} [$inst getName]]} {
+        set top_root $inst
+      }
+    }
+  }
+  if {$top_root eq {}} {
+    error "eco: no clock_top buffer found for the clock balance"
+  }
+  set chains [dict create]
+  foreach iterm [[[$top_root findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^clock_(.+)_0\d*$} [$inst getName] -> group]} {
+      error "eco: clock_top drives [$inst getName], which starts no branch"
+    }
+    set chain {}
+    while {1} {
+      lappend chain $inst
+      if {[string match ICG* [[$inst getMaster] getName]]} break
+      set loads [lmap it [[[$inst findITerm Y] getNet] getITerms] { expr {[$it isInputSignal] ? $it : [continue]} }]
+      if {[llength $loads] != 1} break
+      set next [[lindex $loads 0] getInst]
+      if {![regexp {^(BUF|ICG)} [[$next getMaster] getName]]} break
+      set inst $next
+    }
+    dict set chains $group $chain
+  }
+  return $chains
+}
+# Assign the top's sinks to the branch whose chain lies above them
+proc top_branch_sinks {chains} {
+  set owner [dict create]
+  dict for {group chain} $chains {
+    foreach inst $chain {
+      dict set owner [$inst getName] $group
+    }
+  }
+  set sinks [dict create]
+  foreach pin [top_clock_sinks] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver {}
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+          set driver [$it getInst]
+        }
+      }
+      if {$driver eq {}} {
+        error "eco: [get_full_name $pin] lies under no top branch"
+      }
+      if {[dict exists $owner [$driver getName]]} {
+        dict lappend sinks [dict get $owner [$driver getName]] $pin
+        break
+      }
+      set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+      set net [$input getNet]
+    }
+  }
+  return $sinks
+}
+proc branch_window {pins lead} {
+  sta::worst_slack_cmd max
+  set times [lmap pin $pins { clock_arrival $pin ss max }]
+  return [list [expr {[tcl::mathfunc::min {*}$times] + $lead}] [expr {[tcl::mathfunc::max {*}$times] + $lead}]]
+}
+set balanced {}
+if {$pass eq "func" && !$eco_reroute} {
+  set chains [top_branch_chains]
+  set branch_sinks [top_branch_sinks $chains]
+  sta::worst_slack_cmd max
+  set windows [dict create]
+  dict for {group pins} $branch_sinks {
+    set lead [expr {[dict exists $port_clock_leads $group] ? [dict get $port_clock_leads $group] : 0.0}]
+    dict set windows $group [branch_window $pins $lead]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {group window} $windows { lindex $window 1 }]]
+  set stream [open $out/reports/eco_func_clock_balance.txt w]
+  puts $stream [format "latest top branch against its schedule at SS: %.1f ps, aim %.1f ps" $latest $eco_clock_spread_aim]
+  dict for {group pins} $branch_sinks {
+    set lead [expr {[dict exists $port_clock_leads $group] ? [dict get $port_clock_leads $group] : 0.0}]
+    lassign [dict get $windows $group] early late
+    set before [list $early $late]
+    foreach inst [dict get $chains $group] {
+      if {$early >= $latest - $eco_clock_spread_aim} break
+      set master [[$inst getMaster] getName]
+      set twin [flavour_twin $master {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
+      if {$twin eq {}} continue
+      set cell [get_cells [$inst getName]]
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      lassign [branch_window $pins $lead] new_early new_late
+      if {$new_late > $latest} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      lappend balanced [list [$inst getName] $master $twin]
+      lassign [list $new_early $new_late] early late
+    }
+    puts $stream [format "%-24s %4d sinks, %6.1f to %6.1f ps before, %6.1f to %6.1f ps after" $group [llength $pins] \
+      {*}$before $early $late]
+  }
+  foreach item $balanced {
+    puts $stream "swap [join $item { }]"
+  }
+  close $stream
+  puts [exec cat $out/reports/eco_func_clock_balance.txt]
+  sta::find_timing -full_update
+}
+
 # Speed the paths of setup misses by threshold flavour
 # A routed top can miss setup by a few ps where global route had met it: the top of run top-route-10 (run top-eco-7)
 # read -7.6 ps at SS on the path from u_lane2/busy through three long-wire buffers to
@@ -330,6 +454,10 @@ puts $stream "sped_cells [llength $sped]"
 foreach item $sped {
   puts $stream "speed [join $item { }]"
 }
+puts $stream "clock_balance_cells [llength $balanced]"
+foreach item $balanced {
+  puts $stream "clock_swap [join $item { }]"
+}
 puts $stream "left_for_setup $skipped"
 foreach name $changed {
   puts $stream "cell $name [[[$block findInst $name] getMaster] getName]"
@@ -362,8 +490,8 @@ if {$shift_count == 0 && [llength $changed] == 0} {
   puts $stream "swapped_cells [llength $swapped]"
   puts $stream "sped_cells [llength $sped]"
   close $stream
-  if {[llength $swapped] + [llength $sped] > 0} {
-    puts "eco: [llength $swapped] cells slowed and [llength $sped] sped in place, no wire touched"
+  if {[llength $swapped] + [llength $sped] + [llength $balanced] > 0} {
+    puts "eco: [llength $swapped] cells slowed, [llength $sped] sped and [llength $balanced] clock buffers slowed in place, no wire touched"
     write_db $out/7_eco.odb
     exit
   }

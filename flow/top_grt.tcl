@@ -341,15 +341,7 @@ proc m7_free_columns {} {
     set count 0
     foreach track [[$block findTrackGrid $layer] getGridX] {
       if {$track < $x0 || $track >= $x0 + $pitch} continue
-      set clear 1
-      foreach strap $straps {
-        lassign $strap a b
-        if {$track > $a - $clearance && $track < $b + $clearance} {
-          set clear 0
-          break
-        }
-      }
-      incr count $clear
+      incr count [clear_of_straps $track $straps $clearance]
     }
     lappend free $count
   }
