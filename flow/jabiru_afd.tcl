@@ -193,6 +193,8 @@ set eco_setup_rounds 10
 # The routed top's own branches are balanced by flavour until each starts within this spread in ps of the latest
 # against its schedule at SS, 10 ps inside the top's 30 ps share of the skew.
 set eco_clock_spread_aim 20.0
+# The partitions' latest sinks are balanced in the same way to within this spread in ps, half their 30 ps share.
+set eco_partition_spread_aim 15.0
 # Slew that remains on the extracted layout is repaired in the same pass, to this margin in percent, and its new
 # and resized cells are routed with the delay cells.
 set eco_slew_margin 10

@@ -270,5 +270,5 @@ build/jabiru_afd/clock/func_%/clock_tree.rpt: $(TOP_CLOCK_INPUTS) tests/flat_tim
 		FLAT_LANE_NETLIST=build/afd_lane/8_final.v FLAT_LANE_SPEF=build/afd_lane/8_final.spef \
 		FLAT_FAIRSHARE_NETLIST=build/afd_fairshare/8_final.v FLAT_FAIRSHARE_SPEF=build/afd_fairshare/8_final.spef \
 		sta -no_splash -threads 4 -exit tests/flat_timing.tcl > build/jabiru_afd/logs/clock_$*.log 2>&1 || true
-	test $$(grep -c "^top " $@) -eq 1 && test $$(grep -c "^partition " $@) -eq 5 && test $$(grep -c "^macro " $@) -eq 32
+	test $$(grep -c "^top  *jabiru_afd " $@) -eq 1 && test $$(grep -c "^partition " $@) -eq 5 && test $$(grep -c "^macro " $@) -eq 32
 	grep -q "^flat " $@

@@ -203,7 +203,14 @@ proc slower_capture_register {pin slack} {
 # lead) has the buffers of its own trunk swapped one at a time, from the root outward, for their twins of the next
 # slower flavour, which keep the footprint and pins, so that no wire moves. A swap is kept while the branch's
 # latest sink stays no later than the latest branch; the branch stops once its earliest sink is within
-# eco_clock_spread_aim of the latest. Partition branches are left alone, since their sinks sit behind their views.
+# eco_clock_spread_aim of the latest. The partitions' trunks are balanced first, on their latest sinks (the clock
+# pin's arrival and the view's own latest insertion), to within eco_partition_spread_aim of the earliest, by faster
+# twins on the late ones, since a later partition clock takes the partitions further from the top's registers that
+# their port budgets meet (trial t1 broke 7 rows with the later pins, against 6 in rel-8): in trial
+# t1 the trunks of u_lane1, u_fairshare and u_lane2, in the strap-free columns at x = 54.6 to 56.8 um, carried
+# about 6 fF of coupling to signal wires on their neighbouring tracks (10.4 fF against 6.5 on the same length in
+# rel-8, whose trunks stood beside the straps), and the partitions' latest sinks spread 31.8 ps at SS against
+# their 30 ps share.
 proc top_branch_chains {} {
   set block [ord::get_db_block]
   set top_root [$block findInst clock_top]
@@ -275,40 +282,105 @@ proc branch_window {pins lead} {
   set times [lmap pin $pins { clock_arrival $pin ss max }]
   return [list [expr {[tcl::mathfunc::min {*}$times] + $lead}] [expr {[tcl::mathfunc::max {*}$times] + $lead}]]
 }
+# Swap a chain's buffers one at a time for twins of another flavour to bring a branch towards a bound
+# The measure returns the branch's earliest and latest sink. Slower twins are taken while the branch's earliest sink
+# lies more than the aim before the bound (the latest branch), and a swap is kept while its latest sink stays no
+# later than the bound; faster twins while its latest sink lies more than the aim after the bound (the earliest
+# branch), and a swap is kept while its earliest sink stays no earlier than the bound.
+proc balance_chain {chain measure bound aim direction} {
+  global balanced
+  set steps [dict get {
+    slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+    faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  } $direction]
+  lassign [{*}$measure] early late
+  foreach inst $chain {
+    if {$direction eq "slower" ? $early >= $bound - $aim : $late <= $bound + $aim} break
+    set master [[$inst getMaster] getName]
+    set twin [flavour_twin $master $steps]
+    if {$twin eq {}} continue
+    set cell [get_cells [$inst getName]]
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    lassign [{*}$measure] new_early new_late
+    if {$direction eq "slower" ? $new_late > $bound : $new_early < $bound} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    lappend balanced [list [$inst getName] $master $twin]
+    lassign [list $new_early $new_late] early late
+  }
+  return [list $early $late]
+}
+
+# Find each partition's trunk, from its root gate to its clock pin
+proc partition_chains {} {
+  set chains [dict create]
+  dict for {instance pin} [partition_clock_pins] {
+    set chain {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {1} {
+      set driver {}
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+          set driver [$it getInst]
+        }
+      }
+      if {$driver eq {}} {
+        error "eco: the clock pin of $instance has no root gate above it"
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} break
+      set chain [linsert $chain 0 $driver]
+      set net [[$driver findITerm A] getNet]
+    }
+    dict set chains $instance $chain
+  }
+  return $chains
+}
+# The latest sink of a partition: its clock pin's arrival and its own latest insertion from its view
+proc partition_window {pin own_late} {
+  sta::worst_slack_cmd max
+  set latest [expr {[clock_arrival $pin ss max] + $own_late}]
+  return [list $latest $latest]
+}
+
 set balanced {}
 if {$pass eq "func" && !$eco_reroute} {
+  set stream [open $out/reports/eco_func_clock_balance.txt w]
+
+  # Partitions first, on their latest sinks
+  set pins [partition_clock_pins]
+  set chains [partition_chains]
+  set windows [dict create]
+  dict for {instance pin} $pins {
+    set master [[[$block findInst $instance] getMaster] getName]
+    set own_late [lindex [view_insertion [file dirname $out]/$master/$final_view_dir/${master}_SS.lib \
+      [get_name [$pin port]]] 1]
+    dict set windows $instance [list $pin $own_late]
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap {instance window} $windows { lindex [partition_window {*}$window] 1 }]]
+  puts $stream [format "earliest partition's latest sink at SS: %.1f ps, aim %.1f ps" $earliest $eco_partition_spread_aim]
+  dict for {instance window} $windows {
+    set before [lindex [partition_window {*}$window] 1]
+    set after [lindex [balance_chain [dict get $chains $instance] [list partition_window {*}$window] $earliest \
+      $eco_partition_spread_aim faster] 1]
+    puts $stream [format "%-24s latest sink %6.1f ps before, %6.1f ps after" $instance $before $after]
+  }
+
+  # Then the top's own branches, against their schedule
   set chains [top_branch_chains]
   set branch_sinks [top_branch_sinks $chains]
-  sta::worst_slack_cmd max
-  set windows [dict create]
+  set leads [dict create]
   dict for {group pins} $branch_sinks {
-    set lead [expr {[dict exists $port_clock_leads $group] ? [dict get $port_clock_leads $group] : 0.0}]
-    dict set windows $group [branch_window $pins $lead]
+    dict set leads $group [expr {[dict exists $port_clock_leads $group] ? [dict get $port_clock_leads $group] : 0.0}]
   }
-  set latest [tcl::mathfunc::max {*}[lmap {group window} $windows { lindex $window 1 }]]
-  set stream [open $out/reports/eco_func_clock_balance.txt w]
+  set latest [tcl::mathfunc::max {*}[lmap {group pins} $branch_sinks { lindex [branch_window $pins [dict get $leads $group]] 1 }]]
   puts $stream [format "latest top branch against its schedule at SS: %.1f ps, aim %.1f ps" $latest $eco_clock_spread_aim]
   dict for {group pins} $branch_sinks {
-    set lead [expr {[dict exists $port_clock_leads $group] ? [dict get $port_clock_leads $group] : 0.0}]
-    lassign [dict get $windows $group] early late
-    set before [list $early $late]
-    foreach inst [dict get $chains $group] {
-      if {$early >= $latest - $eco_clock_spread_aim} break
-      set master [[$inst getMaster] getName]
-      set twin [flavour_twin $master {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
-      if {$twin eq {}} continue
-      set cell [get_cells [$inst getName]]
-      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
-      lassign [branch_window $pins $lead] new_early new_late
-      if {$new_late > $latest} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        continue
-      }
-      lappend balanced [list [$inst getName] $master $twin]
-      lassign [list $new_early $new_late] early late
-    }
+    set before [branch_window $pins [dict get $leads $group]]
+    set after [balance_chain [dict get $chains $group] [list branch_window $pins [dict get $leads $group]] $latest \
+      $eco_clock_spread_aim slower]
     puts $stream [format "%-24s %4d sinks, %6.1f to %6.1f ps before, %6.1f to %6.1f ps after" $group [llength $pins] \
-      {*}$before $early $late]
+      {*}$before {*}$after]
   }
   foreach item $balanced {
     puts $stream "swap [join $item { }]"
@@ -403,9 +475,59 @@ if {$pass eq "func" && !$eco_reroute} {
 # the extracted parasitics as well, with the case analysis on the scan enable lifted. Each cell that the repair adds
 # or resizes is legalized and routed with the delay cells.
 set slew_cells {}
+# Without a second route, a pin whose extracted slew comes within eco_slew_margin percent of the limit has the driver
+# of its net swapped for its twin of the next faster flavour, which drives harder on the same footprint and pins,
+# where the driver's hold slack keeps eco_hold_reserve: in trial t1b the net from place1824 (BUFx2, LVT) across the
+# south strip to u_reg_block.top_rdata[15]_reg/D read 127.1 ps at SS once extracted, where the final global route
+# had read it under the limit with M7 fully coupled, and sign-off failed on that one pin.
+set slew_swapped {}
 if {$pass eq "func" && !$eco_reroute} {
+  set stream [open constraints/$top.$pass.sdc]
+  set sdc [read $stream]
+  close $stream
+  if {![regexp -line {^set_max_transition\s+(\S+)\s+\[current_design\]} $sdc -> limit]} {
+    error "eco: no set_max_transition on the design in constraints/$top.$pass.sdc to repair slew against"
+  }
+  set_max_transition [expr {$limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
+  for {set round 0} {$round < $eco_rounds} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set count 0
+    set seen [dict create]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq {}} {
+        if {[get_ports -quiet $name] eq {}} {
+          error "eco: no pin or port $name in the slew report"
+        }
+        puts "eco: port $name is near the slew limit and has no driver to swap"
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1 || [dict exists $seen [get_full_name $driver]]} continue
+      dict set seen [get_full_name $driver] 1
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      set twin [flavour_twin $master {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
+      set hold [get_property $driver slack_min]
+      if {$twin eq {} || $master in $partitions || ![string is double -strict $hold] || $hold <= $eco_hold_reserve} {
+        puts [format "eco: %s is near the slew limit and its driver %s (%s) has no faster twin to take" $name \
+          [get_full_name $cell] $master]
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      lappend slew_swapped [list [get_full_name $cell] $master $twin]
+      puts [format "eco: %s is near the slew limit, %s swapped from %s to %s" $name [get_full_name $cell] $master $twin]
+      incr count
+    }
+    puts "eco: slew swap round $round, $count drivers sped"
+    if {$count == 0} break
+  }
+  set_max_transition $limit [current_design]
+  sta::find_timing -full_update
   report_check_types -max_slew -max_capacitance -violators
-  puts "eco: slew left as routed"
 }
 if {$pass eq "func" && $eco_reroute} {
   set masters_before [dict create]
@@ -454,6 +576,10 @@ puts $stream "sped_cells [llength $sped]"
 foreach item $sped {
   puts $stream "speed [join $item { }]"
 }
+puts $stream "slew_swapped_cells [llength $slew_swapped]"
+foreach item $slew_swapped {
+  puts $stream "slew_swap [join $item { }]"
+}
 puts $stream "clock_balance_cells [llength $balanced]"
 foreach item $balanced {
   puts $stream "clock_swap [join $item { }]"
@@ -490,8 +616,8 @@ if {$shift_count == 0 && [llength $changed] == 0} {
   puts $stream "swapped_cells [llength $swapped]"
   puts $stream "sped_cells [llength $sped]"
   close $stream
-  if {[llength $swapped] + [llength $sped] + [llength $balanced] > 0} {
-    puts "eco: [llength $swapped] cells slowed, [llength $sped] sped and [llength $balanced] clock buffers slowed in place, no wire touched"
+  if {[llength $swapped] + [llength $sped] + [llength $balanced] + [llength $slew_swapped] > 0} {
+    puts "eco: [llength $swapped] cells slowed, [llength $sped] sped, [llength $slew_swapped] sped for slew and [llength $balanced] clock buffers swapped in place, no wire touched"
     write_db $out/7_eco.odb
     exit
   }

@@ -209,6 +209,16 @@ proc route_globally {stage} {
 route_globally grt_$pass
 estimate_parasitics -global_routing
 
+# Take the port reference from the global routes
+# The port budgets count from the register nearest the mean clock arrival, which the constraints choose from the
+# parasitics present when they are read, and sign-off chooses it again on the extracted layout. Read before the
+# route, on placement estimates, the repair pass of trial t1 counted the descriptor inputs from
+# u_west_station.station_data[189]_reg, whose segment's trunk then ran 36 ps earlier at FF on the global routes, and
+# it found 387 inputs under the hold margin and gave each a delay cell (the top's hold buffers 12.36%). Chosen on
+# the same routes (station_data[71]_reg), every descriptor input met the margin (probe on t1's clock-tree database).
+array unset ::clock_arrival::chosen
+read_constraints constraints/$top.func.sdc
+
 # Estimate M7 with full coupling while slew and capacitance are repaired or judged
 # The platform's M7 takes 0.147 fF/um. On the extracted tops of runs top-route-6 and rel-2, the nets over 30 um
 # that run mostly on M7 (624 and 625 of them) carry 0.129 fF/um at the median and up to 0.270 and 0.272 fF/um

@@ -183,7 +183,7 @@ if {[llength $unled_times] == 0} {
 set unled_mean [expr {[tcl::mathop::+ {*}$unled_times] / [llength $unled_times]}]
 set lead_scale [expr {$unled_mean / $clock_insertion_target}]
 set scheduled $unled_times
-puts $report [format "top sinks under no led branch: %d, %.1f to %.1f ps, mean %.1f ps, lead scale %.3f" \
+puts $report [format "split: the top's sinks under no led branch: %d, %.1f to %.1f ps, mean %.1f ps, lead scale %.3f" \
   [llength $unled_times] [tcl::mathfunc::min {*}$unled_times] [tcl::mathfunc::max {*}$unled_times] $unled_mean \
   $lead_scale]
 dict for {branch lead} $port_clock_leads {
@@ -192,7 +192,7 @@ dict for {branch lead} $port_clock_leads {
   }
   set times [dict get $led_sinks $branch]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts $report [format "top sinks under %s: %d, %.1f to %.1f ps, %.1f ps ahead of the others' mean, scheduled %.1f" \
+  puts $report [format "split: the top's sinks under %s: %d, %.1f to %.1f ps, %.1f ps ahead of the others' mean, scheduled %.1f" \
     $branch [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
     [expr {$unled_mean - $mean}] [expr {$lead * $lead_scale}]]
   lappend scheduled {*}[lmap time $times { expr {$time + $lead * $lead_scale} }]
