@@ -218,14 +218,18 @@ runs ``top-signoff-10`` and ``flat-6``. No tool was run for the review.
        by +3.7 ps with one cell. If a rebuild puts a led register nearest the mean, each input needs two cells again
        and the share passes 10% (its margin is 0.98 point).
      - moderate
-     - Open. Shown on one build only, since ``rel-3`` stopped before extraction.
-     - ``top-signoff-10``, ``own-checks-7``; a rebuild is not covered
+     - Seen in ``rel-8`` and trial ``t1``: the global-route passes read the constraints on placement estimates,
+       which put a led register (``west_3``) nearest the mean, and its segment then ran up to 36 ps earlier at FF
+       on the routes, so the repair pass gave about 380 descriptor inputs a second cell (12.09% and 12.36%). Fixed
+       at d6de45d: each global-route pass reads the constraints again after its route, as sign-off chooses the
+       reference on its own parasitics (trial ``t2``: 8.63%). Not yet covered by a clean rebuild.
+     - ``top-signoff-10``, ``own-checks-7``, ``rel-8``, ``t1``, ``t2`` (``runs/tenth_pass.rst``)
    * - L4
      - The lead adds to the flat skew (81.8 ps at SS), which leaves about 9 ps beside the lane's 50.9 ps spread and
        the 40 ps lead for trunk and partition differences that move from run to run.
      - moderate
      - Open.
-     - ``flat-6``, ``runs/clock_report.txt``
+     - ``flat-6``; trial ``t2`` (``runs/clock_report.txt``: 53.5 ps at SS with the post-route balance)
    * - L5
      - Scan hops from a led register to one that is not need more delay, and the chains are stitched by location.
        Two such hops ended at -0.6 and +0.1 ps after route.

@@ -457,13 +457,28 @@ The split gives 40 ps to the spread inside a partition, 30 ps to the spread of t
 30 ps to the top's own sinks. The top's share counts each sink against its scheduled arrival, since the station's
 lead is scheduled and not skew: a sink under a led segment is taken later by the segment's lead, which is set at SS
 and scaled at another corner by the mean arrival of the top's other sinks against the 500 ps insertion target
-(0.591 at FF in run ``rel-8``). The flat timing check judges the three shares at both corners. On the layouts of
-``rel-8`` the lanes spread 28.7 ps at SS and 24.1 ps at FF, the fair-share partition 27.6 and 21.9 ps, and the
-partitions' latest sinks lie within 22.1 and 6.4 ps; the top's own sinks spread 34.7 ps at SS and 31.0 ps at FF
-against their schedule (58.7 and 45.7 ps as they arrive), so the top misses its share. The cause is not the lead:
-the top's sinks under no led segment alone spread 34.7 ps at SS and 29.6 ps at FF. The tree balanced those branches
-within about 15 ps on placement estimates; once routed, the channel 3 branches arrive at 489 ps and the east column's
-segments 3 and 4 at up to 523.9 ps. The flat skew over every sink is 61.0 and 45.7 ps, within 100.
+(0.596 at FF in trial ``t2``). The flat timing check judges the three shares at both corners.
+
+Above a partition a trunk runs on M7 in one column from channel to channel, since the partition leaves it no layer
+below for a jog. Each trunk up the middle therefore stands at least 0.65 um from every M7 strap, so that the routing
+cells beside it keep all their M7 tracks: in the rebuild ``rel-8`` channel 2's west trunk stood where a strap
+leaves three or four tracks in each cell, and the first global route sent it round by the east column (204 um of
+guides over 56 um), 40 ps late at FF.
+
+The tree balances every branch on placement estimates, and routing moves them apart: trunks above the partitions
+run faster than the estimate, and trunks beside crowded signal wires slower (on ``rel-8``'s routed top the top's
+branches with no lead spread 34.7 ps at SS, where the tree had held them within about 15 ps). The post-route stage
+therefore balances the routed and extracted top by threshold flavour, which keeps every cell's footprint and pins,
+so that no wire moves. The partitions' trunks come first: a partition whose latest sink lies more than 15 ps after
+the earliest partition's takes faster twins on its trunk, since a later partition clock would take the partitions
+further from the top registers that their port budgets meet. Then each of the top's branches that starts more than
+20 ps before the latest branch, both counted against their schedule, takes slower twins on its own trunk.
+
+On the layouts of trial ``t2`` (commit d6de45d, the top rebuilt on ``rel-8``'s partitions) the lanes spread 28.7 ps
+at SS and 24.1 ps at FF and the fair-share partition 27.6 and 21.9 ps, the partitions' latest sinks lie within 13.9
+and 8.9 ps, and the top's own sinks spread 20.0 and 23.7 ps against their schedule (53.5 and 41.0 ps as they
+arrive), so every share is met. The flat skew over every sink is 53.5 ps at SS and 44.5 ps at FF, within 100, with
+insertion 524.4 and 319.6 ps.
 
 Port budgets
 ------------
@@ -1079,6 +1094,13 @@ on the top's side: ``fs_rsp_*`` setup at -58.5 ps (outside 441.6 against 383.2),
 (``u_lane1/fs_rsp_share[2]``, outside -1.2 against 0). The tables are in ``runs/port_budgets_rel8.txt``. Both setup
 rows end at the root gates' enable registers in the south strip, which are also port registers (``desc_valid``),
 so sign-off's clock check holds their clock within 41.7 ps of the port registers' mean.
+
+Trial ``t2`` (commit d6de45d, the top rebuilt on ``rel-8``'s partitions, with the partitions' trunks balanced after
+routing) breaks 7 rows, all on the top's side: ``fs_rsp_*`` setup at -78.6 ps (outside 461.8 against 383.2),
+``fs_ret_*`` setup at -3.2 ps (outside 336.4 against 333.2), the lanes' ``busy`` setup at -8.7 ps (``u_lane2``,
+outside 416.8 against 408.2), the lanes' ``desc_*`` hold at -4.0 ps in both modes (``u_lane1/desc_data[62]``) and
+the lanes' ``fs_rsp_*`` hold at -1.4 ps in both modes (``u_lane1/fs_rsp_share[3]``). The tables are in
+``runs/port_budgets_t2.txt``.
 
 Power grid and routing
 ----------------------

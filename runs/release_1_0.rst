@@ -690,8 +690,9 @@ the east column's segments 3 and 4 at up to 523.9 ps, where the tree had balance
 partitions, 45 for the top, b3fdccb); on ``rel-8`` it failed at once between partitions (22.1 ps), so the plan's
 split stands. With the leads set to zero in a copy of the settings the check reads 58.7 ps at SS and fails.
 
-The clock report (``runs/clock_report.txt``) is this run's; the hand-off's own copy, made by 9a83b1a, has the same
-figures without the split's lines. The hand-off headers (``runs/handoff_views.txt``), the routed picture
+The clock report of this run (run ``clock-split-1``) was committed as ``runs/clock_report.txt`` and has since been
+replaced by trial ``t2``'s (``tenth_pass.rst``); its figures are the ones above, and the hand-off's own copy, made by
+9a83b1a, has them without the split's lines. The hand-off headers (``runs/handoff_views.txt``), the routed picture
 (``doc/jabiru_afd_route.png``) and ``runs/signoff.csv`` come from ``rel-8``.
 
 No level was run with ``--release``, since the top's mutant draw is open.

@@ -1698,3 +1698,90 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``release_1_0.rst``
+   * - ``grt-probe-1``
+     - 9a83b1a
+     - ``jabiru_afd``
+     - probe: the first global route repeated on ``rel-8``'s and ``rel-7``'s clock-tree databases; ``rel-8``'s trunk
+       from ``clock_channel_2_west_0`` ran 204.2 um of guides over 56.2 um (58.6 ps at FF against 19.0); with the
+       middle trunk buffers moved clear of the straps, no detour and hold +7.3 ps at FF against -15.5
+     - -
+     - -
+     - -15.5
+     - 23
+     - -
+     - -
+     - ``tenth_pass.rst``
+   * - ``t1``
+     - 19bab93
+     - ``jabiru_afd``
+     - trial on a copy of ``rel-8``'s build, the top from its clock tree: trunks clear of the straps, top branches
+       balanced after routing; the repair pass still added 387 hold cells (12.36%); the hand-off's clock report test
+       failed on the skew split's lines, so sign-off did not run; between partitions 31.8 ps at SS
+     - +13.1
+     - 0
+     - +9.1
+     - 18
+     - 0
+     - 959
+     - ``tenth_pass.rst``
+   * - ``grt-probe-2``
+     - 19bab93
+     - ``jabiru_afd``
+     - probe on ``t1``'s clock-tree database: the port reference read on placement estimates is a ``west_3`` register
+       36 ps earlier at FF on the routes (386 descriptor inputs under the margin); read after the route, none
+     - -
+     - -
+     - -4.9
+     - 21
+     - -
+     - -
+     - ``tenth_pass.rst``
+   * - ``eco-probe-1``, ``eco-probe-2``
+     - working tree before d6de45d
+     - ``jabiru_afd``
+     - probes: the post-route stage's functional pass on copies of ``rel-8``'s and ``t1``'s routed tops, the balance
+       by flavour (``rel-8``'s top branches from 489.2 to 523.9 ps to 504.7 to 523.9 ps) and the slew swap
+     - +21.6
+     - 0
+     - +9.1
+     - -
+     - -
+     - -
+     - ``tenth_pass.rst``
+   * - ``t1b``, ``t1c``
+     - working tree before d6de45d
+     - ``jabiru_afd``
+     - ``t1`` again from its post-route stage with the partitions' balance (``t1b``: SIGNOFF FAIL on one slew pin,
+       127.1 ps) and the slew swap (``t1c``: SIGNOFF OPEN, 28 pass, mutants ``tool:`` only); all clock checks pass
+     - +30.4
+     - 0
+     - +9.1
+     - 18
+     - 0
+     - 959
+     - ``tenth_pass.rst``
+   * - ``t2``
+     - d6de45d
+     - ``jabiru_afd``
+     - trial on a copy of ``rel-8``'s build, the top from its clock tree: SIGNOFF OPEN, 28 checks pass, mutants
+       ``tool:`` only; hold buffers 778 cells (8.63%); every skew share met; flat timing met in both modes; 7
+       port-budget rows broken; IR drop 1.19%
+     - +27.7
+     - 0
+     - +6.1
+     - 12
+     - 0
+     - 919
+     - ``tenth_pass.rst``
+   * - ``rows-bad-1``
+     - d6de45d
+     - ``jabiru_afd``
+     - the hand-off's clock report row test on copies of ``t2``'s report without the top's row and with it twice:
+       both fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``tenth_pass.rst``

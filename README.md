@@ -39,13 +39,20 @@ SLVT driver missed the slew limit and routed the partition again. The top is SIG
 only the general mutant draw is open, on its `tool:` row (25 of 30 against 26). Flat timing meets setup and hold
 in both modes at SS and FF, and every clock limit is met flat (insertion 526.2 ps and skew 61.0 ps at SS).
 
-The own checks leave these misses, each in `signoff/pending` with its figure: the top's hold buffers at 12.09%
-against 10% (8.74% in `rel-7`, the descriptor inputs' hold having moved between the clock tree and global route
-for a cause not yet found), the top's utilization (12.3%), 6 port-budget rows on the top's side, the top's own
-sinks' share of the skew (34.7 ps at SS against 30, counted against their schedule by the check added in 8c84cdc,
-run on `rel-8`'s layouts as `clock-split-1`), the fair-share partition's placed utilization, and the reset
-simulation's RTL form. No level was run with `--release`, since the top's mutant draw is open. The commits after
-9a83b1a add records and the skew split's check, and change no layout.
+The own checks of `rel-8` leave these misses, each in `signoff/pending` with its figure: the top's hold buffers at
+12.09% against 10%, the top's utilization (12.3%), 6 port-budget rows on the top's side, the top's own sinks' share
+of the skew (34.7 ps at SS against 30, counted against their schedule by the check added in 8c84cdc, run on
+`rel-8`'s layouts as `clock-split-1`), the fair-share partition's placed utilization, and the reset simulation's RTL
+form. No level was run with `--release`, since the top's mutant draw is open.
+
+**After release 1.0 (head).** Commits 19bab93 and d6de45d change the top's flow only (`runs/tenth_pass.rst`): the
+middle clock trunks stand clear of the M7 straps, each global-route pass reads the constraints again after its route
+so that the port reference is chosen on the parasitics being timed, as sign-off chooses it, and the post-route stage
+balances the partitions' trunks and the top's own branches by threshold flavour and repairs extracted slew by faster
+driver twins, all in place. The top rebuilt on `rel-8`'s partitions at d6de45d (trial `t2`) is SIGNOFF OPEN with 28
+checks passing (setup +27.7 ps at SS, hold +6.1 ps at FF), its hold buffers are 8.63%, and every share of the skew
+split is met (the top's 20.0 ps at SS and 23.7 ps at FF); its misses are the top's utilization and 7 port-budget rows.
+No clean rebuild has run at d6de45d, so these figures are a trial's and release 1.0 stays 9a83b1a.
 
 ## Targets and measured results
 
@@ -54,7 +61,7 @@ estimate. Runs are listed in `runs/runs.rst`, and the third pass, which built th
 recorded in `runs/third_pass.rst`, the fourth to seventh passes of the top in `runs/fourth_pass.rst` to
 `runs/seventh_pass.rst`, the release rebuilds in `runs/release_1_0.rst`, and the cause and fix of `rel-5`'s
 top route with the trials prepared for the partitions' next rebuild (the lane's tree and the third setting of the port
-budgets) in `runs/eighth_pass.rst`, and their trial build on the branch `partitions-2` in `runs/ninth_pass.rst`.
+budgets) in `runs/eighth_pass.rst`, and their trial build on the branch `partitions-2` in `runs/ninth_pass.rst`, and the top's hold-buffer and skew fixes with their trials on `rel-8`'s partitions in `runs/tenth_pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -77,24 +84,24 @@ budgets) in `runs/eighth_pass.rst`, and their trial build on the branch `partiti
 | Placed utilization, floorplan check | at most 70% | lane 53.2%; fair-share 70.4% | `make check-floorplan-all` on `lane-place-6`, `fairshare-place-7` | open |
 | SLVT share | at most 35% of cells | lane 22.0%, fair-share 21.0%, top 6.6%, chip 20.9%, final layouts, with both partitions' clock trees in SLVT | 9a83b1a, `rel-8` | closed |
 | Hold buffers, partitions and chip | under 10% of standard-cell area | lane 3.82%, fair-share 1.63%, chip 3.54%, counting every delay cell that the flow adds for hold | 9a83b1a, `rel-8` (`runs/release_1_0.rst`) | closed |
-| Hold buffers, top | under 10% of standard-cell area | 12.09% (1,147 cells, 116.5 of 963.0 um²): the clock-tree stage left 8.54%, and the first global route's repair found 351 descriptor inputs under the hold margin at FF (8 in `rel-7`, whose top ended at 8.74%), for a cause not yet found | 9a83b1a, `rel-8`; 834d48f, `rel-7` (`runs/release_1_0.rst`) | open |
-| Lane tree, pin to sinks | at most 250 ps | 199.4 ps at SS and 130.9 ps at FF, flat, with SLVT clock cells | 9a83b1a, `rel-8` (`runs/clock_report.txt`) | closed |
+| Hold buffers, top | under 10% of standard-cell area | release 1.0: 12.09% (1,147 cells, 116.5 of 963.0 um²); the two causes (a clock trunk sent round a band by the first global route, and a port reference chosen on placement estimates) are fixed, and the top rebuilt on `rel-8`'s partitions has 778 cells, 79.3 of 919.4 um² (8.63%); no clean rebuild yet | 9a83b1a, `rel-8`; d6de45d, trial `t2` (`runs/tenth_pass.rst`) | open until a clean rebuild |
+| Lane tree, pin to sinks | at most 250 ps | 199.4 ps at SS and 130.9 ps at FF, flat, with SLVT clock cells | 9a83b1a, `rel-8`; the same in trial `t2` (`runs/clock_report.txt`) | closed |
 | Fair-share tree | within 25 ps of the lane's | 178.7 ps against 199.4 at SS (20.7 ps before), 118.4 against 130.9 at FF | 9a83b1a, `rel-8` | closed |
-| Flat insertion and skew | at most 595 ps and 100 ps | 526.2 ps and 61.0 ps at SS, 315.2 ps and 45.7 ps at FF, over 10,328 sinks, the descriptor station's lead included | 9a83b1a, `rel-8` | closed |
-| Skew split: inside a partition, between partitions, the top's own sinks | 40, 30 and 30 ps, the top's sinks against their scheduled arrival | lanes 28.7 and 24.1 ps, fair-share 27.6 and 21.9 ps, between partitions 22.1 and 6.4 ps, the top 34.7 and 31.0 ps at SS and FF (58.7 and 45.7 ps as they arrive); the top's branches under no lead spread 34.7 ps at SS once routed | 8c84cdc on `rel-8`'s layouts, `clock-split-1` (`runs/release_1_0.rst`) | open |
-| Clock slew where the SDC limits it | 120 ps | at most 74.5 ps (top), 65.5 ps (lanes), 40.5 ps (fair-share), flat at SS | 9a83b1a, `rel-8` | closed |
+| Flat insertion and skew | at most 595 ps and 100 ps | 526.2 ps and 61.0 ps at SS, 315.2 ps and 45.7 ps at FF, over 10,328 sinks, the descriptor station's lead included; trial `t2`: 524.4 and 53.5 ps at SS, 319.6 and 44.5 ps at FF | 9a83b1a, `rel-8`; d6de45d, `t2` | closed |
+| Skew split: inside a partition, between partitions, the top's own sinks | 40, 30 and 30 ps, the top's sinks against their scheduled arrival | release 1.0: the top 34.7 and 31.0 ps at SS and FF (share missed), between partitions 22.1 and 6.4 ps; with the routed top balanced by flavour, trial `t2`: lanes 28.7 and 24.1 ps, fair-share 27.6 and 21.9 ps, between partitions 13.9 and 8.9 ps, the top 20.0 and 23.7 ps (53.5 and 41.0 ps as they arrive); no clean rebuild yet | 8c84cdc on `rel-8`'s layouts, `clock-split-1`; d6de45d, trial `t2` (`runs/clock_report.txt`, `runs/tenth_pass.rst`) | open until a clean rebuild |
+| Clock slew where the SDC limits it | 120 ps | at most 74.5 ps (top), 65.5 ps (lanes), 40.5 ps (fair-share), flat at SS; trial `t2`: 85.0 ps (top) | 9a83b1a, `rel-8`; d6de45d, `t2` | closed |
 | Lane routed, extracted | setup and hold met, 0 DRC | 0 DRC, +25.6 ps at SS, hold +6.4 ps at FF | 9a83b1a, `rel-8` | closed |
 | Lane full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from an empty `build/`, uninterrupted; recorded; also in `rel-4` to `rel-7` | 9a83b1a, `rel-8` | closed |
 | Fair-share routed, extracted | setup and hold met, 0 DRC, slew at most 120 ps | 0 DRC, +3.9 ps at SS, hold +5.5 ps at FF, no slew pin over, after the slew-repair stage split one net and routed the partition again | 9a83b1a, `rel-8`; f743d03, `rel-7b` | closed |
 | Fair-share full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, from an empty `build/`, uninterrupted, with the slew-repair stage; recorded; SIGNOFF FAIL on slew alone without the stage (`rel-7`) | 9a83b1a, `rel-8`; 834d48f, `rel-7` | closed |
-| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +22.1 ps at SS, hold +9.1 ps at FF against the partitions' final views, after 97 cells on hold paths were swapped for slower threshold twins in place | 9a83b1a, `rel-8` (`runs/release_1_0.rst`) | closed |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; only the general mutant draw is open, on its `tool:` row | 9a83b1a, `rel-8` | open |
+| Top routed, extracted | setup and hold met, 0 DRC | 0 DRC, +22.1 ps at SS, hold +9.1 ps at FF against the partitions' final views, after 97 cells on hold paths were swapped for slower threshold twins in place; trial `t2`: 0 DRC, +27.7 ps and +6.1 ps, after 449 hold swaps, 17 clock-balance swaps and 2 slew swaps in place | 9a83b1a, `rel-8` (`runs/release_1_0.rst`); d6de45d, `t2` (`runs/tenth_pass.rst`) | closed |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, every slack and electrical item, the clocks check, LVS, DRC and IR drop among them; only the general mutant draw is open, on its `tool:` row; the same in trial `t2` (IR drop 1.19%) | 9a83b1a, `rel-8`; d6de45d, `t2` | open |
 | Slew, top | 120 ps | no pin over, with slew judged on M7 fully coupled, with its resistance, at global route; the electrical item of sign-off passes | 9a83b1a, `rel-8` | closed |
 | Release 1.0 | `make signoff` from an empty `build/` with SIGNOFF PASS at every level | `rel-8` (9a83b1a): one uninterrupted run of 4 h 16 min reached every level's sign-off and every own check; SIGNOFF PASS, PASS and OPEN (the `tool:` row only); named release 1.0, not signed off, no `--release` run | 9a83b1a, `rel-8`; `rel-1` to `rel-7` (`runs/release_1_0.rst`) | open |
 | Static IR drop, top | 1.5% | 1.09% (7.64 mV at 63.0 mW), fed from 30 bumps | 9a83b1a, `rel-8` | closed |
 | Static IR drop, partitions | 0.5% | lane 0.18%, fair-share 0.05% | 9a83b1a, `rel-8` | closed |
 | Flat timing, both modes, SS and FF | met | func: +10.5 ps setup and +23.7 ps hold at SS, hold +5.5 ps at FF; shift: +23.7 ps hold at SS, +5.5 ps at FF | 9a83b1a, `rel-8` (`runs/release_1_0.rst`) | closed |
-| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the third setting leaves 6 rows broken on the top's side: `fs_rsp_*` setup (-58.5 ps), the lanes' `busy` setup (-18.2 ps), the lanes' `desc_*` hold in both modes (-4.2 ps, the led descriptor station) and the lanes' `fs_rsp_*` hold in both modes (-1.2 ps); 4 rows on `rel-7` | 9a83b1a, `rel-8` (`runs/port_budgets_rel8.txt`); 834d48f, `rel-7` (`runs/port_budgets_rel7.txt`) | open |
+| Port budgets, checked and rebudgeted | two rounds | checked flat by interface on the final layouts; the third setting leaves 6 rows broken on the top's side: `fs_rsp_*` setup (-58.5 ps), the lanes' `busy` setup (-18.2 ps), the lanes' `desc_*` hold in both modes (-4.2 ps, the led descriptor station) and the lanes' `fs_rsp_*` hold in both modes (-1.2 ps); 4 rows on `rel-7` | 9a83b1a, `rel-8` (`runs/port_budgets_rel8.txt`); 834d48f, `rel-7` (`runs/port_budgets_rel7.txt`); trial `t2` at d6de45d breaks 7: `fs_rsp_*` setup -78.6 ps, `fs_ret_*` setup -3.2 ps, `busy` setup -8.7 ps, `desc_*` hold -4.0 ps, `fs_rsp_*` hold -1.4 ps (`runs/port_budgets_t2.txt`) | open |
 | Idle standard-cell power | at most 15% of full load | 10.2% (5.37 of 52.62 mW at TT, extracted parasitics, activity of the final netlists) | 9a83b1a, `rel-8` | closed |
 | Scan shift through every chain | every chain intact | 7 chains, 10,378 scan flops, pass on the final netlists | 9a83b1a, `rel-8` | closed |
 | Four-state reset simulation | no unknown at a port after reset | pass on the elaborated RTL and the final gate netlists | 9a83b1a, `rel-8` (`runs/reset_x.rst`) | closed |
