@@ -125,3 +125,8 @@ Run ``ci-22`` is ``.ci/run`` on a clean clone of commit 1d41cfa, which adds the 
 the records of ``rel-8`` to the release commit 9a83b1a. It ran with an empty ``HOME`` on an otherwise idle machine,
 took 9 minutes 35 seconds, and ended with exit 0. (A run on 9a83b1a after ``ci-20`` also ended with exit 0 in 9
 minutes 40 seconds.)
+
+Run ``ci-23`` is ``.ci/run`` on a clean clone of commit d6de45d, which carries the top's trunk positions, the
+constraints read again after each global route, the post-route balance and slew swaps, and the hand-off's clock
+report test. It ran with an empty ``HOME``, beside the end of trial ``t2``'s sign-off, took 7 minutes 59 seconds,
+and ended with exit 0. The commits after d6de45d change records only.
