@@ -194,6 +194,7 @@ dict for {instance pin} $partition_pins {
 # Move the root gates and their enable registers to the root
 # Each gate keeps its enable register and any single-load buffer or inverter between the two beside it.
 set index 0
+set enable_register_x [dict create]
 foreach {instance gate} $root_gates {
   set x [expr {$root_x + ($index - ([dict size $root_gates] - 1) / 2.0) * 2 * $clock_trunk_spacing_um}]
   set movers [list $gate]
@@ -210,8 +211,118 @@ foreach {instance gate} $root_gates {
     $inst setPlacementStatus PLACED
   }
   puts "cts: [join [lmap inst $movers { $inst getName }] {, }] moved to the root for $instance"
+  dict set enable_register_x [lindex $movers end] $x
   incr index
 }
+
+# Move the enable logic after its registers
+# Placement put the logic of each enable beside most of its inputs, and so lane 0's next to lane 0, 53 um north of
+# the fair-share partition's pins: fs_rsp_valid[0] ran north to it and back before its 225 um to the register at the
+# root, and took 461.8 ps of the top's 383.2 ps budget share (run t4). The logic that feeds only the enable
+# registers now follows them, so that each of its inputs runs straight to the strip. Its buffers, and the buffers
+# that drive its inputs, go first, since they lie along the old routes; the repair below buffers the new nets along
+# their own routes. Moved at placement instead, half of the cells were pulled back north by the placement's later
+# steps, and as a placement region they changed the whole placement (probes gate-logic-1 to -3).
+proc is_register {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+proc enable_logic {registers} {
+  set logic [dict create]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set sinks [concat [lmap register $registers { $register findITerm D }] \
+      [concat {*}[lmap inst [dict values $logic] { $inst getITerms }]]]
+    foreach sink $sinks {
+      if {![$sink isInputSignal] || [$sink getNet] eq "NULL"} continue
+      set driver [clock_driver [$sink getNet]]
+      if {$driver eq "" || [dict exists $logic [$driver getName]] || [is_register $driver]} continue
+      set only_enable 1
+      foreach output [$driver getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {[llength [[$output getNet] getBTerms]]} {
+          set only_enable 0
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isOutputSignal]} continue
+          set load_inst [$load getInst]
+          if {!([dict exists $logic [$load_inst getName]] ||
+                ($load_inst in $registers && [[$load getMTerm] getName] eq "D"))} {
+            set only_enable 0
+          }
+        }
+      }
+      if {$only_enable} {
+        dict set logic [$driver getName] $driver
+        set grown 1
+      }
+    }
+  }
+  return [dict values $logic]
+}
+set enable_registers [dict keys $enable_register_x]
+foreach register $enable_registers {
+  if {[$register findITerm D] eq "NULL" || ![is_register $register]} {
+    error "cts: [$register getName], which drives a root gate's enable, is not a register with a D input"
+  }
+}
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+set buffers [dict create]
+set frontier [enable_logic $enable_registers]
+while {[llength $frontier]} {
+  set inst [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {[is_buffer $inst]} {
+    dict set buffers [$inst getName] 1
+  }
+  # A buffer that drives the logic's inputs also goes, whatever else it drives: placement put it on the old route.
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set driver [clock_driver [$input getNet]]
+    if {$driver ne "" && [is_buffer $driver] && ![dict exists $buffers [$driver getName]]} {
+      lappend frontier $driver
+    }
+  }
+}
+set buffers [lmap name [dict keys $buffers] { get_cells $name }]
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}
+set moved 0
+foreach inst [enable_logic $enable_registers] {
+  # Each cell goes to the mean x of the registers that it feeds.
+  set reached [dict create]
+  set frontier [list $inst]
+  while {[llength $frontier]} {
+    set next [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach output [$next getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load_inst [$load getInst]
+        if {$load_inst in $enable_registers} {
+          dict set reached $load_inst 1
+        } elseif {![dict exists $reached $load_inst]} {
+          dict set reached $load_inst 0
+          lappend frontier $load_inst
+        }
+      }
+    }
+  }
+  set xs [lmap register $enable_registers {
+    expr {[dict exists $reached $register] && [dict get $reached $register] ? [dict get $enable_register_x $register] : [continue]}
+  }]
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] * $dbu)}] [expr {round($root_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "cts: [llength $buffers] buffers of the root gates' enable logic removed and its $moved cells moved to the root"
 
 # Clone the top's gates by area
 # A gate whose sinks lie in more than one area gets a clone, on the same enable and test enable, for each
