@@ -197,9 +197,11 @@ set eco_clock_spread_aim 20.0
 set eco_partition_spread_aim 15.0
 # Each partition pin keeps this much of its port budget on the top's side, in ps, as flat timing reads it on the
 # routed layout's parasitics; flavour swaps take a shortfall of at most the reach, in up to so many rounds, each with
-# two flat sessions of so many threads side by side.
+# two flat sessions of so many threads side by side. The reach was 25 ps until the fair-share partition's
+# cfg_rdata[7] came 25.2 ps short on a top-side path of eight cells in RVT and LVT (run rel-9-top2); the largest
+# gain that the swaps made on one pin before was 23.1 ps (u_lane2/busy, trial t3).
 set eco_budget_margin 1.0
-set eco_budget_reach 25.0
+set eco_budget_reach 40.0
 set eco_budget_rounds 3
 set eco_budget_threads 4
 # Slew that remains on the extracted layout is repaired in the same pass, to this margin in percent, and its new

@@ -482,8 +482,8 @@ if {$pass eq "func" && !$eco_reroute} {
 # top's part of its worst path swapped one at a time, nearest the pin first, for faster twins (setup) or slower ones
 # (hold), keeping the other check's reserve as the swaps above do, until its slack through the pin on the views has
 # grown by the shortfall. A shortfall larger than eco_budget_reach is left to the report, since a few flavour swaps
-# cannot take it: fs_rsp_valid[0] to the root gates' enable registers misses by about 78 ps at SS, because those
-# registers sit in the south strip on the top's own, earlier clock.
+# cannot take it: fs_rsp_valid[0] to the root gates' enable registers missed by about 78 ps at SS before the enable
+# logic moved to the root with its registers.
 proc budget_flat_shares {round} {
   global out partitions eco_budget_threads
   set physical_masters {}
