@@ -1111,8 +1111,8 @@ from the budget check, and, for each pin under a 1 ps margin, swaps the cells of
 path, nearest the pin first, for their twins of the next faster (setup) or slower (hold) threshold flavour, which keep
 the footprint and pins, so that no wire moves. A swap is kept while the other check keeps the stage's reserve (20 ps
 of setup at SS, 10 ps of hold at FF) and the pin's slack on the views grows; the pin stops once it has grown by its
-shortfall. A shortfall over 25 ps is left to the report, since flavour swaps cannot take it. The sessions run again
-after each round, up to three rounds.
+shortfall. A shortfall over the reach (below) is left to the report, since flavour swaps cannot take it. The
+sessions run again after each round, up to three rounds.
 
 In trial ``t3`` (the top rebuilt from its post-route stage on ``t2``'s routed layout) the first round found 57 pins
 under the margin, 56 of them within reach, and swapped 57 cells: the lanes' ``busy`` paths took two buffers in SLVT
@@ -1121,11 +1121,19 @@ RVT; 49 descriptor inputs of ``u_lane1`` and ``u_lane3`` and 4 response-share in
 station registers in RVT for LVT, about 6.6 to 7.1 ps each. The second round took two more descriptor inputs, and
 the third found only ``fs_rsp_valid[0]``, 79.6 ps short. Every budget row but ``fs_rsp_*`` setup is then met
 (``runs/port_budgets_t3.txt``), and run ``t4``, the top built by make from synthesis at commit 0e81de1 on the same
-partitions, gives the same swaps and the same table (``runs/port_budgets_t4.txt``). That row stays open. Its paths
-end at the root gates' enable registers in the south strip, about 110 um from the fair-share partition's pins, on
-the top's own clock, and meet flat setup (+168.4 ps on ``t2`` for ``fs_rsp_valid[0]``). Moving those registers north
-would lengthen their own paths to the root gates, whose clock pins take the clock about 400 ps before the registers
-do at SS; this was not tried.
+partitions, gives the same swaps and the same table (``runs/port_budgets_t4.txt``). That row's paths end at the
+root gates' enable registers in the south strip, on the top's own clock. Placement had put the logic of lane 0's
+enable beside lane 0, 53 um north of the fair-share partition's pins, and the clock tree stage then moved the
+registers to the root gates at the clock pin, so ``fs_rsp_valid[0]`` ran north to the logic and back before its
+225 um to the strip. Since commit 09ef2d3 the clock tree stage moves the logic that feeds only the enable registers
+with them, removes the buffers that drive it (placed along the old routes) and lets the repair buffer the new nets
+along their own routes. On the partitions of ``rel-9`` the row then passes with 63.0 ps to spare (outside 320.2 ps
+against 383.2, run ``rel-9-top2``). Moving the registers north instead would lengthen their own paths to the root
+gates, whose clock pins take the clock about 400 ps before the registers do at SS.
+
+A shortfall over the reach is left to the report. The reach was 25 ps until the fair-share partition's
+``cfg_rdata[7]`` came 25.2 ps short in ``rel-9-top2``, on a top-side read path of eight cells in RVT and LVT; it is
+40 ps since commit 1a49963.
 
 Power grid and routing
 ----------------------

@@ -168,6 +168,12 @@ and 20 with the same notes.
    OPEN  mutants      1 of 2 items passed, 424 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
+The rebuild ``rel-9`` and its tops ``rel-9-top2`` (commit 09ef2d3) and ``rel-9-top3`` (commit 1a49963) ran the top's
+full sign-off three more times with version 1.6d, and so tried the ``tool:`` row again: each drew 25 of 30 in the
+general draw, with one mutant proved equivalent, and 20 of 20 in control logic; the survivors of ``rel-9-top3``, whose
+table was read, are 9, 10, 13, 18 and 20 (the earlier two tables were overwritten in the shared build before they were
+read). The row keeps its ``tool:`` reason.
+
 The fair-share partition's own draw
 -----------------------------------
 

@@ -1825,18 +1825,20 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 919
      - ``eleventh_pass.rst``
    * - ``rel-9``
-     - 2fb1dff
+     - 2fb1dff, resumed at 8b511cb and 7053201
      - all
-     - ``make signoff`` from an empty ``build/``, stopped at 19:20 UTC during the fair-share partition's detailed route
-       by a watch script whose pattern matched the run's own shell; the lane: SIGNOFF PASS, 27 checks, its detailed
-       route not the same as ``rel-8``'s at the same 7 threads (36.1 um more wire)
-     - +24.6
+     - ``make signoff`` from an empty ``build/``, stopped at 19:20 UTC by a watch script and at 23:19 UTC by the
+       session's end and resumed each time in the same build with no finished stage redone, ended at 00:54 UTC: lane
+       and fair-share SIGNOFF PASS (27 and 26 checks; the lane's detailed route not ``rel-8``'s); the top SIGNOFF FAIL
+       on one hold endpoint at FF (-0.26 ps, ``desc_data[190]``), flat setup -1.3 ps, three budget rows broken; figures
+       for the top
+     - +12.4
      - 0
-     - +6.1
-     - -
+     - -0.3
+     - 21
      - 0
-     - -
-     - ``eleventh_pass.rst``
+     - 914
+     - ``eleventh_pass.rst``, ``twelfth_pass.rst``
    * - ``t4``
      - 0e81de1
      - ``jabiru_afd``
@@ -1863,3 +1865,58 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``eleventh_pass.rst``
+   * - ``gate-logic-1`` to ``-3``
+     - 7053201
+     - ``jabiru_afd``
+     - probes on ``t4``'s databases: the root gates' enable logic in a placement region of the strip (60 and 16 um
+       wide) or moved there after global placement; the region changed the whole placement and global route
+       overflowed (280 to 2,019), the moved cells were pulled back north; figures for ``-2`` at global route
+     - -42.2
+     - -
+     - -
+     - 2019
+     - -
+     - -
+     - ``twelfth_pass.rst``
+   * - ``gate-logic-4``, ``-5``
+     - 7053201
+     - ``jabiru_afd``
+     - probes: the enable logic moved with its registers in the clock tree stage, its own buffers removed (``-4``),
+       and every buffer that drives its inputs as well (``-5``): ``fs_rsp_valid[0]``'s path +230.3 ps at the clock
+       tree against +129.1, global route met in one round; ``-5`` stopped in detailed route
+     - +3.1
+     - 0
+     - +8.2
+     - 23
+     - -
+     - -
+     - ``twelfth_pass.rst``
+   * - ``rel-9-top2``
+     - 09ef2d3
+     - ``jabiru_afd``
+     - ``make signoff`` again in ``rel-9``'s build: the top from its clock tree stage with the enable logic moved, the
+       partitions' sign-offs again (PASS): SIGNOFF OPEN, 28 checks, mutants ``tool:`` only; ``fs_rsp_*`` setup met
+       (63.0 ps to spare); three budget rows broken (``cfg_rdata[7]`` setup -24.2 ps, ``desc_*`` hold -3.3 ps in both
+       modes); the top's own sinks 30.0 ps at FF against 30
+     - +21.5
+     - 0
+     - +0.0
+     - 22
+     - 0
+     - 939
+     - ``twelfth_pass.rst``
+   * - ``rel-9-top3``
+     - 1a49963
+     - ``jabiru_afd``
+     - ``make signoff`` again in ``rel-9``'s build with the budget repair's reach at 40 ps: the top from its post-route
+       stage, every sign-off and own check again: lane and fair-share SIGNOFF PASS, the top SIGNOFF OPEN, 28 checks,
+       mutants ``tool:`` only; flat timing met; one budget row broken (``desc_*`` hold, -3.3 ps in both modes); the
+       top's own sinks 30.0 ps at FF against 30; hold buffers 8.42%; IR drop 1.05%
+     - +21.5
+     - 0
+     - +0.0
+     - 22
+     - 0
+     - 939
+     - ``twelfth_pass.rst``
+
