@@ -1,5 +1,5 @@
 Twelfth pass: the clean rebuild rel-9 and the root gates' enable logic
-=====================================================================
+======================================================================
 
 Run rel-9 to its end
 --------------------
