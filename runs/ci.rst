@@ -140,3 +140,9 @@ Run ``ci-26`` is ``.ci/run`` on a clean clone of commit be035e0, the records of 
 top of d9ae0a7. It ran with an empty ``HOME``, beside the fair-share partition's route of the restarted run
 ``rel-9``, took 10 minutes 36 seconds (21:05:24 to 21:16:00 UTC), and ended with exit 0. The commits after be035e0
 change records only.
+
+Run ``ci-27`` is ``.ci/run`` on a clean clone of commit 580b3a3, which carries the move of the root gates' enable
+logic (09ef2d3), the budget repair's reach of 40 ps (1a49963) and the records of ``rel-9`` and its tops. It ran with
+an empty ``HOME`` on an otherwise idle machine, took 10 minutes 28 seconds (03:36:32 to 03:47:00 UTC on
+2026-12-28), and ended with exit 0. A first start of it on commit 8f3c80d was stopped within a minute for the
+record's title fix and has no result. The commits after 580b3a3 change records only.
