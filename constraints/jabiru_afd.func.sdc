@@ -68,7 +68,8 @@ set_false_path -hold -from $reset_ports
 # APB and core crossing
 # The four-phase handshake holds address, data and read data stable while req or ack is high, and req and
 # ack pass two-flop synchronizers, so each crossing path needs only to settle within one core period
-# regardless of clock latency, and has no hold relation between the asynchronous clocks.
+# regardless of clock latency, and has no hold relation between the asynchronous clocks. The slave's synchronized
+# APB reset crosses the same way, into the two-flop synchronizer that resets the clk half of the handshake.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

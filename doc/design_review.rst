@@ -48,8 +48,8 @@ covers it.
    * - R6
      - A core reset during an APB read completes as OKAY with cleared data.
      - serious
-     - The clk half of the handshake is reset by ``presetn`` synchronized into clk and answers with an error during a
-       core reset.
+     - The clk half of the handshake is reset by the APB slave's synchronized reset, synchronized into clk, and
+       answers with an error during a core reset.
      - ``apb_reset``, ``resets``
    * - R7
      - The first descriptor after a core reset is lost when the top's stations leave reset before the lanes.

@@ -165,7 +165,8 @@ Registers
 ---------
 
 The APB registers are 32 bits wide at byte addresses. ``apb_paddr[1:0]`` is ignored. Unmapped addresses, and the
-registers of classes at or above ``NUM_CLASSES``, read 0 and ignore writes, without an error. Unused bits read 0.
+registers of classes at or above ``NUM_CLASSES``, read 0 and ignore writes, without an error. Writes to RO registers
+are ignored, without an error. Unused bits read 0. An access that ends with ``apb_pslverr`` returns read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -274,11 +275,11 @@ Counter reads
 ~~~~~~~~~~~~~
 
 Read a 48-bit counter low word first. The low-word read copies bits [47:32] of that counter into the lane's single
-hold register, and a read of any high word of that lane returns the hold register. A carry into bit 32 between the two
-reads therefore does not tear the value. An access to an unmapped word or to a class at or above ``NUM_CLASSES``
-leaves the hold register unchanged. Writing a low word sets bits [31:0] of the counter and writing a high word sets
-bits [47:32] from write data [15:0]. If a write and a packet update reach one counter at the same edge, the write
-wins and the update is lost.
+hold register, and a read of any high word of that lane returns the hold register. A carry into bit 32 between the
+two reads therefore does not tear the value. An access to an unmapped word or to a class at or above ``NUM_CLASSES``
+leaves the hold register unchanged. Counter writes leave the hold register unchanged. Writing a low word sets bits
+[31:0] of the counter and writing a high word sets bits [47:32] from write data [15:0]. If a write and a packet
+update reach one counter at the same edge, the write wins and the update is lost.
 
 Timing of register accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,16 +287,18 @@ Timing of register accesses
 An access crosses into ``clk`` and takes effect at one ``clk`` edge within the access, which you cannot predict
 from outside. Write configuration only while no descriptor is in flight, that is from 12 cycles after the last
 descriptor until the next one. A configuration write during traffic takes effect at an unspecified edge, and the
-packets around that edge may see either value. A write to R[c] or B[c] while a bucket of class c is still refilling
-changes the refill from that edge. Read counters, SEED and F[c] only while no packet of that lane or class is in
-flight if you need an exact value.
+packets around that edge may see either value. A packet uses SHARE_SHIFT one edge before POLICE_EN, so the packet
+at a CTRL write can see one field's new value with the other's old value. A write to R[c] or B[c] while a bucket of
+class c is still refilling changes the refill from that edge. Read counters, SEED and F[c] only while no packet of
+that lane or class is in flight if you need an exact value.
 
 EPOCH and EPOCH_SHIFT take effect at one edge within the access too. An EPOCH write, or an EPOCH read, gives an exact
 epoch only if no epoch tick falls within the access. At EPOCH_SHIFT 7 or more (128 cycles or longer) you can always
-find such a window, because an access takes less than 80 ``clk`` cycles. After a change of EPOCH_SHIFT the ticks
-follow the new value from that edge, and the prescaler is not restarted. At EPOCH_SHIFT below 7 the absolute epoch
-after an EPOCH_SHIFT change is known only within the number of ticks in the access, while the positions of the
-ticks are exact.
+find such a window, because an access takes less than 80 ``clk`` cycles, from the ``pclk`` edge that starts its
+setup phase to the one at which ``apb_pready`` is sampled high, also back to back. After a change of EPOCH_SHIFT the
+ticks follow the new value from that edge, and the prescaler is not restarted. At EPOCH_SHIFT below 7 the absolute
+epoch after an EPOCH_SHIFT change is known only within the number of ticks in the access, while the positions of
+the ticks are exact.
 
 An EPOCH write moves the epoch by more than one between two packets. A record forwarded through the one-cycle update
 loop (the same record one cycle earlier) then decays by one epoch step at most, whatever the jump. Write EPOCH only
@@ -328,14 +331,17 @@ APB reset
 ~~~~~~~~~
 
 Hold ``presetn`` low for at least 4 ``pclk`` cycles. The APB reset clears the APB slave and both halves of the
-handshake, the ``clk`` half through ``presetn`` synchronized into ``clk``. The configuration, the counters and the
-traffic are not affected, and verdicts continue unchanged.
+handshake. The ``clk`` half takes the slave's synchronized reset through a second synchronizer, so it enters and
+leaves the reset two or three ``clk`` edges after the slave. The configuration, the counters and the traffic are not
+affected, and verdicts continue unchanged.
 
 You can start an access in the first ``pclk`` cycle after ``presetn`` rises. The slave holds ``apb_pready`` low
-until its own synchronized reset has released and then completes the access normally. An access that is in progress
-when ``presetn`` falls stays pending while the slave is in reset, because the master keeps ``apb_psel`` high, and
-completes after the reset, normally or with ``apb_pslverr``. Its write may or may not have taken effect. Never issue
-a new access while ``presetn`` is low.
+until its own synchronized reset has released and then completes the access normally. An access in progress when
+``presetn`` falls can still complete in the first three ``pclk`` cycles after the fall, before the synchronized
+reset reaches the slave, with the read data and error that the ``clk`` half holds for it. An access that is in
+progress when ``presetn`` falls stays pending while the slave is in reset, because the master keeps ``apb_psel``
+high, and completes after the reset, normally or with ``apb_pslverr``. Its write may or may not have taken effect.
+Never issue a new access while ``presetn`` is low.
 
 Both resets
 ~~~~~~~~~~~
@@ -373,6 +379,8 @@ Requests that meet
      - the write wins
    * - a SEED write of zero
      - the LFSR is loaded with 0x0000_0001 and drops continue
+   * - a SEED write and a packet's LFSR step at one edge
+     - the write wins: the step is lost, and that packet draws U16 from bits [15:0] of the loaded value
    * - an APB access during a core reset or its extension
      - ``apb_pslverr``, read data 0, no effect
    * - an APB access across the start of a core reset

@@ -78,7 +78,9 @@ Clocks, resets and modes
      - the APB slave and its half of the register handshake
 
 The two clocks are asynchronous. ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the pins.
-Each is synchronized by two flops of its own clock in the wrapper ``afd_sync``. Every flop has a synchronous reset,
+Each is synchronized by two flops of its own clock in the wrapper ``afd_sync``. The ``clk`` half of the register
+handshake takes the APB reset from the APB slave's synchronized reset through a second ``afd_sync`` in ``clk``, so
+that it enters and leaves the APB reset after the slave (Register block). Every flop has a synchronous reset,
 because no ASAP7 scan flop has a reset pin. The synchronized core reset reaches each partition through a register in
 the top and a second register inside the partition, so it is an ordinary timed signal there.
 
@@ -100,11 +102,11 @@ Counting the first rising ``clk`` edge after ``rst_n`` rises as edge 1, the core
    * - 136
      - the first edge that accepts a descriptor (``ACCEPT_EDGE``)
 
-Between the release and edge 136 the block is in an extended internal reset. Every stage leaves reset no earlier than
-the stage it sends to, so a descriptor that the top accepts is never cleared further on. The minimum length of
+Between the release and edge 136 the block is in an extended internal reset. Every stage leaves reset no earlier
+than the stage it sends to, so a descriptor that the top accepts is never cleared further on. The minimum length of
 ``rst_n`` is 16 ``clk`` cycles and the minimum length of ``presetn`` is 4 ``pclk`` cycles. Both are long enough for
-the synchronizer and the reset registers (four ``clk`` edges) and for the two-flop synchronizer of ``presetn`` in
-both clock domains.
+the synchronizer and the reset registers (four ``clk`` edges) and for the two synchronizers of the APB reset, in
+``pclk`` and then in ``clk``.
 
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both clocks at 10 ns). Full scan uses
 seven chains: one per lane, one for the fair-share partition, one for the top's ``clk`` flops and one for its
@@ -310,9 +312,9 @@ proportional-integral law in velocity form. Shifts are arithmetic and round towa
    inc = clamp(P + I, -2^17, 2^17 - 1)
    e_prev[p][c] = e
 
-``under[c]`` is set while any port's bucket of class c was below L_REF before the edge. It keeps a lightly loaded
-port, whose bucket is full, from raising F while another port overloads the class. Without it, the full buckets of
-the quiet ports would hold F up and the overloading port would keep its excess.
+``under[c]`` is set while any port's bucket of class c was below L_REF before the request's F1 edge. It keeps a
+lightly loaded port, whose bucket is full, from raising F while another port overloads the class. Without it, the
+full buckets of the quiet ports would hold F up and the overloading port would keep its excess.
 
 L_REF and e_prev are read at the request's F1 edge, where the differences e - e_prev and e - L_REF are formed beside
 the bucket update and registered with it. The next stage only shifts, applies the rule above, adds and clamps. So an
@@ -355,9 +357,13 @@ The register block is split at the clock boundary. The ``pclk`` half is the APB 
 (address, write data, write flag). The ``clk`` half holds all configuration and status registers and drives each
 partition's register port. The halves use a four-phase level handshake. The request is held while ``req`` is high
 and the read data is held while ``ack`` is high, so only the two level signals cross between the clocks, each
-through a two-flop synchronizer. The ``clk`` half of the handshake is reset by ``presetn`` synchronized into ``clk``,
-never by the core reset. During a core reset and its extension it answers every request with ``ack`` and an error
-flag, so ``ack`` and the read data always fall after ``req``, and the slave ends the access with ``apb_pslverr``.
+through a two-flop synchronizer. The ``clk`` half of the handshake is reset by the slave's synchronized APB reset,
+synchronized again into ``clk``, never by the core reset. It enters and leaves the APB reset two or three ``clk``
+edges after the slave, so the read data and the error flag of a pending acknowledge hold until the slave is in
+reset, and the request that the ``clk`` half is serving holds until the ``clk`` half is in reset (in its reset the
+slave reloads the request only from a bus that the master holds for its pending access). During a core reset and its
+extension it answers every request with ``ack`` and an error flag, so ``ack`` and the read data always fall after
+``req``, and the slave ends the access with ``apb_pslverr``.
 
 A partition register port takes a request as a one-cycle valid. A write takes effect at that edge, and the read data
 is registered one edge later and held until the next request.
@@ -1187,7 +1193,10 @@ checks every cycle of ``verdict_data`` against the ``.exp`` file and every APB r
      - core reset in mid-traffic at 16 cycles, descriptors at the first accepted cycle and around it on every port,
        back-to-back resets, APB reset alone, both resets together, accesses during and after each reset
    * - ``apb_reset``
-     - a core reset starting in each of 60 consecutive cycles of an APB write or read, then a normal access
+     - a core reset starting in each of 60 consecutive cycles of an APB write or read, then a normal access; then
+       ``presetn`` falling in each 1 ns step of the first 60 ns of a read of ID that the master holds across the APB
+       reset, alone and with ``rst_n`` low from the same instant, each read ending with ID or with ``apb_pslverr``
+       and read data 0
    * - ``limits``
      - increments at both 18-bit limits summed into one F update, F moved across F_MIN and F_MAX by known sums, and
        every bucket drained and refilled alone while the fair-share partition is otherwise idle, with F[c] checked

@@ -42,10 +42,13 @@ module afd_top_reset
     .q   (apb_release)
   );
 
+  // The clk half of the register handshake takes the APB reset from the slave's own synchronized reset, so that it
+  // enters and leaves the reset after the pclk half: nothing that the slave samples under a pending acknowledge
+  // changes before the slave is in reset.
   afd_sync u_apb_clk_sync (
     .clk (clk),
     .rst (1'b0),
-    .d   (presetn),
+    .d   (apb_release),
     .q   (apb_release_clk)
   );
 

@@ -82,18 +82,23 @@ reason = "scan chains are stitched after global placement; scan_out is tied low 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_reset.u_apb_sync.sync_out_reg"]
+reason = "the APB slave's synchronized reset, synchronized again by two flops of clk as the reset of the clk half of the register handshake, so that the clk half enters and leaves the APB reset after the slave"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_apb_slave.req_reg", "u_handshake.ack_reg"]
 reason = "the register handshake's request and acknowledge, each synchronized by two flops of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.request_address[*]_reg", "u_apb_slave.request_wdata[*]_reg", "u_apb_slave.request_write_reg"]
-reason = "the APB request is held in pclk until acknowledged and taken in clk only under the access valid that follows the synchronized request"
+reason = "the APB request is held in pclk until acknowledged and taken in clk only under the access valid that follows the synchronized request; in the APB reset, which reaches the clk half after the slave, the slave reloads it only from the bus that the master holds for its pending access"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_handshake.ack_rdata[*]_reg", "u_handshake.ack_error_reg"]
-reason = "read data and error are held in clk until released and taken in pclk only when the synchronized acknowledge rises"
+reason = "read data and error are held in clk until released, also through an APB reset, which reaches the clk half only after the slave, and are taken in pclk only when the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "other"

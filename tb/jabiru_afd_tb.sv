@@ -20,6 +20,8 @@ module jabiru_afd_tb;
   localparam real PCLK_PERIOD = 10.0;
   localparam real APB_DRIVE = 1.0;
   localparam int NOTE_LIMIT = 30;
+  localparam int SWEEP_STEPS = 60;
+  localparam int SWEEP_CORE_CYCLES = 48;
 
   // Operation codes
   localparam int OP_NOTE = 0;
@@ -1003,6 +1005,96 @@ module jabiru_afd_tb;
     end
   endtask
 
+  // Run one read that the master holds across an APB reset falling fall_ns after its setup phase is driven
+  // The master keeps apb_psel and apb_penable high while presetn is low and completes the read whenever apb_pready is
+  // high, as the interface specification (Resets, APB reset) has it. With core set, rst_n falls at the same instant.
+  task automatic held_read(input logic [11:0] address, input real fall_ns, input bit core, output int status,
+                           output logic [31:0] rdata);
+    bit fired;
+    int waited;
+    int release_cycle;
+    fired = 1'b0;
+    release_cycle = 0;
+    if ($realtime != ptick_time) @(ptick);
+    apb_paddr = address;
+    apb_pwrite = 1'b0;
+    apb_pwdata = 32'h0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    fork
+      begin
+        #(fall_ns);
+        presetn = 1'b0;
+        preset_release = pclk_cycle + APB_RESET_PCLKS;
+        if (core) begin
+          rst_n = 1'b0;
+          for (int k = cycle; k <= cycle + UNDEFINED_CYCLES; k++) undefined_cycle[k] = 1;
+          release_cycle = cycle + SWEEP_CORE_CYCLES;
+          reset_rise[release_cycle] = 1'b1;
+        end
+        fired = 1'b1;
+      end
+    join_none
+    @(ptick);
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(psample);
+      if (apb_pready === 1'b1) begin
+        status = apb_pslverr === 1'b1 ? APB_ERROR : APB_OKAY;
+        rdata = apb_prdata;
+        @(ptick);
+        apb_idle();
+        break;
+      end
+      waited++;
+      if (waited >= APB_LIMIT)
+        stop_now($sformatf("APB time-out: the read of %h held across an APB reset %.1f ns in got no pready", address,
+                           fall_ns));
+      @(ptick);
+    end
+
+    // Let both resets end and the core become ready before the next read
+    while (!fired) @(ptick);
+    while (!presetn) @(ptick);
+    if (core) wait_cycle(release_cycle + ACCEPT_EDGE + 2, 0);
+    repeat (2) @(ptick);
+  endtask
+
+  // Sweep the fall of presetn in 1 ns steps across a read of ID held by the master, alone and with rst_n low at the
+  // same instant. Each read must end with ID, or with apb_pslverr and read data 0.
+  task automatic apb_reset_sweep();
+    logic [31:0] id_value;
+    logic [31:0] rdata;
+    int status;
+    int okay;
+    int failed;
+    string with_core;
+    id_value = {16'h4AFD, 8'(NUM_CLASSES), 8'h01};
+    for (int core = 0; core < 2; core++) begin
+      okay = 0;
+      failed = 0;
+      if (core == 1) with_core = " with a core reset";
+      else with_core = "";
+      $display("TB cycle %0d: presetn falls in 1 ns steps across a held read of ID%s", tick_cycle, with_core);
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        held_read(12'h000, real'(step), core[0], status, rdata);
+        if (status == APB_OKAY) begin
+          okay++;
+          if (rdata !== id_value)
+            apb_failed(0, $sformatf("ID held across an APB reset %0d ns in%s read %h, expected %h or pslverr", step,
+                                    with_core, rdata, id_value));
+        end else begin
+          failed++;
+          if (rdata !== 32'h0)
+            apb_failed(0, $sformatf("ID held across an APB reset %0d ns in%s read %h with pslverr, expected 0", step,
+                                    with_core, rdata));
+        end
+      end
+      $display("TB APB reset sweep%s: %0d reads OKAY, %0d with pslverr", with_core, okay, failed);
+    end
+  endtask
+
   // Execute the case in order
   task automatic run_operations();
     int kind;
@@ -1115,7 +1207,8 @@ module jabiru_afd_tb;
       run_watchdog((monitor_until + ACCEPT_EDGE + 1000) * period
                    + (apb_count + 3 * NUM_PORTS * (NUM_CLASSES * COUNTER_KINDS * 2 + 8) + 8 * NUM_CLASSES + 16)
                      * (APB_LIMIT + 4) * PCLK_PERIOD
-                   + apb_reset_ns + 1000.0);
+                   + apb_reset_ns + 1000.0
+                   + (case_name == "apb_reset" ? 2 * SWEEP_STEPS * 40 * PCLK_PERIOD : 0.0));
     join_none
 
     run_operations();
@@ -1123,6 +1216,7 @@ module jabiru_afd_tb;
     if (cycle < monitor_until) @(monitor_done);
     read_lane_state();
     if (case_name == "registers") sweep_registers();
+    if (case_name == "apb_reset") apb_reset_sweep();
 
     // Require continuous throughput in the workload
     if (case_name == "workload") begin
