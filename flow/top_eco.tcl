@@ -194,6 +194,40 @@ proc slower_capture_register {pin slack} {
   return [list $cell $twin]
 }
 
+# Swap the capturing register of a setup share for its faster twin where the top's cells of its path are spent
+# The lanes' busy paths end at the root gates' enable registers beside the clock pin, whose clock comes about 87 ps
+# before the lanes' registers' at SS, and their top-side cells are SLVT buffers after the long-wire repair. In run
+# rel-10 lane 0's missed flat setup by 3.3 ps with no cell left to swap, while its register in SLVT for LVT sets
+# up 4.8 ps sooner (+1.5 ps flat) and keeps over 60 ps of hold at FF on its data and its output. The register is
+# taken where the hold slack of its data pin and its outputs keeps the reserve after the swap; the caller keeps the
+# swap only where the share's slack grows.
+proc faster_capture_register {end} {
+  global eco_hold_reserve partitions
+  set data [lindex [[$end path] pins] 0]
+  set cell [get_cells -of_objects $data]
+  set master [get_property $cell ref_name]
+  if {$master in $partitions || ![regexp {^(DFF|SDF)} $master]} {
+    return {}
+  }
+  set twin [flavour_twin $master {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
+  if {$twin eq {}} {
+    return {}
+  }
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  set kept 1
+  foreach pin [concat [list $data] [get_pins -of_objects $cell -filter "direction == output"]] {
+    set hold [get_property $pin slack_min]
+    if {[string is double -strict $hold] && $hold <= $eco_hold_reserve} {
+      set kept 0
+    }
+  }
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  if {!$kept} {
+    return {}
+  }
+  return [list $cell $twin]
+}
+
 # Balance the top's own branches on the extracted layout by threshold flavour
 # The clock tree balances the top's branches on placement estimates, and routing then moves them apart: in the
 # rebuild rel-8 the branches with no lead spread 34.7 ps at SS once routed (channel 3's trunks, on M7 above the
@@ -592,11 +626,13 @@ if {$pass eq "func" && !$eco_reroute} {
     dict for {key slack} $misses {
       lassign $key name check
       set shortfall [expr {$eco_budget_margin - $slack}]
-      if {$shortfall > $eco_budget_reach} {
+      set pin [get_pins $name]
+      # Beyond the reach only the capturing register of an output's setup share is tried
+      set beyond [expr {$shortfall > $eco_budget_reach}]
+      if {$beyond && ($check ne "setup" || [get_property $pin direction] ne "output")} {
         puts $stream [format "round %d: %s %s is %.1f ps short, beyond reach" $round $name $check $shortfall]
         continue
       }
-      set pin [get_pins $name]
       set end [budget_path $pin $check]
       if {$end eq {}} {
         puts $stream "round $round: $name $check has no path through it on the views"
@@ -607,7 +643,11 @@ if {$pass eq "func" && !$eco_reroute} {
         $eco_hold_reserve] : [list {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slack_max \
         $eco_setup_reserve]}] steps kept reserve
       set gained 0.0
-      foreach candidate [budget_cells $end $pin] {
+      set candidates {}
+      if {!$beyond} {
+        set candidates [budget_cells $end $pin]
+      }
+      foreach candidate $candidates {
         if {$gained >= $shortfall} break
         lassign $candidate cell driver
         set master [get_property $cell ref_name]
@@ -626,9 +666,33 @@ if {$pass eq "func" && !$eco_reroute} {
           $name $check $shortfall [get_full_name $cell] $master $twin $gained]
         incr count
       }
+      if {$gained < $shortfall && $check eq "setup" && [get_property $pin direction] eq "output"} {
+        set end [budget_path $pin $check]
+        set choice {}
+        if {$end ne {}} {
+          set choice [faster_capture_register $end]
+        }
+        if {$choice ne {}} {
+          lassign $choice cell twin
+          set master [get_property $cell ref_name]
+          replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+          set now [budget_slack $pin $check]
+          if {$now eq {} || $now <= $start + $gained} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          } else {
+            set gained [expr {$now - $start}]
+            lappend budget_swapped [list [get_full_name $cell] $master $twin]
+            puts $stream [format \
+              "round %d: %s %s, %.1f ps short, capturing register %s swapped from %s to %s, %.1f ps gained" \
+              $round $name $check $shortfall [get_full_name $cell] $master $twin $gained]
+            incr count
+          }
+        }
+      }
       if {$gained < $shortfall} {
-        puts $stream [format "round %d: %s %s keeps %.1f of its %.1f ps shortfall, no cell left to swap" $round \
-          $name $check [expr {$shortfall - $gained}] $shortfall]
+        set note [expr {$beyond ? ", beyond the reach of the path's cells" : ""}]
+        puts $stream [format "round %d: %s %s keeps %.1f of its %.1f ps shortfall%s, no cell left to swap" $round \
+          $name $check [expr {$shortfall - $gained}] $shortfall $note]
       }
     }
     puts $stream "round $round: $count cells swapped"
