@@ -784,8 +784,10 @@ module jabiru_afd_tb;
   endfunction
 
   // Run one APB transfer: setup phase, then access phase until pready
+  // With hold set, the master keeps the transfer through an APB reset, as the interface specification (Resets, APB
+  // reset) has it; otherwise it abandons the transfer when presetn falls, since the slave it addressed is cleared.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata, output int status,
-                            output logic [31:0] rdata);
+                            output logic [31:0] rdata, input bit hold = 1'b0);
     int waited;
     status = APB_CUT;
     rdata = '0;
@@ -799,9 +801,8 @@ module jabiru_afd_tb;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
 
-    // Abandon the transfer when presetn falls, since the slave it addressed is being cleared
     @(ptick);
-    if (!presetn) begin
+    if (!presetn && !hold) begin
       apb_idle();
       return;
     end
@@ -825,7 +826,7 @@ module jabiru_afd_tb;
         return;
       end
       @(ptick);
-      if (!presetn) begin
+      if (!presetn && !hold) begin
         apb_idle();
         return;
       end
@@ -1011,16 +1012,10 @@ module jabiru_afd_tb;
   task automatic held_read(input logic [11:0] address, input real fall_ns, input bit core, output int status,
                            output logic [31:0] rdata);
     bit fired;
-    int waited;
     int release_cycle;
     fired = 1'b0;
     release_cycle = 0;
-    if ($realtime != ptick_time) @(ptick);
-    apb_paddr = address;
-    apb_pwrite = 1'b0;
-    apb_pwdata = 32'h0;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
+    @(ptick);
     fork
       begin
         #(fall_ns);
@@ -1035,24 +1030,10 @@ module jabiru_afd_tb;
         fired = 1'b1;
       end
     join_none
-    @(ptick);
-    apb_penable = 1'b1;
-    waited = 0;
-    forever begin
-      @(psample);
-      if (apb_pready === 1'b1) begin
-        status = apb_pslverr === 1'b1 ? APB_ERROR : APB_OKAY;
-        rdata = apb_prdata;
-        @(ptick);
-        apb_idle();
-        break;
-      end
-      waited++;
-      if (waited >= APB_LIMIT)
-        stop_now($sformatf("APB time-out: the read of %h held across an APB reset %.1f ns in got no pready", address,
-                           fall_ns));
-      @(ptick);
-    end
+    apb_access(1'b0, address, 32'h0, status, rdata, 1'b1);
+    if (status == APB_TIMEOUT)
+      stop_now($sformatf("APB time-out: the read of %h held across an APB reset %.1f ns in got no pready", address,
+                         fall_ns));
 
     // Let both resets end and the core become ready before the next read
     while (!fired) @(ptick);
