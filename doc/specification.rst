@@ -1139,7 +1139,12 @@ gates, whose clock pins take the clock about 400 ps before the registers do at S
 
 A shortfall over the reach is left to the report. The reach was 25 ps until the fair-share partition's
 ``cfg_rdata[7]`` came 25.2 ps short in ``rel-9-top2``, on a top-side read path of eight cells in RVT and LVT; it is
-40 ps since commit 1a49963.
+40 ps since commit 1a49963. Once the top's cells of an output's setup path are spent, also beyond the reach, the
+stage tries the capturing register's faster twin, which sets up sooner; it keeps the swap where the hold of the
+register's data pin and outputs keeps the reserve and the pin's slack grows. The lanes' ``busy`` paths end at the
+root gates' enable registers, whose clock comes about 87 ps before the lanes' registers' at SS; in run ``rel-10b``
+the registers of lanes 0 and 1 took SLVT for LVT (4.8 and 5.0 ps). Lane 0's share stays 37.3 ps over its budget
+there, because global route takes its net round lane 3 by the west column (``runs/thirteenth_pass.rst``).
 
 Power grid and routing
 ----------------------

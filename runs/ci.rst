@@ -146,3 +146,9 @@ logic (09ef2d3), the budget repair's reach of 40 ps (1a49963) and the records of
 an empty ``HOME`` on an otherwise idle machine, took 10 minutes 28 seconds (03:36:32 to 03:47:00 UTC on
 2026-12-28), and ended with exit 0. A first start of it on commit 8f3c80d was stopped within a minute for the
 record's title fix and has no result. The commits after 580b3a3 change records only.
+
+Run ``ci-28`` is ``.ci/run`` on a clean clone of commit c43b75b, which resets the ``clk`` half of the register
+handshake from the APB slave's synchronized reset and adds the held-read sweep to the bench's ``apb_reset`` case.
+It ran with an empty ``HOME`` at nice 10 on a new machine, beside the partitions' detailed routes of run ``rel-10``,
+took 6 minutes 51 seconds (19:52:42 to 19:59:33 UTC on 2026-12-28), and ended with exit 0. The bench passed its ten
+runs, coverage passed, and the mutant draw stayed at 25 of 30 with the same five survivors (its ``tool:`` row).

@@ -174,6 +174,13 @@ general draw, with one mutant proved equivalent, and 20 of 20 in control logic; 
 table was read, are 9, 10, 13, 18 and 20 (the earlier two tables were overwritten in the shared build before they were
 read). The row keeps its ``tool:`` reason.
 
+The APB reset mend (commit c43b75b) changes ``afd_top_reset`` and the bench's ``apb_reset`` case, which now ends with
+a sweep of ``presetn`` across a held read of ID. ``ci-28`` (c43b75b), the rebuild ``rel-10`` and its top ``rel-10b``
+(953dd5e) ran the draw again with version 1.6d: 25 of 30 each, one mutant proved equivalent, 20 of 20 in control
+logic, and the same survivors 9, 10, 13, 18 and 20 (read in the logs of all three). The sweep reads
+only ID, a constant, so it does not reach survivor 20 (the core reset dropped from ``failed``), which the interface
+specification allows as before.
+
 The fair-share partition's own draw
 -----------------------------------
 

@@ -1920,3 +1920,56 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - 939
      - ``twelfth_pass.rst``
 
+   * - ``rel-10``
+     - e0488ab (partitions), c43b75b
+     - all
+     - ``make signoff`` from an empty ``build/`` on a new machine, as two makes in one build: the partitions' views
+       at e0488ab, then ``make signoff`` at c43b75b (the APB reset mend), no stage done twice: lane and fair-share
+       SIGNOFF PASS; the top SIGNOFF OPEN, 28 checks, mutants ``tool:`` only; flat func setup -3.3 ps at SS on
+       lane 0's ``busy`` path, which detours by the west column; two ``busy`` budget rows broken; figures for the top
+     - +0.1
+     - 0
+     - +0.8
+     - 44
+     - 0
+     - 959
+     - ``thirteenth_pass.rst``
+   * - ``busy-whatif-1``
+     - c43b75b
+     - ``jabiru_afd``
+     - probe: a flat session on ``rel-10``'s final netlists with the enable registers of lanes 0 and 1 in SLVT for
+       LVT: 4.8 and 5.0 ps of setup, lane 0's flat setup +1.5 ps, hold at FF kept over 35 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``thirteenth_pass.rst``
+   * - ``rel-10b``
+     - 953dd5e
+     - ``jabiru_afd``
+     - ``make signoff`` again in ``rel-10``'s build with the capturing register tried by the budget repair: the top
+       from its post-route stage, every sign-off and own check again: lane and fair-share SIGNOFF PASS, the top
+       SIGNOFF OPEN, 28 checks, mutants ``tool:`` only; flat timing met (func setup +1.5 ps); one budget row broken
+       (``busy`` setup, -37.3 ps at ``u_lane0``); hold buffers 8.40%; every skew share met; IR drop 0.98%
+     - +5.0
+     - 0
+     - +0.8
+     - 44
+     - 0
+     - 959
+     - ``thirteenth_pass.rst``
+   * - ``bench-final-1``
+     - 86bc3ad
+     - ``jabiru_afd``
+     - ``signoff run --only lock,design,bench,coverage,mutants,gatesim`` in ``rel-10``'s build with the bench as
+       committed: every check passes but the mutant draw (25 of 30, ``tool:``); gatesim on ``rel-10b``'s final
+       netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``thirteenth_pass.rst``
