@@ -152,3 +152,9 @@ handshake from the APB slave's synchronized reset and adds the held-read sweep t
 It ran with an empty ``HOME`` at nice 10 on a new machine, beside the partitions' detailed routes of run ``rel-10``,
 took 6 minutes 51 seconds (19:52:42 to 19:59:33 UTC on 2026-12-28), and ended with exit 0. The bench passed its ten
 runs, coverage passed, and the mutant draw stayed at 25 of 30 with the same five survivors (its ``tool:`` row).
+
+Run ``ci-29`` is ``.ci/run`` on a clean clone of commit 6c777f0, which carries the bench's held read through
+``apb_access`` (86bc3ad), the capturing-register swap of the budget repair (953dd5e) and the records of ``rel-10``
+and ``rel-10b``. It ran with an empty ``HOME``, alone on the machine at first and then beside the first minutes of a
+probe of the top's global route, took 5 minutes 3 seconds (22:31:41 to 22:36:44 UTC on 2026-12-28), and ended with
+exit 0.

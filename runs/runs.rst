@@ -1973,3 +1973,16 @@ from detailed routing. Cell area leaves out the macros and, at the top, the part
      - -
      - -
      - ``thirteenth_pass.rst``
+   * - ``detour-settle-2``
+     - 6c777f0 with a change to the settling pass (not committed)
+     - ``jabiru_afd``
+     - probe in a copy of ``rel-10``'s build: detouring nets up to 80 um held out of the settling slew repair and
+       straightened by the final pass; the ``busy`` shares met, but SIGNOFF FAIL on hold at FF (-2.5 ps at
+       ``desc_data[128]``, 60 endpoints) and the ``desc_*`` hold budget row broken (-0.7 ps)
+     - +1.7
+     - -
+     - -2.5
+     - -
+     - 0
+     - 950
+     - ``thirteenth_pass.rst``

@@ -150,6 +150,21 @@ sweep's first form. Run ``bench-final-1`` is ``signoff run --only lock,design,be
 coverage and gatesim pass (20 of 20 gate-level items), and the mutant draw is 25 of 30 with the same five survivors,
 20 of 20 in control logic.
 
+Probe detour-settle-2
+---------------------
+
+A probe in a copy of ``rel-10``'s build (clone at 6c777f0 with an uncommitted change to the top's global route):
+the settling pass held the signal nets that the router sends round a band, up to 80 um of half-perimeter, out of its
+slew repair, so that the final pass guides them straight. Its first start (``detour-settle-1``) held them through
+the setup repair as well, which stopped on ODB-0372 and overlapped a second make in the same build; it has no
+result. In ``detour-settle-2`` the final pass straightened lane 0's and lane 1's ``busy`` nets (net4209 and
+net4195, trunks at x = 73.5 and 71.8 um), detailed route ended with 0 violations, and the ``busy`` shares left the
+budget repair's list. But the post-route stage swapped only 308 cells for hold against 445, and the top failed
+sign-off on hold at FF: -2.5 ps at ``desc_data[128]`` to ``u_west_station.station_data[128]_reg``, 60 of 2,974
+endpoints, both modes; flat timing met (func setup +1.7 ps), and the ``desc_*`` hold budget row failed at
+``u_lane3`` (outside -11.7 ps against -11.0). The change is not committed; the cause of the lost hold swaps was not
+read.
+
 Open after this pass
 --------------------
 
