@@ -1131,20 +1131,23 @@ partitions, gives the same swaps and the same table (``runs/port_budgets_t4.txt`
 root gates' enable registers in the south strip, on the top's own clock. Placement had put the logic of lane 0's
 enable beside lane 0, 53 um north of the fair-share partition's pins, and the clock tree stage then moved the
 registers to the root gates at the clock pin, so ``fs_rsp_valid[0]`` ran north to the logic and back before its
-225 um to the strip. Since commit 09ef2d3 the clock tree stage moves the logic that feeds only the enable registers
-with them, removes the buffers that drive it (placed along the old routes) and lets the repair buffer the new nets
-along their own routes. On the partitions of ``rel-9`` the row then passes with 63.0 ps to spare (outside 320.2 ps
-against 383.2, run ``rel-9-top2``). Moving the registers north instead would lengthen their own paths to the root
-gates, whose clock pins take the clock about 400 ps before the registers do at SS.
+225 um to the strip. The clock tree stage therefore moves the logic that feeds only the enable registers with them,
+removes the buffers that drive it (placed along the old routes) and lets the repair buffer the new nets along their
+own routes. Moving the registers north instead would lengthen their own paths to the root gates, whose clock pins take
+the clock about 400 ps before the registers do at SS.
 
-A shortfall over the reach is left to the report. The reach was 25 ps until the fair-share partition's
-``cfg_rdata[7]`` came 25.2 ps short in ``rel-9-top2``, on a top-side read path of eight cells in RVT and LVT; it is
-40 ps since commit 1a49963. Once the top's cells of an output's setup path are spent, also beyond the reach, the
-stage tries the capturing register's faster twin, which sets up sooner; it keeps the swap where the hold of the
-register's data pin and outputs keeps the reserve and the pin's slack grows. The lanes' ``busy`` paths end at the
-root gates' enable registers, whose clock comes about 87 ps before the lanes' registers' at SS; in run ``rel-10b``
-the registers of lanes 0 and 1 took SLVT for LVT (4.8 and 5.0 ps). Lane 0's share stays 37.3 ps over its budget
-there, because global route takes its net round lane 3 by the west column (``runs/thirteenth_pass.rst``).
+The inputs of that logic come down to the strip across ``u_lane3``. Global route may send such a net round the band
+through the west column, and a slew repair on that route would buffer it there, about 114 um longer than the route
+across the band. The global route stage therefore holds every signal net that the router sends round a band, with its
+pins within 80 um of half-perimeter, out of its slew repair, so that the final route can take it across the band on
+M7, where it needs no buffer; where the router still sends it round, the final pass guides it straight across. The lanes' ``busy`` nets from the channel above ``u_lane3`` to the enable logic
+cross the band so.
+
+A shortfall over the reach, 40 ps, is left to the report. Once the top's cells of an output's setup path are spent,
+also beyond the reach, the stage tries the capturing register's faster twin, which sets up sooner; it keeps the swap
+where the hold of the register's data pin and outputs keeps the reserve and the pin's slack grows. The lanes'
+``busy`` paths end at the root gates' enable registers, whose clock comes about 87 ps before the lanes' registers'
+at SS.
 
 Power grid and routing
 ----------------------

@@ -142,6 +142,12 @@ set shift_hold_cell HB2xp67_ASAP7_75t_R
 # On the settled trunk routes, paths that start at a partition pin are delayed to a larger margin, by the 4 to 6 ps
 # that flat timing finds inside a block beyond its view.
 set settle_hold_margin 14
+# Paths from the top's input ports are delayed to a larger margin too. The descriptor input desc_data[128] read
+# +10.4 ps of hold at FF on the final global route and -0.6 ps at sign-off in run detour-hold-1 (12 of 2,974
+# endpoints under 0, all descriptor inputs of lane 1's station registers), after the post-route swaps had taken
+# every cell on its path to the slower flavour; at a margin of 14 ps about 94 port endpoints take one delay cell
+# each there (some 5.5 um2).
+set settle_port_hold_margin 14
 # The settling pass repairs with margins, because the final route moves the long nets again, and runs again while
 # the final route shows a setup, slew or capacitance miss (the final route of run top-grt-9 moved one enable path by
 # 54 ps and left 12 pins up to 306 ps of slew).
@@ -167,6 +173,11 @@ set detour_min_um 20
 set detour_min_share 0.3
 set detour_min_free_tracks 4
 set detour_track_clearance 0.048
+# Such a net is held out of the slew repair while its pins lie within this half-perimeter in um: on M7 it then takes
+# about 1.0 kOhm and 22 fF at the fully coupled figure, some 25 ps of wire delay and slew from a BUFx4f, against the
+# 120 ps slew limit. The nets between the channel above u_lane3 and the root gates' enable logic in the south strip
+# span about 60 um.
+set detour_hold_max_um 80
 # Delay cells for a shortfall, with their delay at FF into a light load in ps
 set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
 # The tree is balanced on M7 wires, so its branches keep to M6 and M7.

@@ -196,11 +196,10 @@ proc slower_capture_register {pin slack} {
 
 # Swap the capturing register of a setup share for its faster twin where the top's cells of its path are spent
 # The lanes' busy paths end at the root gates' enable registers beside the clock pin, whose clock comes about 87 ps
-# before the lanes' registers' at SS, and their top-side cells are SLVT buffers after the long-wire repair. In run
-# rel-10 lane 0's missed flat setup by 3.3 ps with no cell left to swap, while its register in SLVT for LVT sets
-# up 4.8 ps sooner (+1.5 ps flat) and keeps over 60 ps of hold at FF on its data and its output. The register is
-# taken where the hold slack of its data pin and its outputs keeps the reserve after the swap; the caller keeps the
-# swap only where the share's slack grows.
+# before the lanes' registers' at SS, and their top-side cells can all be SLVT buffers after the long-wire repair.
+# An enable register in SLVT for LVT sets up about 5 ps sooner and keeps over 35 ps of hold at FF on its data and
+# its output. The register is taken where the hold slack of its data pin and its outputs keeps the reserve after the
+# swap; the caller keeps the swap only where the share's slack grows.
 proc faster_capture_register {end} {
   global eco_hold_reserve partitions
   set data [lindex [[$end path] pins] 0]

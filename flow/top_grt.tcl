@@ -247,6 +247,109 @@ proc estimate_nominal {} {
   estimate_parasitics -global_routing
 }
 
+# Find the nets that the router sends round a band
+# A net is taken where its guides run more than detour_min_um and detour_min_share of its pins' half-perimeter beyond
+# it, and its pins lie on both sides of a band, so that a route across the band on M7 exists. The guide length counts
+# each guide box's length beyond one routing cell. Returns the guide length, the half-perimeter, the pins' centres
+# and the driver's centre in database units, or nothing for a net that is not taken.
+proc band_between {y1 y2} {
+  global band_order
+  set block [ord::get_db_block]
+  foreach {instance orientation} $band_order {
+    set box [[$block findInst $instance] getBBox]
+    if {$y1 <= [$box yMin] && $y2 >= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc net_detour {net pitch} {
+  global detour_min_um detour_min_share
+  if {[$net isSpecial] || [llength [$net getGuides]] == 0} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr {$length + max([$box dx], [$box dy]) - $pitch}]
+  }
+  set pins {}
+  set driver {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$iterm isOutputSignal]} {
+      set driver [lindex $pins end]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [lindex $pins end]
+    }
+  }
+  if {[llength $pins] < 2 || $driver eq {}} {
+    return {}
+  }
+  set xs [lmap pin $pins { lindex $pin 0 }]
+  set ys [lmap pin $pins { lindex $pin 1 }]
+  set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set extra [expr {$length - $half_perimeter}]
+  if {$extra < $detour_min_um * $dbu || $extra < $detour_min_share * $half_perimeter} {
+    return {}
+  }
+  if {![band_between [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]} {
+    return {}
+  }
+  return [list $length $half_perimeter $pins $driver]
+}
+
+# Keep the slew repair off the signal nets that the router sends round a band
+# The slew repair buffers a net along its global route. On a net routed round a band it puts the buffers in the
+# column beside the band, and the final pass then finds only short nets with no detour left to guide straight. A net
+# routed round a band whose pins lie within detour_hold_max_um of half-perimeter is therefore held out of the slew
+# repair, so that the final route can take it across the band on M7, where it needs no buffer, and the final pass
+# guides it straight across where the router still sends it round; a longer net is buffered as before. The nets are held only while repair_design runs, since repair_timing stops on a held net
+# (ODB-0372). The held nets are listed in reports/STAGE_held.txt. Returns the held nets.
+proc hold_detouring_nets {stage} {
+  global out detour_hold_max_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set columns [[$block getGCellGrid] getGridX]
+  set pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set held {}
+  set report [open $out/reports/${stage}_held.txt w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set detour [net_detour $net $pitch]
+    if {$detour eq {}} continue
+    lassign $detour length half_perimeter
+    if {$half_perimeter > $detour_hold_max_um * $dbu} continue
+    set name [$net getName]
+    set sta_net [get_nets -quiet [string map {\\ {}} $name]]
+    if {$sta_net eq {}} {
+      error "grt: no net $name in the timing graph"
+    }
+    lappend held $sta_net
+    puts $report [format "%s guides %.1f um, half-perimeter %.1f um, held out of the slew repair" $name \
+      [expr {double($length) / $dbu}] [expr {double($half_perimeter) / $dbu}]]
+  }
+  close $report
+  if {[llength $held] > 0} {
+    set_dont_touch $held
+  }
+  puts "grt: [llength $held] nets routed round a band held out of the slew repair"
+  return $held
+}
+proc release_nets {held} {
+  if {[llength $held] > 0} {
+    unset_dont_touch $held
+  }
+}
+
 # Repair on the global routes
 # The delay cells are freed for hold repair, as in the clock tree stage.
 if {$pass eq "repair"} {
@@ -254,7 +357,9 @@ if {$pass eq "repair"} {
   # repair_design leaves a constant net alone, so the case analysis on the scan enable is lifted while it runs.
   unset_case_analysis [get_ports $scan_enable]
   estimate_coupled
+  set held [hold_detouring_nets grt_repair]
   repair_design
+  release_nets $held
   estimate_nominal
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -repair_tns $clock_repair_tns_percent -max_passes 10 -verbose
@@ -276,7 +381,9 @@ if {$pass eq "settle"} {
   report_stage_timing grt_settle_routed_$round
   unset_case_analysis [get_ports $scan_enable]
   estimate_coupled
+  set held [hold_detouring_nets grt_settle_$round]
   repair_design -slew_margin $settle_slew_margin
+  release_nets $held
   estimate_nominal
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -setup_margin $settle_setup_margin -repair_tns $clock_repair_tns_percent -max_passes 10 -verbose
@@ -284,26 +391,39 @@ if {$pass eq "settle"} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   set_dont_use $hold_delay_cells
 
-  # Delay the paths from partition pins further
-  # Flat timing finds hold on these paths a few ps worse than the partitions' views do, so each endpoint that a
-  # partition pin starts gets a delay cell beside it for its shortfall against the larger margin.
+  # Delay the paths from partition pins and input ports further
+  # Flat timing finds hold on the paths from partition pins a few ps worse than the partitions' views do. An input
+  # port's hold counts from its reference register with no common-path credit, so it takes the 5% OCV of both clock
+  # paths in full, and the routed leaf nets move the capturing register against the reference. Each endpoint that a
+  # partition pin starts gets a delay cell beside it for its shortfall against settle_hold_margin, and each that an
+  # input port starts for its shortfall against settle_port_hold_margin.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set masters [lmap partition $partitions { expr {$partition} }]
   set boundary 0
+  set from_ports 0
   foreach end [find_timing_paths -path_delay min -corner ff -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max $settle_hold_margin] {
+      -slack_max [expr {max($settle_hold_margin, $settle_port_hold_margin)}]] {
     set start [get_property $end startpoint]
-    if {[get_property $start is_port] || [get_property [get_cells -of_objects $start] ref_name] ni $masters} continue
+    if {[get_property $start is_port]} {
+      set margin $settle_port_hold_margin
+    } elseif {[get_property [get_cells -of_objects $start] ref_name] in $masters} {
+      set margin $settle_hold_margin
+    } else {
+      continue
+    }
+    set slack [get_property $end slack]
+    if {$slack >= $margin} continue
     set pin [get_property $end endpoint]
-    lassign [delay_cell [expr {$settle_hold_margin - [get_property $end slack]}]] cell delay
+    lassign [delay_cell [expr {$margin - $slack}]] cell delay
     set box [[sta::sta_to_db_pin $pin] getBBox]
     insert_buffer -buffer_cell $cell -load_pins $pin \
       -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-      -buffer_name boundary_hold_$boundary -net_name boundary_hold_net_$boundary
+      -buffer_name boundary_hold_${round}_$boundary -net_name boundary_hold_net_${round}_$boundary
     incr boundary
+    incr from_ports [get_property $start is_port]
   }
-  puts "grt: $boundary delay cells on paths from partition pins"
+  puts "grt: $boundary delay cells on paths from partition pins and input ports, $from_ports of them from ports"
   detailed_placement
   check_placement -verbose
   global_connect
@@ -357,17 +477,6 @@ proc m7_free_columns {} {
   }
   return [list $pitch $free]
 }
-proc band_between {y1 y2} {
-  global band_order
-  set block [ord::get_db_block]
-  foreach {instance orientation} $band_order {
-    set box [[$block findInst $instance] getBBox]
-    if {$y1 <= [$box yMin] && $y2 >= [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
 # Return the row nearest to a pin's row whose jog between two x positions crosses no band on M6
 # A pin in the west or east column sits beside a band, and a jog along its own row would run on M6 through the
 # band's obstruction: in run rel-5 net4061's jog from the west column crossed u_lane3 and the detailed route kept
@@ -394,7 +503,7 @@ proc clear_row {row x1 x2 pitch rows bands} {
   error "grt: no row clear of the bands for a jog from row $row"
 }
 proc straighten_detours {} {
-  global out detour_min_um detour_min_share detour_min_free_tracks
+  global out detour_min_free_tracks
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [m7_free_columns] pitch free
@@ -404,37 +513,10 @@ proc straighten_detours {} {
   set boxes_of_bands [partition_boxes]
   set report [open $out/reports/grt_straightened.txt w]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getGuides]] == 0} continue
-    # Guide length: each guide box counts its length beyond one routing cell
-    set length 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set length [expr {$length + max([$box dx], [$box dy]) - $pitch}]
-    }
-    set pins {}
-    set driver {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {[$iterm isOutputSignal]} {
-        set driver [lindex $pins end]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {[$bterm getIoType] eq "INPUT"} {
-        set driver [lindex $pins end]
-      }
-    }
-    if {[llength $pins] < 2 || $driver eq {}} continue
-    set xs [lmap pin $pins { lindex $pin 0 }]
-    set ys [lmap pin $pins { lindex $pin 1 }]
-    set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set extra [expr {$length - $half_perimeter}]
-    if {$extra < $detour_min_um * $dbu || $extra < $detour_min_share * $half_perimeter} continue
-    if {![band_between [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set detour [net_detour $net $pitch]
+    if {$detour eq {}} continue
+    lassign $detour length half_perimeter pins driver
     # Trunk column: the driver's, or the nearest whose M7 tracks clear the straps
     set home [expr {min($columns - 1, [lindex $driver 0] / $pitch)}]
     set trunk -1
