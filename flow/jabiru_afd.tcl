@@ -55,6 +55,12 @@ set rail_width_um 0.018
 set m7_width_um 0.544
 set m7_spacing_um 0.544
 set m7_pitch_um 10.8
+# Pairs that halve the M7 pitch over the middle of the die, an even number centred between the regular pairs. The
+# middle trunks' first buffers (BUFx12f and BUFx16f, about 15 uW each) stand in one row of the south strip, 1.08 um
+# apart, over about 38 um round the root, and draw from the rails of that row alone. Where five of them and two more
+# clock buffers stood between regular pairs 10.8 um apart, sign-off read 1.74% of VSS drop on that rail segment
+# against 1.5% (run rel-11). Four pairs halve the pitch from 48.6 to 91.8 um, over the whole span of the trunks.
+set m7_middle_pairs 4
 set m8_width_um 1.6
 set m8_spacing_um 1.1
 set m8_pitch_um 5.4
@@ -173,11 +179,14 @@ set detour_min_um 20
 set detour_min_share 0.3
 set detour_min_free_tracks 4
 set detour_track_clearance 0.048
-# Such a net is held out of the slew repair while its pins lie within this half-perimeter in um: on M7 it then takes
-# about 1.0 kOhm and 22 fF at the fully coupled figure, some 25 ps of wire delay and slew from a BUFx4f, against the
-# 120 ps slew limit. The nets between the channel above u_lane3 and the root gates' enable logic in the south strip
-# span about 60 um.
+# A net whose pins lie on both sides of a band, routed round it or across it, is held out of the slew repair while its
+# pins lie within this half-perimeter in um: on M7 it then takes about 1.0 kOhm and 22 fF at the fully coupled
+# figure, some 25 ps of wire delay and slew from a BUFx4f, against the 120 ps slew limit. The nets between the
+# channel above u_lane3 and the root gates' enable logic or the APB read path in the south strip span about 55 to
+# 60 um. A held net that still misses the limit gets this cell beside its driver, the cell that drives the chains
+# of long-wire buffers across the bands.
 set detour_hold_max_um 80
+set crossing_driver_cell BUFx4f_ASAP7_75t_L
 # Delay cells for a shortfall, with their delay at FF into a light load in ps
 set hold_cell_delays {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
 # The tree is balanced on M7 wires, so its branches keep to M6 and M7.

@@ -263,12 +263,10 @@ proc band_between {y1 y2} {
   }
   return 0
 }
-proc net_detour {net pitch} {
-  global detour_min_um detour_min_share
+proc net_shape {net pitch} {
   if {[$net isSpecial] || [llength [$net getGuides]] == 0} {
     return {}
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set length 0
   foreach guide [$net getGuides] {
     set box [$guide getBox]
@@ -297,23 +295,40 @@ proc net_detour {net pitch} {
   set ys [lmap pin $pins { lindex $pin 1 }]
   set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set across [band_between [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+  return [list $length $half_perimeter $pins $driver $across]
+}
+proc net_detour {net pitch} {
+  global detour_min_um detour_min_share
+  set shape [net_shape $net $pitch]
+  if {$shape eq {}} {
+    return {}
+  }
+  lassign $shape length half_perimeter pins driver across
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set extra [expr {$length - $half_perimeter}]
   if {$extra < $detour_min_um * $dbu || $extra < $detour_min_share * $half_perimeter} {
     return {}
   }
-  if {![band_between [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]} {
+  if {!$across} {
     return {}
   }
   return [list $length $half_perimeter $pins $driver]
 }
 
-# Keep the slew repair off the signal nets that the router sends round a band
-# The slew repair buffers a net along its global route. On a net routed round a band it puts the buffers in the
-# column beside the band, and the final pass then finds only short nets with no detour left to guide straight. A net
-# routed round a band whose pins lie within detour_hold_max_um of half-perimeter is therefore held out of the slew
-# repair, so that the final route can take it across the band on M7, where it needs no buffer, and the final pass
-# guides it straight across where the router still sends it round; a longer net is buffered as before. The nets are held only while repair_design runs, since repair_timing stops on a held net
-# (ODB-0372). The held nets are listed in reports/STAGE_held.txt. Returns the held nets.
+# Keep the slew repair off the signal nets whose pins lie on both sides of a band
+# The slew repair buffers a net along its global route, and its buffers cannot stand on a band. On a net routed
+# round a band it puts the buffers in the column beside the band, and the final pass then finds only short nets
+# with no detour left to guide straight. On a net routed straight across a band it puts them on the band, and the
+# legalizer moves them into the nearest column, channel or strip, so that the net then runs round the band through
+# them: the net from the APB read multiplexer in channel 0 (_3018_, OR4x2) to the south strip crossed u_lane3 straight
+# on M7, took three buffers at x = 123 and 138 um, and gave the fair-share partition's cfg_rdata outputs 499.5 ps
+# on the top's side against their budget of 458.2 ps (run rel-11). Each signal net whose pins lie on both sides of
+# a band within detour_hold_max_um of half-perimeter is therefore held out of the slew repair, whichever way it is
+# routed, so that the final route can take it across the band on M7 and the final pass guides it straight across
+# where the router still sends it round; a longer net is buffered as before. The nets are held only while
+# repair_design runs, since repair_timing stops on a held net (ODB-0372). The held nets are listed in
+# reports/STAGE_held.txt. Returns the held nets.
 proc hold_detouring_nets {stage} {
   global out detour_hold_max_um
   set block [ord::get_db_block]
@@ -321,12 +336,20 @@ proc hold_detouring_nets {stage} {
   set columns [[$block getGCellGrid] getGridX]
   set pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
   set held {}
+  set round_count 0
   set report [open $out/reports/${stage}_held.txt w]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set detour [net_detour $net $pitch]
-    if {$detour eq {}} continue
-    lassign $detour length half_perimeter
+    if {$detour ne {}} {
+      lassign $detour length half_perimeter
+      set way "round"
+    } else {
+      set shape [net_shape $net $pitch]
+      if {$shape eq {} || ![lindex $shape 4]} continue
+      lassign $shape length half_perimeter
+      set way "across"
+    }
     if {$half_perimeter > $detour_hold_max_um * $dbu} continue
     set name [$net getName]
     set sta_net [get_nets -quiet [string map {\\ {}} $name]]
@@ -334,20 +357,88 @@ proc hold_detouring_nets {stage} {
       error "grt: no net $name in the timing graph"
     }
     lappend held $sta_net
-    puts $report [format "%s guides %.1f um, half-perimeter %.1f um, held out of the slew repair" $name \
-      [expr {double($length) / $dbu}] [expr {double($half_perimeter) / $dbu}]]
+    if {$way eq "round"} {
+      incr round_count
+    }
+    puts $report [format "%s guides %.1f um, half-perimeter %.1f um, routed %s a band, held out of the slew repair" \
+      $name [expr {double($length) / $dbu}] [expr {double($half_perimeter) / $dbu}] $way]
   }
   close $report
   if {[llength $held] > 0} {
     set_dont_touch $held
   }
-  puts "grt: [llength $held] nets routed round a band held out of the slew repair"
+  puts "grt: [llength $held] nets across a band held out of the slew repair, $round_count of them routed round it"
   return $held
 }
 proc release_nets {held} {
   if {[llength $held] > 0} {
     unset_dont_touch $held
   }
+}
+
+# Drive the held nets that miss the slew or capacitance limit from their drivers' side
+# A held net whose driver cannot drive its crossing (the OR4x2 above, or a gate with a long fanout) gets one
+# crossing_driver_cell beside its driver that drives all its loads, on the same side of the band, so that the net
+# still crosses the band without a buffer on it. The limits are judged as the pass's slew repair judges them, with
+# M7 fully coupled and the pass's slew margin. The cells are listed in reports/STAGE_held.txt.
+proc drive_held_nets {held stage margin} {
+  global out top crossing_driver_cell
+  if {[llength $held] == 0} {
+    return 0
+  }
+  set stream [open constraints/$top.func.sdc]
+  set sdc [read $stream]
+  close $stream
+  if {![regexp -line {^set_max_transition\s+(\S+)\s+\[current_design\]} $sdc -> limit]} {
+    error "grt: no set_max_transition on the design in constraints/$top.func.sdc to judge the held nets against"
+  }
+  set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set held_names [dict create]
+  foreach net $held {
+    dict set held_names [get_full_name $net] 1
+  }
+  set missing [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+      if {[get_ports -quiet $name] eq {}} {
+        error "grt: no pin or port $name in the slew report"
+      }
+      continue
+    }
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $held_names $net_name]} {
+      dict set missing $net_name 1
+    }
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $out/reports/${stage}_held.txt a]
+  set count 0
+  foreach net_name [dict keys $missing] {
+    set net [get_nets $net_name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] != 1 || [llength $loads] == 0} {
+      puts $report "$net_name misses the limit and has no single driver pin with loads to buffer"
+      continue
+    }
+    set box [[sta::sta_to_db_pin $drivers] getBBox]
+    set suffix [regsub -all {[^A-Za-z0-9]+} $net_name _]
+    insert_buffer -buffer_cell $crossing_driver_cell -load_pins $loads \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name crossing_${stage}_$count -net_name crossing_net_${stage}_$count
+    puts $report "$net_name misses the limit, crossing_${stage}_$count ($crossing_driver_cell) beside its driver [get_full_name $drivers]"
+    incr count
+  }
+  close $report
+  puts "grt: $count held nets driven from their drivers' side"
+  return $count
 }
 
 # Repair on the global routes
@@ -360,6 +451,7 @@ if {$pass eq "repair"} {
   set held [hold_detouring_nets grt_repair]
   repair_design
   release_nets $held
+  drive_held_nets $held grt_repair 0
   estimate_nominal
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -repair_tns $clock_repair_tns_percent -max_passes 10 -verbose
@@ -384,6 +476,7 @@ if {$pass eq "settle"} {
   set held [hold_detouring_nets grt_settle_$round]
   repair_design -slew_margin $settle_slew_margin
   release_nets $held
+  drive_held_nets $held grt_settle_$round $settle_slew_margin
   estimate_nominal
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -setup_margin $settle_setup_margin -repair_tns $clock_repair_tns_percent -max_passes 10 -verbose

@@ -31,16 +31,18 @@ set centre [expr {($band_west + $band_east) / 2}]
 set centre_offset [expr {$centre - ($m7_width_um + $m7_spacing_um) / 2}]
 set band_offset [expr {$centre_offset - floor(($centre_offset - $band_west) / $m7_pitch_um) * $m7_pitch_um}]
 set m7_count [expr {int(floor(($band_east - $band_offset - $pair_width) / $m7_pitch_um)) + 1}]
+set middle_offset [expr {$centre_offset - ($m7_middle_pairs - 1) * $m7_pitch_um / 2}]
 puts [format "pdn: M7 pairs at %.3f um in the west column, from %.3f um every %.3f um (%d), at %.3f um \
-  in the east column, and two more at %.3f um and %.3f um" $west_offset $band_offset $m7_pitch_um $m7_count \
-  $east_offset [expr {$centre_offset - $m7_pitch_um / 2}] [expr {$centre_offset + $m7_pitch_um / 2}]]
+  in the east column, and %d more from %.3f um every %.3f um" $west_offset $band_offset $m7_pitch_um $m7_count \
+  $east_offset $m7_middle_pairs $middle_offset $m7_pitch_um]
 
 # Build the core grid
 # Rails follow the rows of the columns, channels and south strip, and rise to M7 straps. One M7 pair lies in each
 # station column, so that every row segment reaches one. Over the bands the pairs are centred on the die's middle,
-# where sign-off feeds each lane's M6 pins and the clock root draws from the south strip's rails, and two more
-# pairs halve the pitch there. M8 and M9 take straps at a quarter of the M7 pitch, because the deck caps both at
-# 2 um wide, and each bump then covers three straps of its supply.
+# where sign-off feeds each lane's M6 pins, and m7_middle_pairs more halve the pitch over the middle of the die,
+# where the clock root and the first buffers of the middle trunks draw from the south strip's rails. M8 and M9 take
+# straps at a quarter of the M7 pitch, because the deck caps both at 2 um wide, and each bump then covers three
+# straps of its supply.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width_um -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width_um -followpins
@@ -49,7 +51,7 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width_um -spacing $m7_spacing_um -
 add_pdn_stripe -grid top -layer M7 -width $m7_width_um -spacing $m7_spacing_um -pitch $m7_pitch_um \
   -offset $band_offset -number_of_straps $m7_count
 add_pdn_stripe -grid top -layer M7 -width $m7_width_um -spacing $m7_spacing_um -pitch $m7_pitch_um \
-  -offset [expr {$centre_offset - $m7_pitch_um / 2}] -number_of_straps 2
+  -offset $middle_offset -number_of_straps $m7_middle_pairs
 add_pdn_stripe -grid top -layer M7 -width $m7_width_um -spacing $m7_spacing_um -pitch $m7_pitch_um \
   -offset $east_offset -number_of_straps 1
 add_pdn_stripe -grid top -layer M8 -width $m8_width_um -spacing $m8_spacing_um -pitch $m8_pitch_um \
