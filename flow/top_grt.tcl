@@ -377,10 +377,13 @@ proc release_nets {held} {
 }
 
 # Drive the held nets that miss the slew or capacitance limit from their drivers' side
-# A held net whose driver cannot drive its crossing (the OR4x2 above, or a gate with a long fanout) gets one
-# crossing_driver_cell beside its driver that drives all its loads, on the same side of the band, so that the net
-# still crosses the band without a buffer on it. The limits are judged as the pass's slew repair judges them, with
-# M7 fully coupled and the pass's slew margin. The cells are listed in reports/STAGE_held.txt.
+# A held net whose driver cannot drive its crossing is driven harder on the same side of the band, so that the net
+# still crosses the band without a buffer on it: a buffer weaker than crossing_driver_cell takes that cell in its own
+# threshold flavour in place, and any other driver (the OR4x2 above, a partition pin or a port) gets one
+# crossing_driver_cell beside it that drives all the net's loads. A buffer as strong already is left, so that no
+# pass stacks a second crossing buffer behind the first; the final pass counts what still misses. The limits are
+# judged as the pass's slew repair judges them, with M7 fully coupled and the pass's slew margin. The changes are
+# listed in reports/STAGE_held.txt.
 proc drive_held_nets {held stage margin} {
   global out top crossing_driver_cell
   if {[llength $held] == 0} {
@@ -419,26 +422,54 @@ proc drive_held_nets {held stage margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set report [open $out/reports/${stage}_held.txt a]
-  set count 0
+  if {![regexp {^BUFx(\d+)f?_} $crossing_driver_cell -> crossing_drive]} {
+    error "grt: crossing_driver_cell $crossing_driver_cell is not a buffer"
+  }
+  set inserted 0
+  set swapped 0
   foreach net_name [dict keys $missing] {
     set net [get_nets $net_name]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $drivers] != 1 || [llength $loads] == 0} {
-      puts $report "$net_name misses the limit and has no single driver pin with loads to buffer"
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0 || [llength $drivers] + [llength $ports] != 1} {
+      error "grt: held net $net_name misses the limit and has no single driver with loads"
+    }
+    if {[llength $drivers] == 1} {
+      set driver_name [get_full_name $drivers]
+      set box [[sta::sta_to_db_pin $drivers] getBBox]
+      set cell [get_cells -of_objects $drivers]
+      set master [get_property $cell ref_name]
+    } else {
+      set driver_name [get_full_name $ports]
+      set box [[[ord::get_db_block] findBTerm $driver_name] getBBox]
+      set master {}
+    }
+    if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+      if {$drive >= $crossing_drive} {
+        puts $report "$net_name misses the limit, its driver $driver_name ($master) is left as strong as $crossing_driver_cell"
+        continue
+      }
+      set twin [regsub {_ASAP7_75t_\w+$} $crossing_driver_cell _ASAP7_75t_$flavour]
+      set db_master [[ord::get_db] findMaster $twin]
+      if {$db_master eq "NULL"} {
+        error "grt: no cell $twin for $driver_name"
+      }
+      [sta::sta_to_db_inst $cell] swapMaster $db_master
+      puts $report "$net_name misses the limit, its driver $driver_name takes $twin in place of $master"
+      incr swapped
       continue
     }
-    set box [[sta::sta_to_db_pin $drivers] getBBox]
-    set suffix [regsub -all {[^A-Za-z0-9]+} $net_name _]
     insert_buffer -buffer_cell $crossing_driver_cell -load_pins $loads \
       -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-      -buffer_name crossing_${stage}_$count -net_name crossing_net_${stage}_$count
-    puts $report "$net_name misses the limit, crossing_${stage}_$count ($crossing_driver_cell) beside its driver [get_full_name $drivers]"
-    incr count
+      -buffer_name crossing_${stage}_$inserted -net_name crossing_net_${stage}_$inserted
+    puts $report "$net_name misses the limit, crossing_${stage}_$inserted ($crossing_driver_cell) beside its driver $driver_name"
+    incr inserted
   }
   close $report
-  puts "grt: $count held nets driven from their drivers' side"
-  return $count
+  puts "grt: [dict size $missing] held nets miss the limit: $inserted driven by a crossing buffer beside the driver,\
+    $swapped by a stronger buffer in place"
+  return [expr {$inserted + $swapped}]
 }
 
 # Repair on the global routes
