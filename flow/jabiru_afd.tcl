@@ -215,6 +215,10 @@ set eco_setup_rounds 10
 set eco_clock_spread_aim 20.0
 # The partitions' latest sinks are balanced in the same way to within this spread in ps, half their 30 ps share.
 set eco_partition_spread_aim 15.0
+# A partition's clock is moved within its hold window by at most this many ps at FF: the window is about 10 ps wide
+# against the top's registers, and a move of 15 ps at FF (about 25 ps at SS) would take most of the partitions'
+# 30 ps share of the skew.
+set eco_partition_shift_max 15.0
 # Each partition pin keeps this much of its port budget on the top's side, in ps, as flat timing reads it on the
 # routed layout's parasitics; flavour swaps take a shortfall of at most the reach, in up to so many rounds, each with
 # two flat sessions of so many threads side by side. The reach was 25 ps until the fair-share partition's

@@ -608,6 +608,84 @@ proc budget_cells {end pin} {
   }
   return $cells
 }
+# Place a partition's clock within its hold window
+# A partition's input hold shares (the top launches, the partition captures) and its output hold shares (the
+# partition launches, the top captures) move in opposite ways with the partition's clock, and the two leave it a
+# window of about 10 ps against the top's registers at FF: the fair-share partition's fs_req_* input hold and
+# fs_rsp_* output hold shares read 1.8 and 8.2 ps in run rel-11, and 14.4 and -4.4 ps in run rel-12, whose routed
+# trunk brought its clock pin 25 ps earlier at SS (333.0 against 358.5 ps). No cell of the top's side of an output
+# that drives a station register directly can take the shortfall. So before the budget rounds, a partition whose
+# hold shares on one side fall under eco_budget_margin while the other side has room has its trunk's buffers
+# swapped one at a time, from the root outward, for slower twins (a late clock, for its outputs) or faster ones (an
+# early clock, for its inputs), towards the middle of the window at FF. The shift is bounded so that the setup shares
+# that a shift takes from (the outputs' for a later clock, the inputs' for an earlier one) keep the margin, scaled
+# from FF to SS by the clock pin's arrivals, and at most eco_partition_shift_max. Only flavours change, so no wire
+# moves.
+proc partition_ff_window {pin} {
+  sta::worst_slack_cmd min
+  set arrival [clock_arrival $pin ff min]
+  return [list $arrival $arrival]
+}
+set clock_shifted {}
+if {$pass eq "func" && !$eco_reroute} {
+  sta::find_timing -full_update
+  set shares [budget_flat_shares clock]
+  set stream [open $out/reports/eco_func_partition_clocks.txt w]
+  puts $stream "margin $eco_budget_margin ps, shifts of at most $eco_partition_shift_max ps, shares from flat\
+    sessions in $out/eco_budget/round_clock"
+  set balanced_before [llength $balanced]
+  set chains [partition_chains]
+  dict for {instance pin} [partition_clock_pins] {
+    set worst [dict create]
+    foreach key {input_hold output_hold input_setup output_setup} {
+      dict set worst $key 1e9
+    }
+    dict for {key slack} $shares {
+      lassign $key name check
+      if {![string match $instance/* $name]} continue
+      set direction [get_property [get_pins $name] direction]
+      if {$direction ni {input output}} continue
+      set side ${direction}_$check
+      dict set worst $side [expr {min([dict get $worst $side], $slack)}]
+    }
+    lassign [list [dict get $worst input_hold] [dict get $worst output_hold] [dict get $worst input_setup] \
+      [dict get $worst output_setup]] in_hold out_hold in_setup out_setup
+    sta::worst_slack_cmd max
+    set ss [clock_arrival $pin ss max]
+    set ff [lindex [partition_ff_window $pin] 0]
+    set scale [expr {$ss / $ff}]
+    # A positive shift makes the partition's clock later at FF
+    set shift 0.0
+    if {$out_hold < $eco_budget_margin && $in_hold > $eco_budget_margin} {
+      set shift [expr {min(($in_hold - $out_hold) / 2.0, ($out_setup - $eco_budget_margin) / $scale)}]
+    } elseif {$in_hold < $eco_budget_margin && $out_hold > $eco_budget_margin} {
+      set shift [expr {-min(($out_hold - $in_hold) / 2.0, ($in_setup - $eco_budget_margin) / $scale)}]
+    }
+    puts $stream [format "%-12s hold in %.1f out %.1f ps, setup in %.1f out %.1f ps, pin %.1f ps at FF, shift %.1f ps" \
+      $instance $in_hold $out_hold $in_setup $out_setup $ff $shift]
+    set shift [expr {max(-$eco_partition_shift_max, min($eco_partition_shift_max, $shift))}]
+    if {abs($shift) < 1.0} continue
+    set tolerance 1.0
+    set target [expr {$ff + $shift}]
+    if {$shift > 0} {
+      balance_chain [dict get $chains $instance] [list partition_ff_window $pin] [expr {$target + $tolerance}] \
+        [expr {2 * $tolerance}] slower
+    } else {
+      balance_chain [dict get $chains $instance] [list partition_ff_window $pin] [expr {$target - $tolerance}] \
+        [expr {2 * $tolerance}] faster
+    }
+    set after [lindex [partition_ff_window $pin] 0]
+    lappend clock_shifted [list $instance $ff $after]
+    puts $stream [format "%-12s clock pin %.1f ps before, %.1f ps after at FF, aim %.1f ps" $instance $ff $after $target]
+  }
+  foreach item [lrange $balanced $balanced_before end] {
+    puts $stream "swap [join $item { }]"
+  }
+  close $stream
+  puts [exec cat $out/reports/eco_func_partition_clocks.txt]
+  sta::find_timing -full_update
+}
+
 set budget_swapped {}
 if {$pass eq "func" && !$eco_reroute} {
   sta::find_timing -full_update
