@@ -219,6 +219,9 @@ set eco_partition_spread_aim 15.0
 # against the top's registers, and a move of 15 ps at FF (about 25 ps at SS) would take most of the partitions'
 # 30 ps share of the skew.
 set eco_partition_shift_max 15.0
+# Each swap of such a move keeps the partitions' latest sinks at SS within this spread in ps, 5 ps inside their
+# 30 ps share, since the views' latest insertion and flat timing differ by a few ps.
+set eco_partition_shift_spread 25.0
 # Each partition pin keeps this much of its port budget on the top's side, in ps, as flat timing reads it on the
 # routed layout's parasitics; flavour swaps take a shortfall of at most the reach, in up to so many rounds, each with
 # two flat sessions of so many threads side by side. The reach was 25 ps until the fair-share partition's

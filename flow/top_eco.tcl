@@ -619,12 +619,20 @@ proc budget_cells {end pin} {
 # swapped one at a time, from the root outward, for slower twins (a late clock, for its outputs) or faster ones (an
 # early clock, for its inputs), towards the middle of the window at FF. The shift is bounded so that the setup shares
 # that a shift takes from (the outputs' for a later clock, the inputs' for an earlier one) keep the margin, scaled
-# from FF to SS by the clock pin's arrivals, and at most eco_partition_shift_max. Only flavours change, so no wire
-# moves.
+# from FF to SS by the clock pin's arrivals, and at most eco_partition_shift_max. A swap is undone where it takes the
+# partitions' latest sinks at SS, as the clock balance above counts them, more than eco_partition_shift_spread apart:
+# in run rel-13 the four swaps from L to R on the fair-share partition's trunk moved its clock pin 9.8 ps later at FF
+# and about 34 ps at SS, and flat timing read 38.7 ps between the partitions' latest sinks at SS against their 30 ps
+# share. Only flavours change, so no wire moves.
 proc partition_ff_window {pin} {
   sta::worst_slack_cmd min
   set arrival [clock_arrival $pin ff min]
   return [list $arrival $arrival]
+}
+# The spread of the partitions' latest sinks at SS, as the clock balance above counts them
+proc partition_ss_spread {windows} {
+  set latest [lmap {instance window} $windows { lindex [partition_window {*}$window] 1 }]
+  return [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$latest]}]
 }
 set clock_shifted {}
 if {$pass eq "func" && !$eco_reroute} {
@@ -667,12 +675,27 @@ if {$pass eq "func" && !$eco_reroute} {
     if {abs($shift) < 1.0} continue
     set tolerance 1.0
     set target [expr {$ff + $shift}]
-    if {$shift > 0} {
-      balance_chain [dict get $chains $instance] [list partition_ff_window $pin] [expr {$target + $tolerance}] \
-        [expr {2 * $tolerance}] slower
-    } else {
-      balance_chain [dict get $chains $instance] [list partition_ff_window $pin] [expr {$target - $tolerance}] \
-        [expr {2 * $tolerance}] faster
+    set steps [expr {$shift > 0 ? {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} :
+      {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}}]
+    set now $ff
+    foreach inst [dict get $chains $instance] {
+      if {$shift > 0 ? $now >= $target - $tolerance : $now <= $target + $tolerance} break
+      set master [[$inst getMaster] getName]
+      set twin [flavour_twin $master $steps]
+      if {$twin eq {}} continue
+      set cell [get_cells [$inst getName]]
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      set moved [lindex [partition_ff_window $pin] 0]
+      set spread [partition_ss_spread $windows]
+      if {($shift > 0 ? $moved > $target + $tolerance : $moved < $target - $tolerance) ||
+          $spread > $eco_partition_shift_spread} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        puts $stream [format "%-12s %s to %s left: clock pin %.1f ps at FF, partitions' latest sinks spread %.1f ps\
+          at SS" $instance [$inst getName] $twin $moved $spread]
+        continue
+      }
+      lappend balanced [list [$inst getName] $master $twin]
+      set now $moved
     }
     set after [lindex [partition_ff_window $pin] 0]
     lappend clock_shifted [list $instance $ff $after]
