@@ -209,9 +209,11 @@ runs ``top-signoff-10`` and ``flat-6``. No tool was run for the review.
        ``desc_*`` hold row (it was -4.0 ps on ``t2``). Flat hold on these paths passes (+5.5 ps at FF). Open again
        on the lanes of the rebuild ``rel-9``: run ``rel-9-top3`` misses the row by 3.3 ps on the top's side, with no
        slower twin left on the station registers. Met again in run ``rel-10b`` (outside -10.0 ps against -11.0 at
-       ``u_lane3``), on another placement of the top; the margin moves from run to run.
+       ``u_lane3``) and in release 1.1's run ``rel-14`` (-9.3 ps at ``u_lane3``), on other placements of the top;
+       the margin moves from run to run.
      - ``flat-6`` (``runs/port_budgets_flat6.txt``), ``t4`` (``runs/port_budgets_t4.txt``), ``rel-9-top3``
-       (``runs/port_budgets_rel9.txt``), ``rel-10b`` (``runs/port_budgets_rel10.txt``)
+       (``runs/port_budgets_rel9.txt``), ``rel-10b`` (``runs/port_budgets_rel10.txt``), ``rel-14``
+       (``runs/port_budgets_rel14.txt``)
    * - L2
      - The clock check's window for port registers is 41.65 ps, and the lead uses 36.0 ps of it at SS (26.3 ps at
        FF), against the model's 25 and 16 ps.
@@ -229,10 +231,12 @@ runs ``top-signoff-10`` and ``flat-6``. No tool was run for the review.
        at d6de45d: each global-route pass reads the constraints again after its route, as sign-off chooses the
        reference on its own parasitics (trial ``t2`` and run ``t4``, the top built from synthesis at 0e81de1:
        8.63%). The rebuild ``rel-9``, every level from an empty ``build/``, gives 8.42% with its top as rebuilt at
-       1a49963 (run ``rel-9-top3``), and the rebuild ``rel-10`` 8.40% (run ``rel-10b``).
+       1a49963 (run ``rel-9-top3``), and the rebuild ``rel-10`` 8.40% (run ``rel-10b``). Since a06ff56 the settling
+       pass also delays the input ports' hold paths to 14 ps (about 90 more cells): 8.87% in ``rel-11`` and 9.46% in
+       release 1.1's run ``rel-14`` (912 cells), 0.54 point under the limit.
      - ``top-signoff-10``, ``own-checks-7``, ``rel-8``, ``t1``, ``t2`` (``runs/tenth_pass.rst``), ``t4``
        (``runs/eleventh_pass.rst``), ``rel-9-top3`` (``runs/twelfth_pass.rst``), ``rel-10b``
-       (``runs/thirteenth_pass.rst``)
+       (``runs/thirteenth_pass.rst``), ``rel-11`` and ``rel-14`` (``runs/fourteenth_pass.rst``)
    * - L4
      - The lead adds to the flat skew (81.8 ps at SS), which leaves about 9 ps beside the lane's 50.9 ps spread and
        the 40 ps lead for trunk and partition differences that move from run to run.

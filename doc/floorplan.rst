@@ -143,7 +143,8 @@ Power grid and routing layers
 M1 and M2 rails follow the rows and rise to M7 straps through stacked vias. The M7 straps run north to south in
 pairs of 0.544 um, one pair in each station column, so that every row segment of the columns reaches a strap, and
 over the bands at a pitch of 10.8 um with one pair centred on the die's middle, where each lane's M6 supply pins
-are fed and the clock root draws from the south strip. Two more pairs halve the pitch there. The M7 straps cross
+are fed. Four more pairs halve the pitch from 48.6 to 91.8 um, where the clock root and the first buffers of the
+middle clock trunks draw from one row of the south strip. The M7 straps cross
 every band and connect to the partitions' M6 supply straps. All V6 cuts, in the stacks from the rails and over the
 partitions, are spread to a pitch of 0.078 um to meet the cut spacing rule. M8 and M9 straps of 1.6 um, 1.1 um
 apart at a pitch of 5.4 um, carry the supplies to the M9 bump sites, since the deck allows them no wider than 2 um.

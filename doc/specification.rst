@@ -480,6 +480,16 @@ the earliest partition's takes faster twins on its trunk, since a later partitio
 further from the top registers that their port budgets meet. Then each of the top's branches that starts more than
 20 ps before the latest branch, both counted against their schedule, takes slower twins on its own trunk.
 
+A partition's input hold shares, where the top launches and the partition captures, and its output hold shares,
+where the partition launches and the top captures, move oppositely with the partition's clock against the top's
+registers, and together they leave it a window of about 10 ps at FF. Where an output drives a station register
+directly, no cell on the top's side can take a shortfall. So before the port-budget repair below, the post-route
+stage reads every share from one pair of flat sessions, and a partition whose hold shares on one side fall under the
+repair's margin (1 ps) while the other side has room takes slower twins on its trunk (a later clock, for its outputs)
+or faster ones (an earlier clock, for its inputs), towards the middle of the window at FF. The move is at most 15 ps
+at FF and no more than the setup shares on the side that it takes from can spare, scaled to SS by the clock pin's
+arrivals.
+
 On the layouts of trial ``t2`` (commit d6de45d, the top rebuilt on ``rel-8``'s partitions) the lanes spread 28.7 ps
 at SS and 24.1 ps at FF and the fair-share partition 27.6 and 21.9 ps, the partitions' latest sinks lie within 13.9
 and 8.9 ps, and the top's own sinks spread 20.0 and 23.7 ps against their schedule (53.5 and 41.0 ps as they
@@ -1136,12 +1146,17 @@ removes the buffers that drive it (placed along the old routes) and lets the rep
 own routes. Moving the registers north instead would lengthen their own paths to the root gates, whose clock pins take
 the clock about 400 ps before the registers do at SS.
 
-The inputs of that logic come down to the strip across ``u_lane3``. Global route may send such a net round the band
-through the west column, and a slew repair on that route would buffer it there, about 114 um longer than the route
-across the band. The global route stage therefore holds every signal net that the router sends round a band, with its
-pins within 80 um of half-perimeter, out of its slew repair, so that the final route can take it across the band on
-M7, where it needs no buffer; where the router still sends it round, the final pass guides it straight across. The lanes' ``busy`` nets from the channel above ``u_lane3`` to the enable logic
-cross the band so.
+The inputs of that logic, and the APB read path from the partitions' ``cfg_rdata`` outputs, come down to the strip
+across ``u_lane3``. A slew repair buffers a net along its global route, and its buffers cannot stand on a band: on a
+net that the router sends round a band through a column it puts them in the column, and on a net routed straight
+across a band it puts them on the band, whence the legalizer moves them into the nearest column, channel or strip,
+so that the net then runs round the band through them. The global route stage therefore holds every signal net whose
+pins lie on both sides of a band within 80 um of half-perimeter, however it is routed, out of its slew repair, so
+that the final route takes it across the band on M7, where it needs no buffer; where the router still sends it round,
+the final pass guides it straight across. A held net that still misses the slew or capacitance limit is driven
+harder from its driver's side: a weaker buffer takes a BUFx4f of its own threshold flavour in place, and any other
+driver gets a BUFx4f beside it that drives all the net's loads. The lanes' ``busy`` nets from the channel above
+``u_lane3`` to the enable logic, and the read multiplexer's nets from channel 0 to the strip, cross the band so.
 
 A shortfall over the reach, 40 ps, is left to the report. Once the top's cells of an output's setup path are spent,
 also beyond the reach, the stage tries the capturing register's faster twin, which sets up sooner; it keeps the swap

@@ -158,3 +158,10 @@ Run ``ci-29`` is ``.ci/run`` on a clean clone of commit 6c777f0, which carries t
 and ``rel-10b``. It ran with an empty ``HOME``, alone on the machine at first and then beside the first minutes of a
 probe of the top's global route, took 5 minutes 3 seconds (22:31:41 to 22:36:44 UTC on 2026-12-28), and ended with
 exit 0.
+
+Run ``ci-30`` is ``.ci/run`` on a clean clone of commit d7dbbc2, which carries the held band-crossing nets and the
+four middle M7 pairs (277df0f, 5660b08) and the post-route placement of the partitions' clocks (64d6553, d7dbbc2). It
+ran with an empty ``HOME`` on a new machine, beside the sign-off of run ``rel-14``, took 6 minutes 12 seconds
+(19:29:16 to 19:35:28 UTC on 2026-12-29), and ended with exit 0. The bench passed its ten runs, coverage passed,
+every level passed its early checks, the floorplan check failed on its planted fault as it must, and the mutant draw
+stayed at 25 of 30 (its ``tool:`` row). The commits after d7dbbc2 change records only.

@@ -181,6 +181,12 @@ logic, and the same survivors 9, 10, 13, 18 and 20 (read in the logs of all thre
 only ID, a constant, so it does not reach survivor 20 (the core reset dropped from ``failed``), which the interface
 specification allows as before.
 
+The tops ``detour-hold-1`` and ``detour-hold-2``, the rebuild ``rel-11`` (a06ff56) and its tops ``rel-12``
+(5660b08) and ``rel-13`` (64d6553) ran the draw again with version 1.6d, and so tried the ``tool:`` row again:
+25 of 30 each, one mutant proved equivalent, 20 of 20 in control logic; the tables of ``rel-12`` and ``rel-13``
+were read and hold the same survivors 9, 10, 13, 18 and 20 (``rel-11``'s table was overwritten in the shared build
+by ``rel-12``'s before it was read). The row keeps its ``tool:`` reason.
+
 The fair-share partition's own draw
 -----------------------------------
 

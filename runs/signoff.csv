@@ -28,30 +28,30 @@ afd_lane,core_area_um2,6479.99
 afd_lane,die_area_um2,6676.65
 afd_lane,excepted_endpoints,0
 afd_lane,exceptions,2
-afd_lane,hold_slack_ns,0.006095
+afd_lane,hold_slack_ns,0.006094
 afd_lane,period_ns,0.833
 afd_lane,power_mw,14.042
-afd_lane,setup_slack_ns,0.024726
+afd_lane,setup_slack_ns,0.024776
 afd_lane,synth_cells,17480
 afd_lane,timed_endpoints,8020
-afd_lane,wire_length_um,111051
+afd_lane,wire_length_um,111058
 jabiru_afd,bench_cycles,30629
 jabiru_afd,bench_decisions_per_cycle,4
 jabiru_afd,bench_idle_end_ns,4405
 jabiru_afd,bench_idle_start_ns,3572
 jabiru_afd,bench_load_end_ns,3358
 jabiru_afd,bench_load_start_ns,859
-jabiru_afd,cell_area_um2,958.577
+jabiru_afd,cell_area_um2,919.444
 jabiru_afd,core_area_um2,39348.5
 jabiru_afd,decisions_per_ns,4.80192
 jabiru_afd,die_area_um2,39424.3
-jabiru_afd,excepted_endpoints,558
+jabiru_afd,excepted_endpoints,562
 jabiru_afd,exceptions,16
-jabiru_afd,hold_slack_ns,0.000771
+jabiru_afd,hold_slack_ns,0.003209
 jabiru_afd,max_delays_ns,0.833
 jabiru_afd,period_ns,0.833
-jabiru_afd,power_mw,63.104
-jabiru_afd,setup_slack_ns,0.004949
+jabiru_afd,power_mw,63.1332
+jabiru_afd,setup_slack_ns,0.044157
 jabiru_afd,synth_cells,2829
 jabiru_afd,timed_endpoints,6194
-jabiru_afd,wire_length_um,92661.7
+jabiru_afd,wire_length_um,87091.8
